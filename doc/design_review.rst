@@ -1,0 +1,203 @@
+=======================
+Heron-DIR design review
+=======================
+
+The plan of Heron-DIR was reviewed before design work by reviewers who had only the requirements and the plan. They
+worked concrete cases through it step by step and recomputed its budgets, and they reported only faults that they could
+show with a failing case. The plan was then fixed. The fixed plan went through a second review of the same kind, and its
+five cases led to the same-line rule, the DRAINING entry state and the rules for credits after reset and for lookups
+after an overflow.
+
+Each row gives the failing case, its severity, the fix or the reason for none, and the test or run that covers it. Bench
+runs are named by their plusargs. A serious fault breaks function, throughput or a sign-off target. A lesser fault
+breaks an estimate or a plan that a later step would have found.
+
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - The kit's behavioural SRAM models OR every write into the old word and start at X, and the 128x64 has only a stub.
+       The first context read of a tag returns X, and a reused slot returns the old word ORed with the new one, so every
+       response and rewrite after the first reuse is wrong in simulation.
+     - serious
+     - The project has its own model of each shape, with a plain write, read-first output and X after a cycle without
+       chip enable. Every simulation and the sign-off configuration use it.
+     - ``+test=workload``, which reuses every tag and slot, and ``+test=snoop_collide``, which reuses snoop-queue words
+   * - 2
+     - A changed return finds the CAM full in cycle 2. Because ``sn_ready`` is registered, snoops taken in the two
+       cycles before are looked up afterwards, find neither an entry nor a bypass match, and are answered not waited
+       while the line's rewrite is pending.
+     - serious
+     - ``sn_ready`` is low while fewer than three entries are free and while any rewrite by tag is pending, so no snoop is
+       in its lookup stage when an allocation fails.
+     - ``+test=overflow``, with snoops to the line in each of the three cycles before and after the failed allocation
+   * - 3
+     - With 40 entries live (40 tail words) and 88 waiting snoops, all 128 snoop-queue words are in use. The next changed
+       return finds a free entry but no word for its list's tail, and a return cannot wait.
+     - serious
+     - One word is reserved for every entry. ``sn_ready`` is low while the free words are no more than the unallocated
+       entries plus the snoops in flight, so at most 128 minus ``PENDING_ENTRIES`` snoops wait.
+     - ``+test=snoop_collide``, which fills the queue on few entries and then allocates the rest
+   * - 4
+     - A grant starts a walk that reads three list words in three cycles, while snoops to another line append in the same
+       cycles and misses want ``sr_`` in the cycles of the walker's answers. The macro and the output have two users.
+     - serious
+     - The walker has priority on the macro and on ``sr_``. ``sn_ready`` is low while a walk runs or ``sr_ready`` is
+       low, and the snoops in flight wait in a two-entry skid.
+     - ``+test=snoop_collide`` and ``+test=random``, with ``sr_ready`` toggling
+   * - 5
+     - A grant frees entry E and the walker finds its list empty. A snoop that hit E in the cycle before then writes
+       itself into E's tail word after the walk. It is never answered, or it waits on a later line that reuses E.
+     - serious
+     - The entry is masked from lookups from the grant cycle on. A snoop whose append meets the freed entry goes to the
+       walker and is answered as waited. The second review extended this with the DRAINING state (case 3 below).
+     - ``+test=snoop_collide``, with lookups in each cycle around a grant
+   * - 6
+     - After one cycle of ``rsp_ready`` low, a line waits in bank 0. Returns that write bank 0 keep it unreadable, and
+       newer returns cannot pass the older line. Responses, grants and returns fall to about half the rate, and rewrites
+       starve until the CAM overflows.
+     - serious
+     - Response order is free. A new return bypasses whenever the output stage is free, a waiting line is read in a
+       cycle with no bypass and no write to its bank, and grants alternate banks where both slots are free.
+     - ``+test=mesh_stall``, which checks every line delivered and the rate after the stall
+   * - 7
+     - The output register must choose its next contents at the end of the cycle in which the mesh drops ready. A
+       registered ready is seen a cycle late, so each response would be held for two cycles, 500 lines per 1,000 cycles.
+     - serious
+     - ``rsp_ready`` and ``sr_ready`` drive their output enables directly, with 570 ps at the slow corner. This is the
+       one exception to registered inputs.
+     - ``+test=workload`` (``FIGURE lines_per_kcycle``) and sign-off timing of the ready inputs at the slow corner
+   * - 8
+     - During reset the enables of clock-gated registers are 0, so a CAM entry keeps line A after a core reset while the
+       rewrite queue is empty, and the first snoop to A waits forever. After power-on these bits are random.
+     - serious
+     - The synchronous reset is ORed into every clock gate enable.
+     - ``+test=reset_core``, with a pending line and then a snoop to it, and the four-state check that no control output
+       is unknown after reset
+   * - 9
+     - A core reset alone clears the core end of the AHB toggle handshake. The synchronized request then differs from the
+       cleared copy and the last write is done again. A transfer in flight is completed with OKAY during the reset.
+     - serious
+     - Both ends of the handshake are reset by either reset, synchronized into each domain. An access made while the core
+       domain is in reset gets an ERROR response.
+     - ``+test=reset_core`` and ``+test=reset_fab`` in each cycle of a crossing, and ``+test=ahb``
+   * - 10
+     - A registered ``sn_ready`` or ``rq_ready`` stays high until the edge after ``rst_core_n`` falls, so a request is
+       taken and lost, and the scheduler pairs the first grant after reset with the lost request. Credits held or sent
+       during the reset are lost, and no rewrite is granted again.
+     - serious
+     - Ready outputs are forced low from the assertion of the reset. The scheduler is reset with ``rst_core_n`` and sends
+       its credits again. The second review tightened when it may send them (case 4 below).
+     - ``+test=reset_core`` and ``+test=reset_both``, with handshakes in flight on every port and an access in the first
+       cycle after the reset
+   * - 11
+     - Line A's rewrite waits for a credit. A new read of A returns the DIMM's old field, its check starts from the wrong
+       state and loses the first update, and A gets two CAM entries.
+     - serious
+     - The first fix let returns look up the CAM, take a hit's new field and move the entry to the new slot. The second
+       review found faults in it (cases 1 and 2 below), and it was replaced by the same-line rule with the ``tg_done``
+       report. The return lookup was dropped.
+     - ``+test=same_line``
+   * - 12
+     - South outputs cannot meet 650 ps if the launch clock's full insertion delay counts.
+     - lesser
+     - No change. Sign-off counts port budgets from the mean clock arrival at the registers. Every port register must sit
+       within the sign-off's port skew of that mean.
+     - Sign-off timing (port registers against the mean arrival) and the project's skew check
+   * - 13
+     - Hold buffers on the zero-minimum-delay inputs and at the 50 ps macro holds are not in the 50,000-cell estimate.
+     - lesser
+     - The estimate is the synthesized count, and hold buffers come on top of it.
+     - Synthesized count against the locked ceiling, and the routed count in the run records
+   * - 14
+     - One ``clk_fab`` chain cannot be balanced with sixteen ``clk_core`` chains.
+     - lesser
+     - The fabric chain is shorter.
+     - The floorplan check of chain count and lengths, and the scan shift simulation
+   * - 15
+     - The plan put metadata pins on the north edge, but ``rsp_`` carries no metadata.
+     - lesser
+     - Corrected in the pin plan.
+     - The floorplan check of pin sides
+   * - 16
+     - The columns fix about 210 um of the 260 um width, so much less cell area than planned leaves narrow bands.
+     - lesser
+     - The arrangement is redesigned at the first synthesis, and the utilization is never changed.
+     - The floorplan check of utilization and outline after the first synthesis
+   * - 17
+     - The credit counter wraps at 64.
+     - lesser
+     - It saturates at 63, and a further credit counts as a protocol error.
+     - ``+test=ahb``, reading PROTOCOL after a 64th credit
+   * - 18
+     - Tags freed outside a launch, after a rewrite by tag, are granted only in cycles without a launch, so they stay idle
+       through a burst.
+     - lesser
+     - No change. Throughput holds with the tags released at launches. The specification states it.
+     - ``+test=overflow`` and ``+test=workload``
+   * - 19
+     - Snoops can be held off for a whole burst while overflowed lines wait for credits.
+     - lesser
+     - No change. This is the cost of a full CAM and depends on the scheduler's credits. The specification states it.
+     - ``+test=overflow``
+
+
+Second review
+=============
+
+The second review worked the fixed plan through in the same way. The fix of finding 11, the return lookup, is replaced
+by the fix of case 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - Reads 1 and 2 of line A are outstanding together. Return 1 changes the field and its line waits for a credit.
+       Return 2 carries the DIMM's old field, computes its next state from it, and its rewrite erases the first update.
+     - serious
+     - Fixed by the same-line rule. The scheduler keeps one read of a line until its ``tg_done`` report, and after a
+       changed report until the line's rewrite is presented.
+     - ``+test=same_line``
+   * - 2
+     - With finding 11's return lookup, a later return of A moves A's entry to a newer slot. The rewrite already in the
+       pipeline for the older slot then frees the moved entry, and the newer line is no longer pending.
+     - serious
+     - Removed by the same rule. A return can never find its line pending, so the return lookup and the entry move are
+       dropped.
+     - ``+test=same_line``, with the scheduler trying the closest legal sequence
+   * - 3
+     - ``sr_ready`` low stalls the walker on entry E's list. E is freed at its grant, allocated again to line B, and B's
+       list replaces the one not yet walked, so the waiting snoops of A are never answered.
+     - serious
+     - Fixed by the DRAINING state. A granted entry leaves the lookups but counts as used until the walker has finished
+       its list, and the walker takes DRAINING entries in grant order.
+     - ``+test=snoop_collide``, with grants back to back, ``sr_ready`` low and new changed lines allocating at once
+   * - 4
+     - The scheduler sends its credits in the first cycles after ``rst_core_n`` rises, while the credit counter is still
+       held in reset. The credits are lost, the scheduler believes the block holds them, and no rewrite is ever presented.
+     - serious
+     - Fixed by the ``rq_ready`` rule. ``rq_ready`` rises only once the credit counter is out of reset, and the scheduler
+       sends credits only after it has seen ``rq_ready`` high.
+     - ``+test=reset_core`` and ``+test=reset_both``
+   * - 5
+     - A snoop to line A waits in the lookup skid while ``sn_ready`` is low. A changed return of A finds the CAM full.
+       The skid then releases, the snoop misses and is answered not waited while A's rewrite by tag is pending.
+     - serious
+     - Fixed by holding lookups, the skid included, while no entry is free or a rewrite by tag is pending.
+     - ``+test=overflow``, with a snoop held in the skid across an overflow

@@ -1,0 +1,783 @@
+===================
+Heron-DIR interface
+===================
+
+Heron-DIR meets four neighbours. The DDR5 channel returns read data at the west edge. The mesh stop at the north edge
+sends snoops from the home agent and takes responses and snoop responses. The channel scheduler at the south edge sends
+read requests, receives tags and done reports, and takes rewrites under credit. The fabric reaches the control and
+status registers through AHB-Lite at the east edge. This document gives every port, handshake and register, and the
+outcome wherever two requests meet on one address or resource, so that you can verify the block from it. The working of
+the block is described in *Heron-DIR specification*.
+
+Every port except ``ahb_`` is on ``clk_core``, and all of them are sampled and launched on the rising edge. A cycle ends
+at a rising edge, and a signal presented in a cycle is sampled at the edge that ends it. Cycle 0 of a transfer is the
+cycle in which it is presented at the pins. Budgets are the delay outside the block, counted from the mean clock arrival
+at the port registers. Every minimum delay is zero.
+
+
+Ports
+=====
+
+Read return
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 6 6 10 8 10 44
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Budget
+     - Meaning
+   * - ``rr_valid``
+     - in
+     - 1
+     - core
+     - west
+     - 450 ps
+     - A return is presented. There is no ready, because returns cannot be stalled.
+   * - ``rr_tag``
+     - in
+     - 8
+     - core
+     - west
+     - 450 ps
+     - Tag of the read, as granted on ``tg_tag``
+   * - ``rr_addr``
+     - in
+     - 32
+     - core
+     - west
+     - 450 ps
+     - Line address of the read
+   * - ``rr_data``
+     - in
+     - 512
+     - core
+     - west
+     - 450 ps
+     - Line data
+   * - ``rr_meta``
+     - in
+     - 64
+     - core
+     - west
+     - 450 ps
+     - Line metadata. Bits 15 to 0 are the directory field.
+
+Snoop and snoop response
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 6 6 10 8 10 44
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Budget
+     - Meaning
+   * - ``sn_valid``
+     - in
+     - 1
+     - core
+     - north
+     - 400 ps
+     - A snoop is presented.
+   * - ``sn_addr``
+     - in
+     - 32
+     - core
+     - north
+     - 400 ps
+     - Line address of the snoop
+   * - ``sn_id``
+     - in
+     - 8
+     - core
+     - north
+     - 400 ps
+     - Snoop ID, returned on ``sr_id``
+   * - ``sn_ready``
+     - out
+     - 1
+     - core
+     - north
+     - 400 ps
+     - The block takes a snoop. Registered, and forced low from the assertion of ``rst_core_n``.
+   * - ``sr_valid``
+     - out
+     - 1
+     - core
+     - north
+     - 400 ps
+     - A snoop response is presented.
+   * - ``sr_id``
+     - out
+     - 8
+     - core
+     - north
+     - 400 ps
+     - ID of the snoop answered
+   * - ``sr_waited``
+     - out
+     - 1
+     - core
+     - north
+     - 400 ps
+     - 1 when the snoop's lookup found its line's rewrite pending and the answer follows the grant of that write. 0 when
+       the lookup found no pending rewrite.
+   * - ``sr_ready``
+     - in
+     - 1
+     - core
+     - north
+     - 400 ps
+     - The mesh takes the snoop response. Drives the output stage's enables directly.
+
+Response
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 6 6 10 8 10 44
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Budget
+     - Meaning
+   * - ``rsp_valid``
+     - out
+     - 1
+     - core
+     - north
+     - 400 ps
+     - A response is presented.
+   * - ``rsp_data``
+     - out
+     - 512
+     - core
+     - north
+     - 400 ps
+     - Line data as returned
+   * - ``rsp_requester``
+     - out
+     - 2
+     - core
+     - north
+     - 400 ps
+     - Requesting socket, from the read request
+   * - ``rsp_txn``
+     - out
+     - 12
+     - core
+     - north
+     - 400 ps
+     - Transaction ID, from the read request
+   * - ``rsp_dir_error``
+     - out
+     - 1
+     - core
+     - north
+     - 400 ps
+     - The directory field had a double error. The data is delivered and the directory is left unchanged.
+   * - ``rsp_ready``
+     - in
+     - 1
+     - core
+     - north
+     - 400 ps
+     - The mesh takes the response. Drives the output stage's enables directly.
+
+Write and credit
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 6 6 10 8 10 44
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Budget
+     - Meaning
+   * - ``wr_valid``
+     - out
+     - 1
+     - core
+     - south
+     - 650 ps
+     - A full-line rewrite is presented. It is presented only with a credit, and the presentation is the grant.
+   * - ``wr_by_tag``
+     - out
+     - 1
+     - core
+     - south
+     - 650 ps
+     - The rewrite names its line by tag instead of address, after a CAM overflow.
+   * - ``wr_tag``
+     - out
+     - 8
+     - core
+     - south
+     - 650 ps
+     - Tag of the line. Meaningful only when ``wr_by_tag`` is 1.
+   * - ``wr_addr``
+     - out
+     - 32
+     - core
+     - south
+     - 650 ps
+     - Line address. Meaningful only when ``wr_by_tag`` is 0.
+   * - ``wr_data``
+     - out
+     - 512
+     - core
+     - south
+     - 650 ps
+     - Line data, as returned
+   * - ``wr_meta``
+     - out
+     - 64
+     - core
+     - south
+     - 650 ps
+     - Returned metadata with bits 15 to 0 replaced by the new directory codeword
+   * - ``wc_credit``
+     - in
+     - 1
+     - core
+     - south
+     - 650 ps
+     - One write credit for every cycle in which it is high
+
+Request, grant and done report
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 6 6 10 8 10 44
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Budget
+     - Meaning
+   * - ``rq_valid``
+     - in
+     - 1
+     - core
+     - south
+     - 650 ps
+     - A read request is presented.
+   * - ``rq_requester``
+     - in
+     - 2
+     - core
+     - south
+     - 650 ps
+     - Requesting socket
+   * - ``rq_opcode``
+     - in
+     - 3
+     - core
+     - south
+     - 650 ps
+     - Opcode, as listed in *Heron-DIR specification*, section Directory field
+   * - ``rq_txn``
+     - in
+     - 12
+     - core
+     - south
+     - 650 ps
+     - Transaction ID
+   * - ``rq_ready``
+     - out
+     - 1
+     - core
+     - south
+     - 650 ps
+     - The block takes a request. Registered, and forced low from the assertion of ``rst_core_n``. Its first rise after
+       a reset also opens the credit counter.
+   * - ``tg_valid``
+     - out
+     - 1
+     - core
+     - south
+     - 650 ps
+     - A tag is granted, one for each accepted request, in request order.
+   * - ``tg_tag``
+     - out
+     - 8
+     - core
+     - south
+     - 650 ps
+     - The granted tag
+   * - ``tg_done``
+     - out
+     - 1
+     - core
+     - south
+     - 650 ps
+     - A return has been checked, one report for each return.
+   * - ``tg_done_tag``
+     - out
+     - 8
+     - core
+     - south
+     - 650 ps
+     - Tag of the return
+   * - ``tg_done_changed``
+     - out
+     - 1
+     - core
+     - south
+     - 650 ps
+     - 1 when a rewrite of the line will follow, by address or by tag
+
+Control and status
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 6 6 10 8 10 44
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Budget
+     - Meaning
+   * - ``ahb_hsel``
+     - in
+     - 1
+     - fab
+     - east
+     - 1.0 ns
+     - HSEL
+   * - ``ahb_haddr``
+     - in
+     - 12
+     - fab
+     - east
+     - 1.0 ns
+     - HADDR, byte address
+   * - ``ahb_htrans``
+     - in
+     - 2
+     - fab
+     - east
+     - 1.0 ns
+     - HTRANS
+   * - ``ahb_hwrite``
+     - in
+     - 1
+     - fab
+     - east
+     - 1.0 ns
+     - HWRITE
+   * - ``ahb_hsize``
+     - in
+     - 3
+     - fab
+     - east
+     - 1.0 ns
+     - HSIZE. Every size is taken as a 32-bit access.
+   * - ``ahb_hwdata``
+     - in
+     - 32
+     - fab
+     - east
+     - 1.0 ns
+     - HWDATA
+   * - ``ahb_hready``
+     - in
+     - 1
+     - fab
+     - east
+     - 1.0 ns
+     - HREADY of the bus
+   * - ``ahb_hrdata``
+     - out
+     - 32
+     - fab
+     - east
+     - 1.0 ns
+     - HRDATA
+   * - ``ahb_hreadyout``
+     - out
+     - 1
+     - fab
+     - east
+     - 1.0 ns
+     - HREADYOUT, low while an access crosses into the core domain
+   * - ``ahb_hresp``
+     - out
+     - 1
+     - fab
+     - east
+     - 1.0 ns
+     - HRESP, 1 for ERROR
+
+Test, clocks and resets
+-----------------------
+
+In the ``shift`` mode every port has a budget of 4.0 ns on the 10 ns shift clocks. In the ``func`` mode the ports below
+have 500 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 6 6 10 8 10 44
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Budget
+     - Meaning
+   * - ``scan_en``
+     - in
+     - 1
+     - both
+     - east
+     - 500 ps
+     - Scan shift enable, also the test enable of every clock gate. 0 in ``func``.
+   * - ``scan_mode``
+     - in
+     - 1
+     - static
+     - east
+     - 500 ps
+     - 1 in test. Bypasses the reset synchronizers, so that the reset pins act directly.
+   * - ``scan_in``
+     - in
+     - 17
+     - both
+     - east
+     - 500 ps
+     - Chain inputs. Chains 0 to 15 are on ``clk_core`` and chain 16 on ``clk_fab``.
+   * - ``scan_out``
+     - out
+     - 17
+     - both
+     - east
+     - 500 ps
+     - Chain outputs
+   * - ``clk_core``
+     - in
+     - 1
+     -
+     - long edge
+     -
+     - Core clock, 1.0 GHz
+   * - ``clk_fab``
+     - in
+     - 1
+     -
+     - east
+     -
+     - Fabric clock, 500 MHz, asynchronous to ``clk_core``
+   * - ``rst_core_n``
+     - in
+     - 1
+     - async
+     - long edge
+     - 1.0 ns bound
+     - Core domain reset, active low, asserted asynchronously
+   * - ``rst_fab_n``
+     - in
+     - 1
+     - async
+     - east
+     - 1.0 ns bound
+     - Fabric domain reset, active low, asserted asynchronously
+
+
+Handshakes
+==========
+
+The ports ``rq_``, ``sn_``, ``rsp_`` and ``sr_`` use valid and ready. A transfer happens at an edge at which both are
+high. A sender that raises valid keeps it high and its fields unchanged until the transfer. A receiver may raise or drop
+ready in any cycle, whether or not valid is high. The block's ``rq_ready`` and ``sn_ready`` come from registers and
+never depend on the valid of the same cycle. The block's ``rsp_valid`` and ``sr_valid`` also come from registers, so
+that no path runs from a ready input to a valid output.
+
+The ports ``rr_``, ``wc_``, ``tg_`` and ``wr_`` have no ready. Each cycle in which the valid bit (``rr_valid``,
+``wc_credit``, ``tg_valid``, ``tg_done``, ``wr_valid``) is high is one transfer, and the receiver takes every one of
+them.
+
+Reads, grants and returns
+-------------------------
+
+The scheduler presents a read request with its context. At the edge at which the block takes it, the request is queued
+for a tag. The block grants exactly one tag for each request it takes, in the order it took them, as one ``tg_valid``
+cycle. A grant is made either at the launch of a response, which releases that response's tag, or in a cycle without a
+launch, from the free tags. The number of requests taken before their grants and the latency from request to grant are
+to be added from the RTL. The choice of tag is free, and you must accept any tag value.
+
+A tag is outstanding from its grant until its return. The block never grants an outstanding tag. A tag is granted again
+at the earliest in the cycle in which the done report of its return is presented. A tag whose changed line overflowed
+the CAM is granted again only after its rewrite by tag has been presented. When a done report and a new grant of the
+same tag are presented in the same cycle, the report belongs to the earlier read.
+
+The channel returns each outstanding tag exactly once, with the address of its read, at most one return per cycle and in
+any order. The block reports every return on ``tg_done`` in cycle 3, with the tag and ``tg_done_changed``. The flag is 1
+when a rewrite of the line follows, by address or by tag. It is 0 for a line without a directory change and for a field
+with a double error.
+
+Responses
+---------
+
+Every return gets exactly one response with its data, the requester and transaction ID of its request, and
+``rsp_dir_error``. While the mesh keeps ``rsp_ready`` high, a response is presented in cycle 4, within the bound of 5
+cycles. The order of responses is free, and a new return can overtake lines that wait for the mesh. With ``rsp_ready``
+high in every cycle the block sustains one response per cycle.
+
+Rewrites and credits
+--------------------
+
+Every changed line gets exactly one rewrite. A rewrite is presented as one ``wr_valid`` cycle, only while the block
+holds a credit, and it spends that credit. The scheduler takes every rewrite into its write queue. A rewrite by address
+(``wr_by_tag`` 0) names its line on ``wr_addr``. A rewrite by tag (``wr_by_tag`` 1) names it on ``wr_tag``, and the
+scheduler writes the address that it holds for that tag, which it keeps until the tag is granted again. When a rewrite
+waits and the block holds no credit, ``wr_valid`` follows a credit in cycle 4, within the bound of 5 cycles when nothing
+contends.
+
+``wc_credit`` gives one credit in each cycle in which it is high. The block holds up to 63 credits. A credit that
+arrives while 63 are held is lost and counted in PROTOCOL. A credit and a rewrite in the same cycle both take effect.
+
+Snoops
+------
+
+The block takes a snoop at an edge at which ``sn_valid`` and ``sn_ready`` are high, and answers every snoop exactly once
+with its ID on ``sr_id``. The outcome is decided when the snoop is looked up in the CAM. When nothing holds, the lookup
+is in cycle 1. The lookup stage holds while no CAM entry is free or a rewrite by tag is pending. Snoops already taken
+when ``sn_ready`` falls for a walk or for ``sr_ready`` wait in the two-entry skid before their lookup. In these cases the
+lookup comes later than cycle 1.
+
+* A lookup that finds no pending rewrite of the line is a miss, answered with ``sr_waited`` 0. When nothing contends,
+  the answer is presented in cycle 3.
+* A lookup that finds the line pending is a hit. The snoop waits in the line's list and is answered with ``sr_waited`` 1
+  after the line's ``wr_valid`` has been presented.
+
+Misses are answered in the order in which the snoops were taken. The waiting snoops of one line are answered in the
+order in which they were taken, at one per cycle as ``sr_ready`` allows. The answers to waiting snoops have priority
+over misses on ``sr_``. Any other order between answers is free.
+
+
+Where requests meet
+===================
+
+In the table, R is the cycle in which a changed return is presented, so its CAM entry is allocated in cycle R+2. L is
+the cycle in which a snoop to the same address is looked up, which is its cycle 1 when nothing holds. G is the cycle in
+which the line's ``wr_valid`` is presented. The pin cycles in parentheses hold when nothing holds the lookup.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Case
+     - Outcome
+   * - Snoop looked up before the allocation, L < R+2 (snoop presented in cycle R or earlier)
+     - Miss, ``sr_waited`` 0. The snoop is ordered before the directory change of that return.
+   * - Snoop looked up in the allocation cycle, L = R+2 (snoop presented in cycle R+1)
+     - Hit through the bypass comparator. The snoop waits and is answered with ``sr_waited`` 1 after G.
+   * - Snoop looked up after the allocation and before the grant, R+2 < L < G
+     - Hit. The snoop waits and is answered with ``sr_waited`` 1 after G.
+   * - Snoop looked up in the cycle before the grant, L = G-1
+     - Hit. Its append meets the entry as it leaves the lookups, so the snoop is handed to the walker and answered with
+       ``sr_waited`` 1 after G.
+   * - Snoop looked up in the grant cycle or later, L >= G
+     - The entry is masked from G on, so the lookup misses and the snoop is answered with ``sr_waited`` 0.
+   * - Changed return that finds no free CAM entry
+     - The line is rewritten by tag. No snoop is looked up from the cycle of the failed allocation until every rewrite by
+       tag has been presented, and ``sn_ready`` stays low. The held snoops are then looked up and answered by the rules
+       above, so none of them sees the line as free while its rewrite is pending.
+   * - Two returns of one line, the second before the first's done report, or before the first's rewrite is presented
+     - Prevented by the same-line rule below. The block does not check the rule. A second return of a line whose rewrite
+       is pending would decode the stale field, could overwrite the first update and could give the line two CAM
+       entries. Its outcome is undefined.
+   * - A return writes a bank that a waiting response or a rewrite must read in the same cycle
+     - The return writes. The read uses the other bank or waits at least one cycle. The order between a waiting response
+       and a rewrite that need the same bank is free. The latency bounds hold only when nothing contends.
+   * - Several lines wait for the mesh
+     - Response order is free. Each line is presented exactly once.
+   * - Several requests wait for tags
+     - Grants follow request order. The tag values are free.
+   * - Several rewrites wait for credits
+     - Rewrites by address are presented in the order of their allocations. The order of rewrites by tag, and between the
+       two kinds, is free. A line has at most one pending rewrite.
+   * - A credit arrives in the cycle in which ``wr_valid`` spends one
+     - Both take effect.
+   * - Waiting snoops and a miss want ``sr_`` in the same cycle
+     - The waiting snoop is answered first, and the miss is answered after the walk.
+   * - A counter event and an AHB write that clears the counter reach the core domain in the same cycle
+     - Order free. The counter reads 0 or 1 afterwards.
+
+Same-line rule
+--------------
+
+The scheduler keeps at most one read of a line address from the moment it sends that read to the DRAM until the done
+report of its return. After a report with ``tg_done_changed`` 1, it sends no read of that line until the line's rewrite
+has been presented on ``wr_``, by address or by tag, and it orders any later read of the line after that write in its
+write queue. The testbench asserts that its scheduler model keeps the rule.
+
+
+Resets
+======
+
+While ``rst_core_n`` is low the core ports behave as follows, and the same holds until the logic behind each port has
+left reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 40 34
+
+   * - Ports
+     - During the core reset
+     - After the core reset
+   * - ``rq_ready``, ``sn_ready``
+     - Low from the assertion, without waiting for an edge
+     - Rise once the logic behind them is out of reset. The first rise of ``rq_ready`` marks the credit counter as out
+       of reset.
+   * - ``rsp_valid``, ``sr_valid``, ``wr_valid``, ``tg_valid``, ``tg_done``
+     - Low from the first ``clk_core`` edge after the assertion. A response or snoop response presented in the cycle of
+       the assertion is taken at that edge if its ready is high, and is discarded otherwise. A rewrite, grant or done
+       report presented in that cycle reaches a scheduler that is itself in reset.
+     - Rise with the first new transfer
+   * - ``rr_valid``, ``wc_credit``, ``rq_valid``, ``sn_valid``
+     - Ignored
+     - Returns are valid only for tags granted after the reset. Credits count from the first cycle in which
+       ``rq_ready`` is high.
+   * - ``rsp_ready``, ``sr_ready``
+     - No effect
+     - No effect until a valid is presented
+
+A core reset discards every line, request, snoop and credit in the block. Snoops taken before the reset get no response.
+The scheduler is reset with ``rst_core_n`` and forgets its own reads and writes. After a core reset it waits until it
+has seen ``rq_ready`` high, then sends a credit for every free entry of its write queue, and only then sends requests.
+Credits presented earlier may be lost.
+
+A fabric reset alone leaves the core ports and the core state untouched.
+
+AHB and the resets
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Case
+     - Outcome
+   * - Access started while the fabric side sees the core domain in reset, from the assertion of ``rst_core_n`` until two
+       ``clk_fab`` edges after it rises
+     - ERROR response in two cycles, the first with ``ahb_hreadyout`` low and ``ahb_hresp`` 1, the second with both high.
+       A write has no effect.
+   * - Access crossing when ``rst_core_n`` is asserted
+     - Ended with the same ERROR response. The core registers are reset anyway.
+   * - First access after the fabric side sees the core domain out of reset
+     - OKAY, with the register values after reset.
+   * - ``rst_fab_n`` low
+     - The slave is in reset. From the first ``clk_fab`` edge it drives ``ahb_hreadyout`` high and ``ahb_hresp`` 0, and it
+       takes no access.
+   * - Access crossing when ``rst_fab_n`` is asserted
+     - Abandoned. A register write may or may not take effect, and no access is replayed after the reset.
+   * - Access after ``rst_fab_n`` rises
+     - The fabric starts no access to the block in the first two ``clk_fab`` cycles after the rise, while the slave's reset
+       synchronizer releases. An access from the third cycle on completes normally.
+
+Each reset is held low for at least 16 ``clk_core`` cycles and 8 ``clk_fab`` cycles, with both clocks running. The
+derivation is in *Heron-DIR specification*, section Resets.
+
+
+Obligations of the neighbours
+=============================
+
+The scheduler must keep these rules.
+
+* It takes every ``tg_valid`` and pairs the grants with its requests in request order.
+* It sends the DRAM read of a request with the granted tag and keeps the tag's address until the block grants the tag
+  again.
+* It returns each outstanding tag exactly once, with the address of its read, and never returns a tag that is not
+  outstanding.
+* It keeps the same-line rule, using ``tg_done`` and ``tg_done_changed``.
+* It takes every ``wr_valid`` into its write queue and writes a rewrite by tag to the address it holds for that tag.
+* It returns one credit for each write-queue entry it frees and never has more than 63 credits outstanding at the block.
+* After a core reset it sends credits and requests only after it has seen ``rq_ready`` high.
+
+The mesh and the home agent keep valid and the fields stable on ``sn_`` until the transfer. They must expect no answer
+to snoops taken before a core reset. The fabric starts no AHB access in the first two ``clk_fab`` cycles after
+``rst_fab_n`` rises.
+
+
+Registers
+=========
+
+The registers are 32-bit words on the AHB port. Each access is taken as a 32-bit access to the word that holds its byte
+address, whatever ``ahb_hsize`` says. Every access crosses into ``clk_core`` through the toggle handshake, and
+``ahb_hreadyout`` is low while it crosses. The number of wait states is to be measured. Read values are sampled in the
+core domain while the access crosses.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 20 14 38
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ID
+     - read only
+     - 0x48445231
+     - [31:0] block ID, "HDR1" in ASCII
+   * - 0x004
+     - CONTROL
+     - read and write
+     - 0x00000001
+     - [0] scrub, rewrite a line whose field had a corrected single error. Bits 31 to 1 read 0.
+   * - 0x008
+     - STATUS
+     - read only
+     - 0x00000000
+     - [6:0] CAM entries in use, PENDING and DRAINING. [14:8] snoop-queue words in use, waiting snoops and the tail words
+       of active lists. [21:16] write credits held. [24] a rewrite by tag is pending. Other bits read 0.
+   * - 0x00C
+     - CORRECTED
+     - read, write clears
+     - 0x00000000
+     - [31:0] corrected single errors, saturating
+   * - 0x010
+     - UNCORRECTABLE
+     - read, write clears
+     - 0x00000000
+     - [31:0] double errors, saturating
+   * - 0x014
+     - OVERFLOWS
+     - read, write clears
+     - 0x00000000
+     - [31:0] failed CAM allocations, one per rewrite by tag, saturating
+   * - 0x018
+     - PROTOCOL
+     - read, write clears
+     - 0x00000000
+     - [31:0] protocol errors, saturating. A credit that arrives while 63 are held counts one.
+
+A write of any value clears a counter. A saturating counter stays at 0xFFFFFFFF until it is cleared. Writes to ID and
+STATUS are ignored. Every other offset reads 0, ignores writes and answers OKAY. The registers are in the core domain,
+so a core reset returns them to their reset values and a fabric reset leaves them as they are.
