@@ -1,0 +1,200 @@
+# Heron-DIR build
+
+SHELL := bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+NUM_THREADS ?= 8
+FLOW_HOME ?= /opt/orfs/flow
+SIGNOFF_CONFIG ?= signoff/heron_dir.toml
+
+# Build folders
+# Name build/ by its real path, because the equivalence checker refuses a path through a symbolic link.
+BUILD := $(shell mkdir -p build && cd build && pwd -P)
+RESULTS := $(BUILD)/heron_dir
+LOGS := $(RESULTS)/logs
+KIT_DIR := $(BUILD)/kit/asap7
+export NUM_THREADS FLOW_HOME RESULTS KIT_DIR
+
+include tools/tools.mk
+
+# Stage inputs
+RTL := $(sort $(wildcard rtl/*.sv))
+FUNC_SDC := constraints/heron_dir.func.sdc
+STAGE_SCRIPTS := flow/floorplan.tcl flow/scan.tcl flow/place.tcl flow/cts.tcl flow/route.tcl flow/views.tcl
+LAYOUT_COMMON := $(filter-out $(STAGE_SCRIPTS),$(sort $(wildcard flow/*.tcl))) $(FUNC_SDC) $(LAYOUT_INPUTS)
+STAMP := scripts/stamp.sh
+
+.PHONY: all kit synth floorplan scan place cts route gds views equivalence check-floorplan clock-report scan-shift \
+	reset-check vt-share picture model ci signoff signoff-scripts clean FORCE
+all: gds views
+
+# Run-time copy of the kit without the withdrawn macro
+kit: $(KIT_DIR)/.made
+
+$(BUILD)/kit/kit.hash: FORCE
+	@$(STAMP) $@ scripts/make_kit.sh $(FLOW_HOME)/platforms/asap7
+
+$(KIT_DIR)/.made: $(BUILD)/kit/kit.hash
+	scripts/make_kit.sh $(KIT_DIR)
+	cp $< $@
+
+# Synthesis
+synth: $(RESULTS)/synth.done
+
+$(RESULTS)/synth.hash: $(KIT_DIR)/.made FORCE
+	@$(STAMP) $@ $(RTL) $(FUNC_SDC) $(SYNTHESIS_INPUTS) $(KIT_DIR)/.made
+
+$(RESULTS)/synth.done: $(RESULTS)/synth.hash
+	@mkdir -p $(LOGS)
+	rm -rf $(RESULTS)/synth_rtl
+	mkdir -p $(RESULTS)/synth_rtl
+	cp $(RTL) $(RESULTS)/synth_rtl/
+	@echo "synth: synthesizing heron_dir with $(NUM_THREADS) threads"
+	$(SYNTHESIZE) 2>&1 | tee $(LOGS)/1_synth.log
+	scripts/check_withdrawn.sh $(RESULTS)/1_synth.v
+	scripts/vt_share.sh $(RESULTS)/1_synth.v | tee $(RESULTS)/reports/synth_vt.txt
+	cp $< $@
+
+# Floorplan: outline, macros, pins, taps and power grid
+floorplan: $(RESULTS)/floorplan.done
+
+$(RESULTS)/floorplan.hash: $(RESULTS)/synth.done FORCE
+	@$(STAMP) $@ flow/floorplan.tcl $(LAYOUT_COMMON) $(RESULTS)/1_synth.v $(KIT_DIR)/.made
+
+$(RESULTS)/floorplan.done: $(RESULTS)/floorplan.hash
+	@mkdir -p $(LOGS)
+	STAGE_IN=$(RESULTS)/1_synth.v STAGE_OUT=$(RESULTS)/2_floorplan.odb \
+	    $(LAYOUT) flow/floorplan.tcl 2>&1 | tee $(LOGS)/2_floorplan.log
+	cp $< $@
+
+# Scan flop swap
+scan: $(RESULTS)/scan.done
+
+$(RESULTS)/scan.hash: $(RESULTS)/floorplan.done FORCE
+	@$(STAMP) $@ flow/scan.tcl $(LAYOUT_COMMON) $(RESULTS)/2_floorplan.odb
+
+$(RESULTS)/scan.done: $(RESULTS)/scan.hash
+	STAGE_IN=$(RESULTS)/2_floorplan.odb STAGE_OUT=$(RESULTS)/3_scan.odb \
+	    $(LAYOUT) flow/scan.tcl 2>&1 | tee $(LOGS)/3_scan.log
+	cp $< $@
+
+# Global placement, scan stitching, repair and detailed placement
+place: $(RESULTS)/place.done
+
+$(RESULTS)/place.hash: $(RESULTS)/scan.done FORCE
+	@$(STAMP) $@ flow/place.tcl $(LAYOUT_COMMON) $(RESULTS)/3_scan.odb
+
+$(RESULTS)/place.done: $(RESULTS)/place.hash
+	STAGE_IN=$(RESULTS)/3_scan.odb STAGE_OUT=$(RESULTS)/4_place.odb \
+	    $(LAYOUT) flow/place.tcl 2>&1 | tee $(LOGS)/4_place.log
+	scripts/check_withdrawn.sh $(RESULTS)/4_place.def $(RESULTS)/4_place.v
+	scripts/vt_share.sh $(RESULTS)/4_place.v | tee $(RESULTS)/reports/place_vt.txt
+	cp $< $@
+
+# Clock trees, macro clock pins on the register tree, repair at SS and FF
+cts: $(RESULTS)/cts.done
+
+$(RESULTS)/cts.hash: $(RESULTS)/place.done FORCE
+	@$(STAMP) $@ flow/cts.tcl $(LAYOUT_COMMON) $(RESULTS)/4_place.odb
+
+$(RESULTS)/cts.done: $(RESULTS)/cts.hash
+	STAGE_IN=$(RESULTS)/4_place.odb STAGE_OUT=$(RESULTS)/5_cts.odb \
+	    $(LAYOUT) flow/cts.tcl 2>&1 | tee $(LOGS)/5_cts.log
+	STAGE_IN=$(RESULTS)/5_cts.odb $(LAYOUT) scripts/clock_report.tcl 2>&1 | tee $(LOGS)/5_cts_clocks.log
+	cp $< $@
+
+# Global and detailed routing, antennas, fill
+route: $(RESULTS)/route.done
+
+$(RESULTS)/route.hash: $(RESULTS)/cts.done FORCE
+	@$(STAMP) $@ flow/route.tcl $(LAYOUT_COMMON) $(RESULTS)/5_cts.odb
+
+$(RESULTS)/route.done: $(RESULTS)/route.hash
+	STAGE_IN=$(RESULTS)/5_cts.odb STAGE_OUT=$(RESULTS)/6_final.odb \
+	    $(LAYOUT) flow/route.tcl 2>&1 | tee $(LOGS)/6_route.log
+	scripts/check_withdrawn.sh $(RESULTS)/6_final.def $(RESULTS)/6_final.v
+	scripts/vt_share.sh $(RESULTS)/6_final.v | tee $(RESULTS)/reports/final_vt.txt
+	cp $< $@
+
+# Stream out
+gds: $(RESULTS)/gds.done
+
+$(RESULTS)/gds.hash: $(RESULTS)/route.done FORCE
+	@$(STAMP) $@ scripts/gds_merge.py $(RESULTS)/6_final.def
+
+$(RESULTS)/gds.done: $(RESULTS)/gds.hash
+	python3 scripts/gds_merge.py --kit $(KIT_DIR) --def $(RESULTS)/6_final.def --out $(RESULTS)/6_final.gds \
+	    2>&1 | tee $(LOGS)/6_gds.log
+	scripts/check_withdrawn.sh $(RESULTS)/6_final.gds
+	cp $< $@
+
+# Hand-off views, one corner a session
+views: $(RESULTS)/views.done
+
+$(RESULTS)/views.hash: $(RESULTS)/route.done FORCE
+	@$(STAMP) $@ flow/views.tcl $(LAYOUT_COMMON) $(RESULTS)/6_final.odb
+
+$(RESULTS)/views.done: $(RESULTS)/views.hash $(RESULTS)/gds.done
+	for corner in slow fast; do \
+	    CORNER=$$corner STAGE_IN=$(RESULTS)/6_final.odb STAGE_OUT=$(RESULTS)/views \
+	        $(LAYOUT) flow/views.tcl 2>&1 | tee $(LOGS)/7_views_$$corner.log; \
+	done
+	cp $(RESULTS)/6_final.gds $(RESULTS)/views/heron_dir.gds
+	cp $< $@
+
+# Skew and insertion delay of the routed trees
+clock-report: $(RESULTS)/route.done
+	STAGE_IN=$(RESULTS)/6_final.odb $(LAYOUT) scripts/clock_report.tcl 2>&1 | tee $(LOGS)/6_final_clocks.log
+
+# Placed netlist against the RTL
+equivalence: $(RESULTS)/equivalence.done
+
+$(RESULTS)/equivalence.hash: $(RESULTS)/place.done FORCE
+	@$(STAMP) $@ $(RESULTS)/4_place.v $(RESULTS)/synth_rtl $(EQUIVALENCE_INPUTS) $(RESULTS)/synth.done
+
+$(RESULTS)/equivalence.done: $(RESULTS)/equivalence.hash
+	$(EQUIVALENCE) $(RESULTS)/4_place.v $(RESULTS)/equivalence 2>&1 | tee $(LOGS)/equivalence.log
+	cp $< $@
+
+# Floorplan and scan targets on the placed design
+check-floorplan: $(RESULTS)/place.done
+	$(LAYOUT) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
+
+# Own sign-off scripts on the routed netlist
+scan-shift: $(RESULTS)/route.done
+	scripts/scan_shift.sh $(RESULTS)/6_final.v 2>&1 | tee $(LOGS)/scan_shift.log
+
+reset-check: $(RESULTS)/route.done
+	scripts/reset_xcheck.sh rtl $(RESULTS)/6_final.v 2>&1 | tee $(LOGS)/reset_xcheck.log
+
+vt-share: $(RESULTS)/route.done
+	scripts/vt_share.sh $(RESULTS)/6_final.v
+
+signoff-scripts: scan-shift reset-check vt-share clock-report
+	STAGE_IN=$(RESULTS)/6_final.odb CHECK_PLACED=$(RESULTS)/6_final.def $(LAYOUT) scripts/check_floorplan.tcl \
+	    2>&1 | tee $(LOGS)/check_final.log
+	scripts/check_withdrawn.sh $(RESULTS)/1_synth.v $(RESULTS)/6_final.v $(RESULTS)/6_final.def $(RESULTS)/6_final.gds
+
+# Whole sign-off from a clean checkout: every group in both modes, then the own scripts
+signoff: gds views
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_THREADS)
+	$(MAKE) signoff-scripts
+
+# Layout picture for the README
+picture: $(RESULTS)/place.done
+	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit scripts/picture.tcl 2>&1 | tee $(LOGS)/picture.log
+
+# Protocol models, outside CI
+model:
+	model/murphi/run.sh
+
+# Continuous integration: lock, design, bench, coverage and mutants, then the flow through placement
+ci: kit
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(NUM_THREADS) --out $(BUILD)/signoff/ci_function
+	$(MAKE) synth place check-floorplan equivalence
+	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/4_place.def -j $(NUM_THREADS)
+
+clean:
+	rm -rf $(RESULTS)
