@@ -4,13 +4,15 @@ Heron-DIR design review
 
 The plan of Heron-DIR was reviewed before design work by reviewers who had only the requirements and the plan. They
 worked concrete cases through it step by step and recomputed its budgets, and they reported only faults that they could
-show with a failing case. The plan was then fixed. The fixed plan went through a second review of the same kind, and its
+show with a failing case. The plan was then fixed. The fixed plan went through a second review of the same kind. Its
 five cases led to the same-line rule, the DRAINING entry state and the rules for credits after reset and for lookups
-after an overflow.
+after an overflow. Four of them were fixed, and the fifth was removed by the same-line rule.
 
 Each row gives the failing case, its severity, the fix or the reason for none, and the test or run that covers it. Bench
-runs are named by their plusargs. A serious fault breaks function, throughput or a sign-off target. A lesser fault
-breaks an estimate or a plan that a later step would have found.
+runs are named by their plusargs, and every one of them passes on the RTL. Protocol model runs are named as in *Heron-
+DIR specification*, section Protocol models, where a variant with a rule switched off fails as expected. A serious fault
+breaks function, throughput or a sign-off target. A lesser fault breaks an estimate or a plan that a later step would
+have found.
 
 
 First review
@@ -32,7 +34,9 @@ First review
      - serious
      - The project has its own model of each shape, with a plain write, read-first output and X after a cycle without
        chip enable. Every simulation and the sign-off configuration use it.
-     - ``+test=workload``, which reuses every tag and slot, and ``+test=snoop_collide``, which reuses snoop-queue words
+     - ``+test=workload``, which reuses every tag and slot, and ``+test=snoop_collide``, which reuses snoop-queue words.
+       Copies of the models with the kit's OR-write fail these runs, the 256x64 and 256x32 in ``+test=workload`` and
+       the 128x64 in ``+test=snoop_collide``.
    * - 2
      - A changed return finds the CAM full in cycle 2. Because ``sn_ready`` is registered, snoops taken in the two
        cycles before are looked up afterwards, find neither an entry nor a bypass match, and are answered not waited
@@ -54,14 +58,17 @@ First review
      - serious
      - The walker has priority on the macro and on ``sr_``. ``sn_ready`` is low while a walk runs or ``sr_ready`` is
        low, and the snoops in flight wait in a two-entry skid.
-     - ``+test=snoop_collide`` and ``+test=random``, with ``sr_ready`` toggling
+     - ``+test=snoop_collide`` and ``+test=random`` with seeds 1 and 2, with ``sr_ready`` toggling. The pipeline model
+       checks walker priority. Its variant without the hold during a walk also passes, so the priority alone keeps the
+       order of one line's answers.
    * - 5
      - A grant frees entry E and the walker finds its list empty. A snoop that hit E in the cycle before then writes
        itself into E's tail word after the walk. It is never answered, or it waits on a later line that reuses E.
      - serious
      - The entry is masked from lookups from the grant cycle on. A snoop whose append meets the freed entry goes to the
        walker and is answered as waited. The second review extended this with the DRAINING state (case 3 below).
-     - ``+test=snoop_collide``, with lookups in each cycle around a grant
+     - ``+test=snoop_collide``, with lookups in each cycle around a grant. The pipeline model reaches a snoop appended to
+       a DRAINING entry.
    * - 6
      - After one cycle of ``rsp_ready`` low, a line waits in bank 0. Returns that write bank 0 keep it unreadable, and
        newer returns cannot pass the older line. Responses, grants and returns fall to about half the rate, and rewrites
@@ -82,8 +89,7 @@ First review
        rewrite queue is empty, and the first snoop to A waits forever. After power-on these bits are random.
      - serious
      - The synchronous reset is ORed into every clock gate enable.
-     - ``+test=reset_core``, with a pending line and then a snoop to it, and the four-state check that no control output
-       is unknown after reset
+     - ``+test=reset_core``, with a pending line and then a snoop to it, and the same run in the four-state simulator
    * - 9
      - A core reset alone clears the core end of the AHB toggle handshake. The synchronized request then differs from the
        cleared copy and the last write is done again. A transfer in flight is completed with OKAY during the reset.
@@ -107,7 +113,7 @@ First review
      - The first fix let returns look up the CAM, take a hit's new field and move the entry to the new slot. The second
        review found faults in it (cases 1 and 2 below), and it was replaced by the same-line rule with the ``tg_done``
        report. The return lookup was dropped.
-     - ``+test=same_line``
+     - ``+test=same_line``, and the messages and pipeline models without the same-line rule, which read a stale field
    * - 12
      - South outputs cannot meet 650 ps if the launch clock's full insertion delay counts.
      - lesser
@@ -122,7 +128,8 @@ First review
    * - 14
      - One ``clk_fab`` chain cannot be balanced with sixteen ``clk_core`` chains.
      - lesser
-     - The fabric chain is shorter.
+     - The fabric chain is shorter. The block has 16 ``clk_core`` chains of 782 or 783 flops and one ``clk_fab``
+       chain of 51.
      - The floorplan check of chain count and lengths, and the scan shift simulation
    * - 15
      - The plan put metadata pins on the north edge, but ``rsp_`` carries no metadata.
@@ -132,7 +139,9 @@ First review
    * - 16
      - The columns fix about 210 um of the 260 um width, so much less cell area than planned leaves narrow bands.
      - lesser
-     - The arrangement is redesigned at the first synthesis, and the utilization is never changed.
+     - The arrangement is redesigned at the first synthesis, and the utilization is never changed. The first synthesis
+       left too little width for an east band, so the columns end at the east edge and the fabric logic sits in the
+       south-east corner.
      - The floorplan check of utilization and outline after the first synthesis
    * - 17
      - The credit counter wraps at 64.
@@ -144,12 +153,12 @@ First review
        through a burst.
      - lesser
      - No change. Throughput holds with the tags released at launches. The specification states it.
-     - ``+test=overflow`` and ``+test=workload``
+     - ``+test=overflow``, and ``+test=workload``, in which every tag is granted at least three times
    * - 19
      - Snoops can be held off for a whole burst while overflowed lines wait for credits.
      - lesser
      - No change. This is the cost of a full CAM and depends on the scheduler's credits. The specification states it.
-     - ``+test=overflow``
+     - ``+test=overflow``, with a long burst while credits are withheld
 
 
 Second review
@@ -173,21 +182,24 @@ by the fix of case 1.
      - serious
      - Fixed by the same-line rule. The scheduler keeps one read of a line until its ``tg_done`` report, and after a
        changed report until the line's rewrite is presented.
-     - ``+test=same_line``
+     - ``+test=same_line``, the messages and pipeline models without the same-line rule, and the directed case
+       ``murphi_same_line_read_order``
    * - 2
      - With finding 11's return lookup, a later return of A moves A's entry to a newer slot. The rewrite already in the
        pipeline for the older slot then frees the moved entry, and the newer line is no longer pending.
      - serious
-     - Removed by the same rule. A return can never find its line pending, so the return lookup and the entry move are
-       dropped.
-     - ``+test=same_line``, with the scheduler trying the closest legal sequence
+     - Removed by the same-line rule. A return can never find its line PENDING, so the return lookup and the entry move
+       are dropped. A line can still have one PENDING and one DRAINING entry, and lookups match only the PENDING one.
+     - ``+test=same_line``, with the scheduler trying the closest legal sequence, and the directed case
+       ``murphi_pending_and_draining_same_line``
    * - 3
      - ``sr_ready`` low stalls the walker on entry E's list. E is freed at its grant, allocated again to line B, and B's
        list replaces the one not yet walked, so the waiting snoops of A are never answered.
      - serious
      - Fixed by the DRAINING state. A granted entry leaves the lookups but counts as used until the walker has finished
        its list, and the walker takes DRAINING entries in grant order.
-     - ``+test=snoop_collide``, with grants back to back, ``sr_ready`` low and new changed lines allocating at once
+     - ``+test=snoop_collide``, with grants back to back, ``sr_ready`` low and new changed lines allocating at once, the
+       pipeline model without the DRAINING state, and the directed case ``murphi_entry_reuse_while_walking``
    * - 4
      - The scheduler sends its credits in the first cycles after ``rst_core_n`` rises, while the credit counter is still
        held in reset. The credits are lost, the scheduler believes the block holds them, and no rewrite is ever presented.
@@ -200,4 +212,5 @@ by the fix of case 1.
        The skid then releases, the snoop misses and is answered not waited while A's rewrite by tag is pending.
      - serious
      - Fixed by holding lookups, the skid included, while no entry is free or a rewrite by tag is pending.
-     - ``+test=overflow``, with a snoop held in the skid across an overflow
+     - ``+test=overflow``, with two snoops held in the skid across an overflow, the messages and pipeline models
+       without the lookup hold, and the directed case ``murphi_skid_lookup_after_overflow``

@@ -231,14 +231,14 @@ Write and credit
      - core
      - south
      - 650 ps
-     - Tag of the line. Meaningful only when ``wr_by_tag`` is 1.
+     - Tag of the line when ``wr_by_tag`` is 1, and 0 otherwise
    * - ``wr_addr``
      - out
      - 32
      - core
      - south
      - 650 ps
-     - Line address. Meaningful only when ``wr_by_tag`` is 0.
+     - Line address when ``wr_by_tag`` is 0, and 0 otherwise
    * - ``wr_data``
      - out
      - 512
@@ -310,7 +310,7 @@ Request, grant and done report
      - south
      - 650 ps
      - The block takes a request. Registered, and forced low from the assertion of ``rst_core_n``. Its first rise after
-       a reset also opens the credit counter.
+       a reset also shows that the credit counter is out of reset.
    * - ``tg_valid``
      - out
      - 1
@@ -374,14 +374,14 @@ Control and status
      - fab
      - east
      - 1.0 ns
-     - HADDR, byte address
+     - HADDR, byte address. Only bits 11 to 2 are decoded.
    * - ``ahb_htrans``
      - in
      - 2
      - fab
      - east
      - 1.0 ns
-     - HTRANS
+     - HTRANS. Only bit 1 is read, so NONSEQ and SEQ start a transfer and IDLE and BUSY do not.
    * - ``ahb_hwrite``
      - in
      - 1
@@ -395,14 +395,14 @@ Control and status
      - fab
      - east
      - 1.0 ns
-     - HSIZE. Every size is taken as a 32-bit access.
+     - HSIZE. Not read, and every access is taken as a 32-bit access.
    * - ``ahb_hwdata``
      - in
      - 32
      - fab
      - east
      - 1.0 ns
-     - HWDATA
+     - HWDATA. Only bit 0 is stored, in CONTROL.
    * - ``ahb_hready``
      - in
      - 1
@@ -423,7 +423,7 @@ Control and status
      - fab
      - east
      - 1.0 ns
-     - HREADYOUT, low while an access crosses into the core domain
+     - HREADYOUT, low while an access crosses into the core domain and in the first cycle of an ERROR response
    * - ``ahb_hresp``
      - out
      - 1
@@ -435,8 +435,9 @@ Control and status
 Test, clocks and resets
 -----------------------
 
-In the ``shift`` mode every port has a budget of 4.0 ns on the 10 ns shift clocks. In the ``func`` mode the ports below
-have 500 ps.
+In the ``shift`` mode every port has a budget of 4.0 ns on the 10 ns shift clocks. In the ``func`` mode the test
+ports below have 500 ps. The reset pins carry no input delay, and every path from them is bounded to 1.0 ns, as for
+the clock crossings.
 
 .. list-table::
    :header-rows: 1
@@ -481,9 +482,9 @@ have 500 ps.
      - in
      - 1
      -
-     - long edge
+     - south
      -
-     - Core clock, 1.0 GHz
+     - Core clock, 1.0 GHz, at the middle of the south edge
    * - ``clk_fab``
      - in
      - 1
@@ -495,9 +496,9 @@ have 500 ps.
      - in
      - 1
      - async
-     - long edge
+     - south
      - 1.0 ns bound
-     - Core domain reset, active low, asserted asynchronously
+     - Core domain reset, active low, asserted asynchronously, beside ``clk_core``
    * - ``rst_fab_n``
      - in
      - 1
@@ -526,8 +527,13 @@ Reads, grants and returns
 The scheduler presents a read request with its context. At the edge at which the block takes it, the request is queued
 for a tag. The block grants exactly one tag for each request it takes, in the order it took them, as one ``tg_valid``
 cycle. A grant is made either at the launch of a response, which releases that response's tag, or in a cycle without a
-launch, from the free tags. The number of requests taken before their grants and the latency from request to grant are
-to be added from the RTL. The choice of tag is free, and you must accept any tag value.
+launch, from the free tags. A request taken in cycle 0 is granted on ``tg_`` in cycle 3 at the earliest. The choice of
+tag is free, and you must accept any tag value.
+
+The block holds at most four requests that are taken and not yet granted. ``rq_ready`` is high in a cycle only if a
+request taken in it still fits, counting the requests queued, the one in the input register and one more taken while
+``rq_ready`` is high, less a grant made in the same cycle. The scheduler can therefore keep ``rq_valid`` high and rely
+on ``rq_ready`` alone.
 
 A tag is outstanding from its grant until its return. The block never grants an outstanding tag. A tag is granted again
 at the earliest in the cycle in which the done report of its return is presented. A tag whose changed line overflowed
@@ -547,27 +553,41 @@ Every return gets exactly one response with its data, the requester and transact
 cycles. The order of responses is free, and a new return can overtake lines that wait for the mesh. With ``rsp_ready``
 high in every cycle the block sustains one response per cycle.
 
+A line that could not be launched when it returned waits for the mesh in its slot. It is launched only in a cycle L
+such that no return was presented in cycle L-2, and it is presented in cycle L+2. Its wait is therefore bounded by the
+tags that the waiting lines hold, not by a count of cycles. The testbench saw waits of about 3,100 cycles after a stall
+of the mesh.
+
 Rewrites and credits
 --------------------
 
-Every changed line gets exactly one rewrite. A rewrite is presented as one ``wr_valid`` cycle, only while the block
-holds a credit, and it spends that credit. The scheduler takes every rewrite into its write queue. A rewrite by address
+Every changed line gets exactly one rewrite. A rewrite is presented as one ``wr_valid`` cycle and spends one credit,
+so the block never presents more rewrites than it has received credits. The scheduler takes every rewrite into its
+write queue. A rewrite by address
 (``wr_by_tag`` 0) names its line on ``wr_addr``. A rewrite by tag (``wr_by_tag`` 1) names it on ``wr_tag``, and the
 scheduler writes the address that it holds for that tag, which it keeps until the tag is granted again. When a rewrite
 waits and the block holds no credit, ``wr_valid`` follows a credit in cycle 4, within the bound of 5 cycles when nothing
 contends.
 
-``wc_credit`` gives one credit in each cycle in which it is high. The block holds up to 63 credits. A credit that
-arrives while 63 are held is lost and counted in PROTOCOL. A credit and a rewrite in the same cycle both take effect.
+``wc_credit`` gives one credit in each cycle in which it is high. The block counts a credit from the cycle after its
+pin cycle and spends it when it starts the rewrite's bank read, three cycles before ``wr_valid``. STATUS bits 21 to 16
+show the counter, which therefore leaves out a credit of the last cycle and already leaves out the credits of rewrites
+on their way to ``wr_``. The block holds up to 63 credits. A credit that arrives while 63 are held and no rewrite starts
+is lost and counted in PROTOCOL. A credit and the start of a rewrite in the same cycle both take effect.
 
 Snoops
 ------
 
 The block takes a snoop at an edge at which ``sn_valid`` and ``sn_ready`` are high, and answers every snoop exactly once
 with its ID on ``sr_id``. The outcome is decided when the snoop is looked up in the CAM. When nothing holds, the lookup
-is in cycle 1. The lookup stage holds while no CAM entry is free or a rewrite by tag is pending. Snoops already taken
-when ``sn_ready`` falls for a walk or for ``sr_ready`` wait in the two-entry skid before their lookup. In these cases the
-lookup comes later than cycle 1.
+is in cycle 1. The lookup holds while the snoop ahead of it cannot move on, while no CAM entry is free, while a rewrite
+by tag is pending, while ``sr_ready`` is low and while the release walker is busy. Snoops taken before ``sn_ready``
+falls wait in the two-entry skid before their lookup, and in these cases the lookup comes later than cycle 1.
+
+``sn_ready`` is registered, so it falls one cycle after its cause. It is low in cycle t+1 when, in cycle t, fewer than
+three CAM entries are left free after that cycle's allocation, a rewrite by tag is pending, the free snoop-queue words
+are short, the walker is busy or ``sr_ready`` is low. A snoop can therefore be taken in a cycle in which ``sr_ready`` is
+low. *Heron-DIR specification*, section Snoop side, gives each condition exactly.
 
 * A lookup that finds no pending rewrite of the line is a miss, answered with ``sr_waited`` 0. When nothing contends,
   the answer is presented in cycle 3.
@@ -575,8 +595,10 @@ lookup comes later than cycle 1.
   after the line's ``wr_valid`` has been presented.
 
 Misses are answered in the order in which the snoops were taken. The waiting snoops of one line are answered in the
-order in which they were taken, at one per cycle as ``sr_ready`` allows. The answers to waiting snoops have priority
-over misses on ``sr_``. Any other order between answers is free.
+order in which they were taken, at one per cycle as ``sr_ready`` allows. With ``sr_ready`` high, the first of them is
+presented in cycle G+4, where G is the cycle of the line's ``wr_valid``, and a line without waiting snoops frees its
+entry for a new allocation from G+2. The answers to waiting snoops have priority over misses on ``sr_``. Lines are
+answered in the order of their grants. Any other order between answers is free.
 
 
 Where requests meet
@@ -602,14 +624,18 @@ which the line's ``wr_valid`` is presented. The pin cycles in parentheses hold w
      - Hit. Its append meets the entry as it leaves the lookups, so the snoop is handed to the walker and answered with
        ``sr_waited`` 1 after G.
    * - Snoop looked up in the grant cycle or later, L >= G
-     - The entry is masked from G on, so the lookup misses and the snoop is answered with ``sr_waited`` 0.
+     - The entry is masked from G on, so the lookup misses and the snoop is answered with ``sr_waited`` 0, unless a
+       later changed return of the line has allocated a new entry.
+   * - Changed return of a line whose earlier entry is still DRAINING
+     - The line gets a second entry, which is PENDING. Lookups match only the PENDING entry, and a hit waits for the new
+       rewrite. The snoops of the old entry are all answered before any snoop of the new one.
    * - Changed return that finds no free CAM entry
      - The line is rewritten by tag. No snoop is looked up from the cycle of the failed allocation until every rewrite by
        tag has been presented, and ``sn_ready`` stays low. The held snoops are then looked up and answered by the rules
        above, so none of them sees the line as free while its rewrite is pending.
    * - Two returns of one line, the second before the first's done report, or before the first's rewrite is presented
      - Prevented by the same-line rule below. The block does not check the rule. A second return of a line whose rewrite
-       is pending would decode the stale field, could overwrite the first update and could give the line two CAM
+       is pending would decode the stale field, could overwrite the first update and could give the line two PENDING
        entries. Its outcome is undefined.
    * - A return writes a bank that a waiting response or a rewrite must read in the same cycle
      - The return writes. The read uses the other bank or waits at least one cycle. The order between a waiting response
@@ -621,12 +647,12 @@ which the line's ``wr_valid`` is presented. The pin cycles in parentheses hold w
    * - Several rewrites wait for credits
      - Rewrites by address are presented in the order of their allocations. The order of rewrites by tag, and between the
        two kinds, is free. A line has at most one pending rewrite.
-   * - A credit arrives in the cycle in which ``wr_valid`` spends one
+   * - A credit arrives in the cycle in which a rewrite starts and spends one
      - Both take effect.
    * - Waiting snoops and a miss want ``sr_`` in the same cycle
      - The waiting snoop is answered first, and the miss is answered after the walk.
    * - A counter event and an AHB write that clears the counter reach the core domain in the same cycle
-     - Order free. The counter reads 0 or 1 afterwards.
+     - The counter reads 1 afterwards.
 
 Same-line rule
 --------------
@@ -652,8 +678,8 @@ left reset.
      - After the core reset
    * - ``rq_ready``, ``sn_ready``
      - Low from the assertion, without waiting for an edge
-     - Rise once the logic behind them is out of reset. The first rise of ``rq_ready`` marks the credit counter as out
-       of reset.
+     - Rise at the earliest in the second cycle after the synchronized core reset ends, which is two ``clk_core``
+       edges after ``rst_core_n`` rises. The first rise of ``rq_ready`` shows that the credit counter is out of reset.
    * - ``rsp_valid``, ``sr_valid``, ``wr_valid``, ``tg_valid``, ``tg_done``
      - Low from the first ``clk_core`` edge after the assertion. A response or snoop response presented in the cycle of
        the assertion is taken at that edge if its ready is high, and is discarded otherwise. A rewrite, grant or done
@@ -683,22 +709,23 @@ AHB and the resets
 
    * - Case
      - Outcome
-   * - Access started while the fabric side sees the core domain in reset, from the assertion of ``rst_core_n`` until two
-       ``clk_fab`` edges after it rises
+   * - Access whose address phase is taken while the fabric side sees the core domain in reset, from the assertion of
+       ``rst_core_n`` until two ``clk_fab`` edges after it rises
      - ERROR response in two cycles, the first with ``ahb_hreadyout`` low and ``ahb_hresp`` 1, the second with both high.
        A write has no effect.
-   * - Access crossing when ``rst_core_n`` is asserted
+   * - Access still waiting for the core domain when the fabric side sees the core reset
      - Ended with the same ERROR response. The core registers are reset anyway.
    * - First access after the fabric side sees the core domain out of reset
      - OKAY, with the register values after reset.
    * - ``rst_fab_n`` low
-     - The slave is in reset. From the first ``clk_fab`` edge it drives ``ahb_hreadyout`` high and ``ahb_hresp`` 0, and it
-       takes no access.
+     - The slave is in reset. From the first ``clk_fab`` edge it drives ``ahb_hreadyout`` high and ``ahb_hresp`` 0, and
+       it takes no access.
    * - Access crossing when ``rst_fab_n`` is asserted
      - Abandoned. A register write may or may not take effect, and no access is replayed after the reset.
    * - Access after ``rst_fab_n`` rises
-     - The fabric starts no access to the block in the first two ``clk_fab`` cycles after the rise, while the slave's reset
-       synchronizer releases. An access from the third cycle on completes normally.
+     - The fabric domain's reset ends two ``clk_fab`` cycles after the rise, when the slave's reset synchronizer has
+       released. The fabric starts no access before then. An access in the first cycle after that, and in any later
+       cycle, completes normally.
 
 Each reset is held low for at least 16 ``clk_core`` cycles and 8 ``clk_fab`` cycles, with both clocks running. The
 derivation is in *Heron-DIR specification*, section Resets.
@@ -720,17 +747,53 @@ The scheduler must keep these rules.
 * After a core reset it sends credits and requests only after it has seen ``rq_ready`` high.
 
 The mesh and the home agent keep valid and the fields stable on ``sn_`` until the transfer. They must expect no answer
-to snoops taken before a core reset. The fabric starts no AHB access in the first two ``clk_fab`` cycles after
-``rst_fab_n`` rises.
+to snoops taken before a core reset. The fabric starts no AHB access until two ``clk_fab`` cycles after ``rst_fab_n``
+rises, which is when the fabric domain's reset ends.
 
 
 Registers
 =========
 
 The registers are 32-bit words on the AHB port. Each access is taken as a 32-bit access to the word that holds its byte
-address, whatever ``ahb_hsize`` says. Every access crosses into ``clk_core`` through the toggle handshake, and
-``ahb_hreadyout`` is low while it crosses. The number of wait states is to be measured. Read values are sampled in the
-core domain while the access crosses.
+address. Only ``ahb_haddr`` bits 11 to 2 are decoded and only ``ahb_hwdata`` bit 0 is stored. ``ahb_hsize``,
+``ahb_htrans`` bit 0, ``ahb_haddr`` bits 1 and 0 and ``ahb_hwdata`` bits 31 to 1 are not read.
+
+Access sequence
+---------------
+
+A transfer is taken in its address phase when ``ahb_hsel``, ``ahb_htrans`` bit 1 and ``ahb_hready`` are high. Every
+access then crosses into ``clk_core`` through the toggle handshake. A is the ``clk_fab`` cycle of the address phase.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Cycle
+     - Work
+   * - A
+     - The address phase is taken. The word offset and ``ahb_hwrite`` are registered.
+   * - A+1
+     - First data cycle, with ``ahb_hreadyout`` low. ``ahb_hwdata`` bit 0 is registered and the request toggle flips.
+   * - Wait cycles
+     - The request toggle passes two ``clk_core`` flops. In the cycle in which the core end sees it differ from the
+       acknowledge toggle, the core end applies a write, captures the read data and flips the acknowledge toggle. That
+       toggle passes two ``clk_fab`` flops. When the fabric end sees it equal to its request toggle, it loads
+       ``ahb_hrdata``.
+   * - Last
+     - ``ahb_hreadyout`` is high with ``ahb_hresp`` 0 (OKAY), and ``ahb_hrdata`` holds the read value. The next address
+       phase can be taken in this cycle.
+
+At the nominal clocks ``ahb_hreadyout`` is low for about five ``clk_fab`` cycles, the first data cycle included. The
+count can differ by one, because the clocks are asynchronous. Read values are sampled in the core domain while the
+access crosses, and a write takes effect in the core domain before the access ends.
+
+An ERROR response takes two cycles, the first with ``ahb_hreadyout`` low and ``ahb_hresp`` 1, the second with both
+high. It is given to an access whose address phase is taken while the fabric side sees the core domain in reset, and
+to an access still waiting for the core domain when that reset appears. A write answered with ERROR has no effect. The
+address phase of the next transfer can be taken in the second cycle.
+
+Register map
+------------
 
 .. list-table::
    :header-rows: 1
@@ -755,13 +818,16 @@ core domain while the access crosses.
      - STATUS
      - read only
      - 0x00000000
-     - [6:0] CAM entries in use, PENDING and DRAINING. [14:8] snoop-queue words in use, waiting snoops and the tail words
-       of active lists. [21:16] write credits held. [24] a rewrite by tag is pending. Other bits read 0.
+     - [6:0] CAM entries in use, PENDING and DRAINING. [14:8] waiting snoops, at most 128 minus ``PENDING_ENTRIES``,
+       which is 72. The tail words reserved for the lists are not counted. [21:16] write credits held, without a credit
+       still in the credit input register. [24] a rewrite by tag is pending, from the cycle after the failed allocation
+       until the cycle after the last rewrite by tag is presented. Other bits read 0.
    * - 0x00C
      - CORRECTED
      - read, write clears
      - 0x00000000
-     - [31:0] corrected single errors, saturating
+     - [31:0] corrected single errors, saturating. Every single error counts, bit 15 alone included, whatever
+       CONTROL.scrub is.
    * - 0x010
      - UNCORRECTABLE
      - read, write clears
@@ -778,6 +844,7 @@ core domain while the access crosses.
      - 0x00000000
      - [31:0] protocol errors, saturating. A credit that arrives while 63 are held counts one.
 
-A write of any value clears a counter. A saturating counter stays at 0xFFFFFFFF until it is cleared. Writes to ID and
-STATUS are ignored. Every other offset reads 0, ignores writes and answers OKAY. The registers are in the core domain,
-so a core reset returns them to their reset values and a fabric reset leaves them as they are.
+A write of any value clears a counter. An event in the clearing cycle leaves the counter at 1. A saturating counter
+stays at 0xFFFFFFFF until it is cleared. Writes to ID and STATUS are ignored. Every other offset reads 0, ignores writes
+and answers OKAY. The registers are in the core domain, so a core reset returns them to their reset values and a fabric
+reset leaves them as they are.

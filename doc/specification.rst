@@ -9,13 +9,14 @@ field, compares it with the requester, sends the data to the mesh and, if the di
 until the channel scheduler accepts a full-line rewrite with the new field. A home-agent snoop to a line whose rewrite
 is still pending waits until that write is granted.
 
-The block is one flat level, ``heron_dir``, built on ASAP7 with a 1.0 GHz core clock. It has about 50,000 standard cells
-and 20 SRAM macros. Read returns arrive out of order at up to one per cycle, each with 512 data bits, 64 metadata bits
-and an 8-bit read tag, and the block sustains one line per cycle. That is 64 GB/s, above the 51.2 GB/s peak of a
+The block is one flat level, ``heron_dir``, built on ASAP7 with a 1.0 GHz core clock. It has about 46,000 synthesized
+cells and 20 SRAM macros. Read returns arrive out of order at up to one per cycle, each with 512 data bits, 64 metadata
+bits and an 8-bit read tag, and the block sustains one line per cycle. That is 64 GB/s, above the 51.2 GB/s peak of a
 DDR5-6400 channel.
 
 You will find every port, handshake and register in *Heron-DIR interface*. This document explains how the block works,
-how it is laid out and where its sizes come from. Figures that still have to be measured are marked as such.
+how it is laid out and where its sizes come from. Figures that rest on the typical-only timing model of the SRAM macros
+are marked as estimates.
 
 
 Units
@@ -23,15 +24,16 @@ Units
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 16 66
+   :widths: 18 22 60
 
    * - Unit
      - Module
      - Function
    * - Intake
      - ``intake``
-     - Owns the 256 read tags. Accepts read requests from the scheduler, writes their context into the read-context
-       macro and grants tags. A register table keeps the requester, opcode and buffer bank of each tag.
+     - Owns the 256 read tags. Queues read requests from the scheduler, writes their context into the read-context
+       macro, grants tags and reports every return. A register table keeps the requester, opcode and buffer bank of
+       each tag.
    * - Directory check
      - ``dir_check``
      - Decodes and corrects the directory field, computes the next field from the requester and opcode, encodes its check
@@ -42,24 +44,26 @@ Units
        access per cycle.
    * - Pending-line CAM
      - ``pending_cam``
-     - ``PENDING_ENTRIES`` entries of changed-line address, slot and snoop-list pointers. A snoop is looked up and an
-       entry allocated in one cycle.
+     - ``PENDING_ENTRIES`` entries of changed-line address, slot, snoop-list head and tail, and state. A snoop is looked
+       up and an entry allocated in one cycle.
    * - Snoop queue
      - ``snoop_queue``
-     - Keeps the waiting snoops of each pending line as a linked list in the 128x64 macro, with a free list and a release
-       walker. It owns the snoop input and the snoop response output.
+     - Owns the snoop input and the snoop response output. Keeps the waiting snoops of each pending line as a linked
+       list in the 128x64 macro, with a free-word pool and a release walker, and contains the CAM.
    * - Mesh port
      - ``mesh_port``
-     - Response output with a bypass and a skid buffer on valid/ready.
+     - Response output register with a bypass and a two-entry skid on valid/ready.
    * - Write port
      - ``write_port``
-     - Write credit counter, rewrite queue and write request output.
+     - Write credit counter, rewrite arbiter and write request output.
    * - Control and status
-     - ``ahb_regs``
-     - 32-bit AHB-Lite slave on the fabric clock, with a handshake into the core domain.
+     - ``ahb_regs``, ``control_regs``, ``event_counter``
+     - 32-bit AHB-Lite slave on the fabric clock, with a toggle handshake into the core domain, where the registers and
+       counters are kept.
 
 SRAMs, clock gates, synchronizers and reset synchronizers sit behind the wrappers ``sram_256x64``, ``sram_256x32``,
-``sram_128x64``, ``clock_gate``, ``sync_2ff`` and ``reset_sync``. The top module is ``heron_dir``.
+``sram_128x64``, ``clock_gate``, ``sync_2ff`` and ``reset_sync``. The top module is ``heron_dir``, and its parameter
+``PENDING_ENTRIES`` is 56.
 
 
 Memories
@@ -84,23 +88,55 @@ therefore rebanked into sixteen 256x64 macros, two banks deep and eight slices w
    * - Line metadata
      - ``fakeram_256x64``
      - 2
-     - One per bank, at the same word as the slot's data. Instances ``u_line_buffer.u_meta_b{B}.u_ram``.
+     - One per bank, at the same word as the slot's data. Bits 15 to 0 hold the new codeword of a changed line.
+       Instances ``u_line_buffer.u_meta_b{B}.u_ram``.
    * - Read context
      - ``fakeram7_256x32``
      - 1
-     - Word ``tag`` holds the requester (2 bits), opcode (3), transaction ID (12) and a parity bit. The other bits are
-       zero. Instance ``u_intake.u_context.u_ram``.
+     - Word ``tag`` holds the context of the tag's request. Instance ``u_intake.u_context.u_ram``.
    * - Snoop queue
      - ``fakeram7_128x64``
      - 1
-     - One word per waiting snoop, with the snoop ID (8 bits), the next pointer (7) and a valid bit. Instance
-       ``u_snoop_queue.u_list.u_ram``.
+     - One word per waiting snoop or list tail. Instance ``u_snoop_queue.u_list.u_ram``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 18 56
+
+   * - Word
+     - Bits
+     - Content
+   * - Read context
+     - [1:0]
+     - Requester
+   * -
+     - [4:2]
+     - Opcode
+   * -
+     - [16:5]
+     - Transaction ID
+   * -
+     - [31:17]
+     - Zero
+   * - Snoop queue
+     - [7:0]
+     - Snoop ID
+   * -
+     - [14:8]
+     - Word of the next snoop in the list, or the list's tail word
+   * -
+     - [15]
+     - Valid, 1 in every written word
+   * -
+     - [63:16]
+     - Zero
 
 Every macro is single-port and takes one access per cycle. Read data appears on ``rd_out`` after the clock edge that
 registered the chip enable and address. A write is a plain write and returns the old word on ``rd_out`` (read-first),
 and a cycle without chip enable leaves ``rd_out`` unknown. The kit's behavioural models OR each write into the old word,
 and the 128x64 shape has only a stub. The project therefore keeps its own model of each shape in ``tb/sram/``, and every
-simulation and the sign-off configuration use these models.
+simulation and the sign-off configuration use these models. The kit gives the macros a typical timing view only, so
+the constraints derate their delays by 10% at every corner.
 
 The withdrawn ``fakeram_256x128`` must not appear in any netlist or GDS. The build makes a run-time copy of the ASAP7
 platform outside the checkout with that macro's views removed, and every step reads the copy.
@@ -318,21 +354,24 @@ A rewrite carries the returned 512 data bits unchanged. Its metadata is the retu
 by the codeword of the next field.
 
 
+
 Pipelines
 =========
 
 Every input is registered at the pin's edge, and every output leaves a register at the edge. The exception is
-``rsp_ready`` and ``sr_ready``, which drive the enables of their output stages directly, because a registered ready
-would halve the response rate. They have 570 ps at the slow corner (1000 ps less 400 ps outside and 30 ps of setup
-uncertainty) to reach about 530 enables.
+``rsp_ready`` and ``sr_ready``, which act on their output stages in the same cycle, because a registered ready would
+halve the response rate. ``rsp_ready`` reaches the 527 bits of the response register only through the enables of its
+nine clock gates and the ``rsp_valid`` register. Both ready inputs have 570 ps at the slow corner (1000 ps less 400 ps
+outside and 30 ps of setup uncertainty).
 
 In the tables, cycle 0 is the cycle in which a transfer is presented at the pins, and the input registers capture it at
-the edge that ends cycle 0. Each row gives the work done in that cycle.
+the edge that ends cycle 0. Each row gives the work done in that cycle, and a register loaded in a row holds its value
+in the next one.
 
 Return to response
 ------------------
 
-This path is taken when ``rsp_ready`` is high and the output stage is free, whether or not older lines wait.
+This path is taken when the output stage has room, whether or not older lines wait.
 
 .. list-table::
    :header-rows: 1
@@ -343,16 +382,48 @@ This path is taken when ``rsp_ready`` is high and the output stage is free, whet
    * - 0
      - The return is presented at the west pins.
    * - 1
-     - The west input registers hold the return. The tag table is read by ``rr_tag`` for the requester, opcode and bank.
-       The directory field is decoded and corrected. The data travels east to the slice registers beside each column.
+     - The west input registers hold the return, with the tag also as two one-hot nibbles. The tag table is read for
+       the requester, opcode and bank, together with the slot state of the tag in both banks. The field is decoded and
+       corrected, CONTROL.scrub is sampled, and the next field and the changed decision are registered. The data moves
+       into the slice write registers beside each column.
    * - 2
-     - The next field and the changed decision are made, and a changed line allocates a CAM entry. The slot is written in
-       the tag's bank (eight data macros and the metadata macro). The read-context macro is read at word ``tag`` for the
-       launch, and a staged request's context is written into the same word in the same access.
+     - The slot {bank, tag} is written in the eight data macros and the metadata macro, with the new codeword in
+       metadata bits 15 to 0. A changed line allocates a CAM entry or, with none free, overflows. The line is launched by
+       bypass. The read-context macro is read at word ``tag``, and a re-grant of the tag writes the next request's
+       context in the same access. The grant and the done report are loaded into the south registers.
    * - 3
-     - The context word leaves the macro, and the response is loaded into the north output registers.
+     - ``tg_done`` is presented, with any grant of cycle 2 on ``tg_``. The bypassed data waits in the bypass registers
+       beside the columns and the context word on the macro output. Both enter the response register or the skid.
    * - 4
      - The response is presented on ``rsp_``. The bound is 5.
+
+Waiting line to response
+------------------------
+
+A line that found no room in the output stage waits in its slot. L is the cycle in which it is launched.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Cycle
+     - Work
+   * - L
+     - The slot's bank is read and the read-context macro is read at word ``tag``.
+   * - L+1
+     - The bank mux selects the data, and the line enters the response register or the skid.
+   * - L+2
+     - The response is presented on ``rsp_``.
+
+Output stage
+------------
+
+The output stage is the response register and a two-entry skid behind it. A launch is allowed only while the response
+register, the skid entries and a line launched in the previous cycle hold at most two lines between them, so that the
+stage can always take the line that arrives. An arriving line goes straight into the response register when that
+register is free or taken in the same cycle and the skid is empty. Otherwise it enters a free skid entry. When both
+skid entries are full, the older one leaves first. ``rsp_valid`` changes only in a cycle in which the register is empty
+or ``rsp_ready`` is high.
 
 Credit to write data
 --------------------
@@ -368,19 +439,21 @@ This path is taken when a rewrite waits and the block holds no credit.
    * - 0
      - ``wc_credit`` is presented at the south pin.
    * - 1
-     - The south input register holds the credit. The credit count and the rewrite arbiter choose the rewrite, and the
-       bank read is launched.
+     - The credit input register holds the credit. The rewrite arbiter chooses the rewrite, its bank read is launched,
+       the credit is spent and the slot is freed.
    * - 2
      - The macros are read, the bank mux selects the bank, and the slice read registers under each column are loaded.
    * - 3
      - The data travels to the south output registers.
    * - 4
-     - ``wr_valid`` is presented with the line. The bound is 5.
+     - ``wr_valid`` is presented with the line. A rewrite by address is granted, and its CAM entry leaves the
+       lookups. The bound is 5.
 
-Snoop
------
+A return that writes the chosen bank in cycle 1 delays the read by one cycle, and ``wr_valid`` then follows in cycle
+5.
 
-This path is taken when ``sn_ready`` is high and the lookup stage does not hold.
+Request to grant
+----------------
 
 .. list-table::
    :header-rows: 1
@@ -389,40 +462,101 @@ This path is taken when ``sn_ready`` is high and the lookup stage does not hold.
    * - Cycle
      - Work
    * - 0
-     - The snoop is presented at the north pins.
+     - The request is presented and taken while ``rq_ready`` is high.
    * - 1
-     - The north input registers hold the snoop. It is looked up against every PENDING entry and, through a bypass
-       comparator, against the entry allocated in the same cycle.
+     - The request input register holds it, and it is written into the request queue.
    * - 2
-     - A miss loads the ``sr_`` output stage. A hit appends the snoop to the entry's list with one write.
+     - At the head of the queue, the request can be granted at a launch or from a free tag. Its context is written into
+       the read-context macro in the same cycle.
+   * - 3
+     - The grant is presented on ``tg_``.
+
+The request queue holds four requests. ``rq_ready`` is registered, and it is high only if a request taken in that
+cycle will still fit. In each cycle the queued requests, plus the one in the input register, plus one more if
+``rq_ready`` is high, less one if a grant is made, must come to at most three for ``rq_ready`` to be high in the next
+cycle. ``rq_ready`` is ANDed with the ``rst_core_n`` pin.
+
+Snoop
+-----
+
+This path is taken when the lookup stage does not hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Cycle
+     - Work
+   * - 0
+     - The snoop is presented at the north pins and taken while ``sn_ready`` is high.
+   * - 1
+     - The lookup register holds the snoop. It is looked up against every PENDING entry not granted in cycle 1 and,
+       through a bypass comparator, against the entry allocated in cycle 1.
+   * - 2
+     - In the append stage a miss loads the ``sr_`` output register. A hit on an entry that is still PENDING and not
+       granted in cycle 2 writes one macro word, and the entry's tail moves to a spare word. A hit on an entry granted
+       in cycle 2 or earlier is handed to the release walker.
    * - 3
      - A miss is presented on ``sr_`` with ``sr_waited`` low.
 
-A snoop that waited is answered by the release walker after its line's write is granted. The walker answers the snoops
-of one line in arrival order at one per cycle. The cycle of the first answer after the grant is to be added from the
-RTL.
+Release walker
+--------------
+
+G is the cycle in which a line's ``wr_valid`` is presented by address. The walker takes the entries in allocation
+order, which is also the order of their grants.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Cycle
+     - Work
+   * - G
+     - The entry is masked from lookups. It becomes DRAINING in the next cycle.
+   * - G+1
+     - An entry with an empty list is released and is FREE from G+2. A snoop handed over from the append stage to an
+       empty list is loaded into the ``sr_`` register. Otherwise the walker loads the list's head and tail words.
+   * - G+2
+     - The first list word is read. A handed-over snoop of an empty list is presented.
+   * - G+3
+     - The first word leaves the macro and its answer is loaded, and the next word is read.
+   * - G+4
+     - The first answer is presented with ``sr_waited`` high. The answers follow one per cycle while ``sr_ready`` is
+       high.
+   * - G+3+k
+     - For a list of k snoops, the walker releases the entry. A snoop handed over to this entry is answered next.
+   * - G+4+k
+     - The entry is FREE.
+
+The walker has priority on the 128x64 macro and on the ``sr_`` output. While ``sr_ready`` is low, up to two walker
+answers wait behind the output register, and the walker reads a word only when that buffer has room for its answer.
 
 Figures the testbench reports
 -----------------------------
 
-The workload run of the testbench prints three figures that the sign-off limits hold as goals.
+The workload run of the testbench prints three figures that the sign-off limits hold as goals. The table gives the
+figures of the RTL simulation.
 
 .. list-table::
    :header-rows: 1
-   :widths: 42 38 20
+   :widths: 34 36 14 16
 
    * - Line printed
      - Meaning
      - Goal
+     - Measured
    * - ``FIGURE lines_per_kcycle N``
      - Responses per 1,000 cycles in the steady-state window
      - at least 1000
+     - 1000
    * - ``FIGURE return_to_response_cycles N``
      - Worst uncontended return to response, from cycle 0
      - at most 5
+     - 4
    * - ``FIGURE credit_to_write_cycles N``
      - Worst uncontended credit to ``wr_valid``, from cycle 0
      - at most 5
+     - 4
 
 
 Flow control and capacity
@@ -436,111 +570,194 @@ Read context and tags
 
 A tag's context stays in the read-context macro from the grant until the tag's response is launched, so no per-line
 context is held anywhere else. Each cycle does one of two things with the macro. At a response launch it reads word T
-and, if a request is staged and T can be released, writes that request's context into the same word in the same access
-and grants T again. The read-first macro makes this one access. In a cycle without a launch it writes a staged request
-into a free tag. Sustained traffic at one line per cycle therefore costs one access per cycle.
+and, if a request is queued and T can be granted again, writes that request's context into the same word in the same
+access. The read-first macro makes this one access. In a cycle without a launch it writes a queued request into a
+free tag. Sustained traffic at one line per cycle therefore costs one access per cycle.
 
 The directory check needs the requester and opcode in cycle 1, while the macro's one port is kept for the launch. These
 five bits and the slot's bank are therefore also kept in a 256-entry register table.
 
-A tag that a rewrite by tag keeps live (see Overflow) is released when that rewrite is granted. Such a tag can only be
-granted in a cycle without a launch, so it stays idle through a burst of launches. Throughput does not suffer, because
-the tags released at launches carry the traffic.
+Tag choice
+----------
+
+At a launch with a request queued, the launched tag is granted again. Its new bank is the other bank if that slot is
+free. Otherwise it is the same bank, if that slot is free once the line has left, which holds for an unchanged line and
+for a waiting line whose rewrite data has already been read. A tag whose line overflowed the CAM is not granted at its
+launch.
+
+In a cycle without a launch, the head request gets the free-tag candidate. That is the lowest-numbered tag that is not
+outstanding, not held for a rewrite by tag, and has at least one free slot. The candidate is registered and kept until
+it is used, and the next pick skips the tag just granted. When both slots of the candidate are free, its bank comes
+from a toggle that flips at every such grant.
+
+A tag held for a rewrite by tag is released in the cycle its rewrite is presented. It can then be granted only from
+the free-tag candidate, in a cycle without a launch, so it stays idle through a burst of launches. Throughput does not
+suffer, because the tags released at launches carry the traffic.
 
 Slots and banks
 ---------------
 
-Each tag has two slots, one in each bank. A tag is granted only when one of its two slots is free, and the grant fixes
-the bank of the line that returns with it. A return always writes its bank in cycle 2 and never waits, since returns
-cannot be stalled. A read for a waiting response or for a rewrite uses a bank that no return writes in that cycle, or
-waits one cycle. Where both slots of a tag are free, successive grants alternate banks.
+Each tag has two slots, one in each bank, and the grant fixes the bank of the line that returns with it. A slot is
+marked in use for a rewrite in cycle 2 of a changed line and freed when the rewrite read of its data is launched. The
+slot of a line waiting for the mesh is protected by its tag, which stays outstanding until the launch.
 
-A slot is freed when its response has been launched and, for a changed line, when its data has been read for the
-rewrite.
+Each bank takes one access per cycle, given in this order.
 
-Response order
---------------
+#. The return in its cycle 2 always writes its bank, since returns cannot be stalled.
+#. Then one rewrite read, on a bank that no return writes in that cycle. Rewrites by tag go first, bank 0's candidate
+   before bank 1's, and then the oldest rewrite by address. A rewrite read needs a credit, held or in the credit input
+   register.
+#. Then one waiting-line read, only in a cycle with no return in its cycle 2 and with room in the output stage. It is
+   bank 0's candidate unless bank 0 has the rewrite read, and then bank 1's.
 
-Response order to the mesh is free. A new return is launched by bypass whenever the output stage is free, even while
-older lines wait. A waiting line is read in a cycle with no bypass and no write to its bank. This keeps one line per
-cycle after a mesh stall, and the backlog drains when returns pause.
+Waiting lines
+-------------
+
+Response order to the mesh is free. A new return is launched by bypass whenever the output stage has room, even while
+older lines wait. Each bank keeps one waiting-line candidate and picks the next round robin, the next waiting tag above
+the previous candidate, wrapping at 255. After a launch the next candidate is picked in the following cycle, so a bank
+launches waiting lines at most every other cycle, and the two banks interleave.
+
+A waiting line leaves only in a cycle with no return, so its wait is bounded by the tags it holds and not by a count of
+cycles. While lines wait they hold their tags, and the scheduler's returns must fall once the free tags run out. The
+``mesh_stall`` run of the testbench saw waits of about 3,100 cycles after a stall of the mesh.
 
 Buffer capacity
 ---------------
 
-Lines waiting for the mesh are at most the 256 live tags. A changed line whose response has gone holds a CAM entry until
-its data is read for the rewrite. The buffer therefore never holds more than 256 plus ``PENDING_ENTRIES`` lines, which
-is 304 of its 512 slots at the default of 48.
+Lines waiting for the mesh are at most the 256 live tags. A changed line whose response has gone holds its slot until
+its data is read for the rewrite, and holds a CAM entry or a by-tag queue place. The buffer never holds more than 256
+plus ``PENDING_ENTRIES`` lines, which is 312 of its 512 slots.
 
 Overflow
 --------
 
-A changed line that finds no free CAM entry keeps its tag live and is queued for a rewrite by tag (``wr_by_tag``), and
-its response is launched as usual. OVERFLOWS counts one. No snoop may be in its lookup stage in or after the cycle in
-which an allocation fails, or it would miss the line. Two rules ensure this.
+A changed line that finds no free CAM entry keeps its tag held and is queued for a rewrite by tag (``wr_by_tag``), and
+its response is launched as usual. OVERFLOWS counts one. ``cam_has_free`` is registered, so an allocation in cycle t
+that takes the last free entry makes it low in t+1. The by-tag pending flag (STATUS bit 24) is high from the cycle after
+a failed allocation until the cycle after the last rewrite by tag is presented.
+
+No snoop may be looked up in or after the cycle in which an allocation fails, until the line's rewrite by tag has been
+presented, or it would miss the line. Two rules ensure this.
 
 * ``sn_ready`` is low while fewer than three entries are free, because the count falls by at most one per cycle and two
   snoops can already be in flight.
-* The lookup stage, including its skid, holds while no entry is free or any rewrite by tag is pending.
+* The lookup stage, with its skid, holds while no entry is free or a rewrite by tag is pending.
 
 A snoop can therefore wait for as long as rewrites by tag wait for credits, which during a long burst depends on the
-scheduler. This is the cost of a full CAM, and throughput of lines is not affected.
-
-Snoop queue
------------
-
-Each list keeps a pre-allocated empty tail word, so an append is one write. One word is reserved for every CAM entry.
-The block holds ``sn_ready`` low while the free words are no more than the unallocated entries plus the snoops in
-flight. Waiting snoops are thus at most 128 minus ``PENDING_ENTRIES``, which is 80 at the default.
-
-The release walker has priority on the 128x64 macro and on the ``sr_`` output. ``sn_ready`` is low while a walk runs or
-``sr_ready`` is low, and the snoops already in flight wait in a two-entry skid at the lookup stage. The walker takes the
-granted entries in grant order.
-
-``sn_ready`` is low in any cycle in which one of these holds:
-
-* the core domain is in reset,
-* fewer than three CAM entries are free,
-* a rewrite by tag is pending,
-* the free snoop-queue words are no more than the unallocated entries plus the snoops in flight,
-* the release walker runs,
-* ``sr_ready`` is low.
+scheduler. This is the cost of a full CAM, and the line throughput is not affected.
 
 Write credits
 -------------
 
-``wc_credit`` returns one credit for every cycle in which it is high. The block presents ``wr_valid`` only while it
-holds a credit, and the presentation spends it. The counter holds up to 63 and saturates there. A credit beyond 63 is
-counted in PROTOCOL as a protocol error and is lost.
+``wc_credit`` returns one credit for every cycle in which it is high. A credit is counted one cycle after its pin
+cycle, from the credit input register, and is spent when a rewrite read is launched, three cycles before its
+``wr_valid``. A credit in the input register can be spent in the same cycle. In a cycle with both an incoming credit
+and a launch, the count stays as it is.
+
+The counter holds up to 63. When 63 credits are held and a credit arrives in a cycle without a launch, that credit is
+lost and PROTOCOL counts one. STATUS bits 21 to 16 give the counter, which leaves out a credit still in the input
+register.
 
 Capacities
 ----------
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 22 44
+   :widths: 28 22 50
 
    * - Resource
      - Size
      - Rule
    * - Read tags
      - 256
-     - Granted in request order, released at launch or at the grant of a rewrite by tag
+     - Granted in request order, released at launch or when a rewrite by tag is presented
+   * - Request queue
+     - 4
+     - ``rq_ready`` keeps room for every request that can still arrive
    * - Line slots
      - 512
      - At most 256 plus ``PENDING_ENTRIES`` in use
    * - CAM entries
-     - ``PENDING_ENTRIES``, 48
+     - ``PENDING_ENTRIES``, 56
      - Counted as used from allocation until the walker has finished the entry's list
    * - Snoop-queue words
      - 128
-     - One reserved per CAM entry, at most 128 minus ``PENDING_ENTRIES`` waiting snoops
+     - One tail word per CAM entry, at most 128 minus ``PENDING_ENTRIES`` (72) waiting snoops
    * - Lookup skid
      - 2 snoops
-     - Holds the snoops in flight when ``sn_ready`` falls
+     - The lookup register and one skid register
+   * - Walker answers
+     - 2
+     - Behind the ``sr_`` output register
+   * - Output stage
+     - 3 lines
+     - The response register and two skid entries
    * - Write credits
      - 63
      - Saturating, a further credit is a protocol error
+
+
+Snoop side
+==========
+
+Lookup stage and skid
+---------------------
+
+The lookup stage is the lookup register and one skid register. The skid fills only when the lookup holds and a snoop
+arrives, and a held lookup is made in the first cycle in which the hold ends. Every hold drops ``sn_ready`` in the next
+cycle, so no snoop arrives while the skid is full. The lookup holds while any of these is true:
+
+* the append stage cannot take the snoop,
+* no CAM entry is free,
+* a rewrite by tag is pending,
+* ``sr_ready`` is low,
+* the walker is busy.
+
+The walker is busy while it is not idle, while answers wait in its buffer, while a DRAINING entry or an entry granted
+in that cycle holds snoops, and while the append stage holds a hit on an entry that is no longer PENDING.
+
+Append stage
+------------
+
+The append stage holds one looked-up snoop. A miss goes to the ``sr_`` register when the register is free or taken in
+that cycle and no walker answer is waiting or arriving. A hit on a PENDING entry writes the snoop's ID and the spare
+word's number into the entry's tail word, unless the walker reads the macro in that cycle, and the spare word becomes
+the tail. A hit on an entry that is no longer PENDING is answered by the walker with ``sr_waited`` high, right after
+that entry's list, and the walker does not release the entry while the append stage holds such a hit.
+
+Queue words
+-----------
+
+At reset, words 0 to ``PENDING_ENTRIES`` minus 1 are the tail words of entries 0 to ``PENDING_ENTRIES`` minus 1. An
+allocated entry opens its list on its tail word, and a released entry keeps its last tail word, so every entry always
+owns exactly one tail word. The other 72 words form a free pool, kept as a bitmap, and the lowest free word is
+prefetched as the spare. The walker returns each word to the pool as it reads it. STATUS bits 14 to 8 count the waiting
+snoops, which are the pool words in use, and leave out the tail words.
+
+Snoop ready
+-----------
+
+``sn_ready`` is registered and ANDed with the ``rst_core_n`` pin. It is low in cycle t+1 when one of these is true in
+cycle t:
+
+* the entries in use plus the allocation of cycle t are more than ``PENDING_ENTRIES`` minus 3, where an entry released
+  in cycle t still counts,
+* a rewrite by tag is pending,
+* the free pool words are no more than the snoops in flight, which are those in the lookup register, the skid and the
+  append stage, plus one while ``sn_ready`` is high,
+* the walker is busy,
+* ``sr_ready`` is low.
+
+So ``sn_ready`` falls one cycle after its cause. After a core reset it first rises in the second cycle after the
+synchronized reset ends.
+
+CAM interface
+-------------
+
+The CAM offers the oldest PENDING entry not yet taken for a rewrite, from registers. An entry allocated in cycle t is
+offered from t+1, and after a take in t the next entry is offered in t+1. The entries form a ring in allocation order,
+and rewrites by address are offered, granted and released in that order.
 
 
 Same-line reads and CAM entries
@@ -552,9 +769,9 @@ that line until the line's rewrite has been presented on ``wr_`` (by address or 
 after that write in its write queue. The block reports every return on ``tg_done`` in cycle 3 after the return was
 presented, with the tag and a flag that says whether a rewrite will follow.
 
-Because of this rule a return never finds its own address pending in the CAM, and every return decodes the field that
-the DIMM or the write queue holds for it. Returns therefore do not look up the CAM, one address never has two entries,
-and an entry never moves to another slot.
+Because of this rule a return never finds its own address PENDING in the CAM, and every return decodes the field that
+the DIMM or the write queue holds for it. Returns therefore do not look up the CAM, and an entry never moves to another
+slot.
 
 A CAM entry has three states.
 
@@ -566,19 +783,24 @@ A CAM entry has three states.
      - Entered
      - Behaviour
    * - FREE
-     - At reset, or when the walker has finished the entry's list
+     - At reset, or in the cycle after the walker has released the entry
      - Can be allocated
    * - PENDING
      - At allocation, in cycle 2 of a changed return
-     - Seen by lookups, including the allocation cycle through the bypass comparator. Offered for a rewrite in
-       allocation order.
+     - Seen by lookups, in the allocation cycle through the bypass comparator. Offered for a rewrite in allocation
+       order.
    * - DRAINING
-     - In the cycle in which the line's ``wr_valid`` is presented
-     - Masked from lookups from that cycle on. Still counted as used, so it cannot be allocated while its list is walked.
+     - In the cycle after the line's ``wr_valid`` is presented
+     - Masked from lookups from the ``wr_valid`` cycle on. Still counted as used, so it cannot be allocated while its
+       list is walked.
 
-A snoop that reaches its append stage for an entry that became DRAINING in the same cycle is handed to the walker and
-answered as waited. Rewrites by address are presented in allocation order. The order of rewrites by tag, and the order
-between the two kinds, is free.
+One line can have one PENDING and one DRAINING entry at the same time. Once a rewrite has been presented, the scheduler
+may read the line again, and a changed return of it allocates a new entry while the old one still drains. Lookups match
+only PENDING entries, so a new snoop waits on the new entry. The walker finishes the old list first, because it takes
+the entries in allocation order. STATUS bits 6 to 0 count PENDING and DRAINING entries.
+
+Rewrites by address are presented in allocation order, and the RTL presents rewrites by tag ahead of them. The order
+between the two kinds is free.
 
 
 Clocks, resets and modes
@@ -606,15 +828,47 @@ Clocks
 
 Setup is checked at the SS corner and hold at SS and FF. The two clocks are asynchronous. The only crossings are the AHB
 register handshake and the resets. The handshake passes a request toggle and an acknowledge toggle through ``sync_2ff``
-and holds the address and data stable while they cross. Each crossing path is bounded with ``set_max_delay`` of at most
-1.0 ns.
+and holds the address, write data and read data stable while they cross.
 
-Port budgets count from the mean clock arrival at the registers. The time left inside the block sets where the port
-registers sit.
+Constraints
+-----------
+
+The constraints are kept by mode in ``constraints/``. Both modes use the same clocks, uncertainties, drivers, loads and
+derates, and differ in the clock periods, the case analysis and the port budgets.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 20 20 36
+   :widths: 26 37 37
+
+   * - Item
+     - ``func``
+     - ``shift``
+   * - ``scan_mode``, ``scan_en``
+     - Held at 0
+     - Held at 1
+   * - ``rst_core_n``, ``rst_fab_n``
+     - No input delay. Bounded to 1.0 ns by a maximum delay that ignores clock latency, with no hold check.
+     - Held at 1, because the tester keeps both resets inactive while the chains shift
+   * - Paths between the clocks
+     - Bounded to 1.0 ns in both directions by a maximum delay that ignores clock latency, with no hold check
+     - The same
+   * - Cells and nets
+     - Derated by 5% early and late
+     - The same
+   * - SRAM macros
+     - Derated by 10% early and late
+     - The same
+   * - Inputs and outputs
+     - Driven by ``BUFx4_ASAP7_75t_L`` and loaded with 5 fF
+     - The same
+
+Port budgets count from the mean clock arrival at the port registers, and every minimum delay is zero. The functional
+budgets follow, and in ``shift`` every port has 4.0 ns of the 10 ns period. The time left inside the block sets where
+the port registers sit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 20 34
 
    * - Ports
      - Outside
@@ -627,7 +881,7 @@ registers sit.
    * - ``sn_``, ``sr_``, ``rsp_`` (north)
      - 400 ps
      - 570 ps
-     - Output registers at the north edge, ready inputs to the output enables
+     - Registers at the north edge, ready inputs to the output enables
    * - ``wr_``, ``wc_``, ``rq_``, ``tg_`` (south)
      - 650 ps
      - 320 ps
@@ -635,7 +889,11 @@ registers sit.
    * - ``ahb_`` (east)
      - 1.0 ns on ``clk_fab``
      - 940 ps
-     - AHB slave in the east band
+     - AHB slave in the south-east corner
+   * - ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
+     - 500 ps
+     - 470 ps on ``clk_core``, 1,440 ps on ``clk_fab``
+     - Scan ports on the east edge
 
 Every port register must sit within the sign-off's port skew of the mean clock arrival.
 
@@ -643,11 +901,12 @@ Resets
 ------
 
 ``rst_core_n`` and ``rst_fab_n`` are active low and asserted asynchronously. Each is released through ``reset_sync`` in
-its own domain and also synchronized into the other domain, where it resets that domain's end of the AHB handshake. The
-ready outputs ``rq_ready`` and ``sn_ready`` are forced low from the assertion of ``rst_core_n``, not from the next edge.
-All other registers reset synchronously from the synchronized reset, so that each can be a scan flop, because ASAP7 has
-no scan flop with an asynchronous reset. The synchronous reset is ORed into every ``clock_gate`` enable, so that gated
-registers reset too. The macros are not reset, and their contents are ignored until written again.
+its own domain two edges after the pin rises, and is also synchronized into the other domain, where it resets that
+domain's end of the AHB handshake. The ready outputs ``rq_ready`` and ``sn_ready`` are ANDed with the ``rst_core_n``
+pin, so they fall at the assertion and not at the next edge. All other registers reset synchronously from the
+synchronized reset, so that each can be a scan flop, because ASAP7 has no scan flop with an asynchronous reset. The
+synchronous reset is ORed into every ``clock_gate`` enable, so that gated registers reset too. The macros are not
+reset, and their contents are ignored until written again.
 
 The table gives what a reset of one domain alone does.
 
@@ -660,12 +919,13 @@ The table gives what a reset of one domain alone does.
      - ``rst_fab_n`` alone
    * - Core logic
      - Every tag free, buffer empty, CAM empty, snoop lists empty, credits 0, counters 0, CONTROL.scrub 1.
-     - Keeps running. Lines, snoops, credits and registers are kept.
+     - Keeps running. Lines, snoops, credits, CONTROL and the counters are kept.
    * - Fabric logic
-     - The AHB slave keeps running and answers every access with ERROR while it sees the core domain in reset.
-     - The AHB slave is reset.
+     - The AHB slave keeps running. It answers with ERROR every transfer that it accepts while it sees the core domain
+       in reset, and a transfer still waiting when that reset appears.
+     - The AHB slave is reset. ``ahb_hreadyout`` is 1 and ``ahb_hresp`` 0 while it is in reset.
    * - AHB handshake
-     - Both ends cleared. An access that was crossing ends with ERROR.
+     - Both ends cleared.
      - Both ends cleared. A register write that was crossing may or may not take effect, and nothing is replayed.
    * - Core ports
      - Ready outputs low at once, valid outputs low from the first ``clk_core`` edge, inputs ignored.
@@ -675,11 +935,15 @@ The table gives what a reset of one domain alone does.
        are discarded. Snoops accepted before the reset get no response.
      - The AHB access in progress is abandoned.
 
+The fabric side sees the core domain in reset from the assertion of ``rst_core_n`` until two ``clk_fab`` edges after it
+rises.
+
 No port accepts a transfer while the logic behind it is in reset. The ports that the scheduler and the home agent drive
-are closed by ``rq_ready`` and ``sn_ready``, which rise only when the logic behind them is out of reset. Returns and
-credits follow grants and ``rq_ready``, so the scheduler sends none into a domain in reset. The AHB slave has no ready
-of its own before an address phase, so the fabric starts no access to the block in the two ``clk_fab`` cycles after
-``rst_fab_n`` rises, while the slave's reset synchronizer releases.
+are closed by ``rq_ready`` and ``sn_ready``, which first rise in the second cycle after the synchronized core reset
+ends. Returns and credits follow grants and ``rq_ready``, so the scheduler sends none into a domain in reset. The AHB
+slave has no ready of its own before an address phase. The fabric domain's reset ends two ``clk_fab`` cycles after
+``rst_fab_n`` rises, so the fabric starts no access before then. An access in the first cycle after that completes
+normally.
 
 Each reset must be held low for at least 16 ``clk_core`` cycles and 8 ``clk_fab`` cycles, with both clocks running. Both
 figures are 16 ns. The derivation follows.
@@ -691,14 +955,15 @@ figures are 16 ns. The derivation follows.
   needs the same two edges of the other clock.
 * No toggle launched before the assertion may still be in a synchronizer when either end leaves reset. The longest
   crossing is an AHB access: one ``clk_fab`` edge to launch the request toggle, two ``clk_core`` stages to synchronize
-  it, two ``clk_core`` cycles for the register access and the acknowledge toggle, two ``clk_fab`` stages to synchronize
-  that, and one ``clk_fab`` edge for the response. That is 4 fabric and 4 core cycles, or 12 ns.
+  it, at most two ``clk_core`` cycles for the register access and the acknowledge toggle, two ``clk_fab`` stages to
+  synchronize that, and one ``clk_fab`` edge for the response. That is 4 fabric and 4 core cycles, or 12 ns.
 * Holding the reset for the whole crossing plus the gated-register edge of each domain gives 15 ns. The specification
   rounds this up to 16 ns, a whole number of periods of both clocks.
 
 The same length holds for ``rst_core_n`` and ``rst_fab_n``, and for both together, because each of them clears both ends
 of the crossing. The core pipelines need no more than the first item, since all of their registers reset at the same
-edge. Both clocks must run during a reset because each reset clears registers in both domains.
+edge. Both clocks must run during a reset because each reset clears registers in both domains. The testbench holds each
+reset for 16.07 ns and runs ``clk_fab`` at 2.003 ns, so that the clocks drift against each other.
 
 Modes
 -----
@@ -720,18 +985,26 @@ Modes
      - 1
      - Scan shift at 10 ns on both clocks
 
-The block uses full scan with muxed-D scan flops. There are 16 chains on ``clk_core``, balanced in length, and one
-shorter chain on ``clk_fab`` (chain 16). The chains are stitched by placement, and no chain ends on a synchronizer's
-first stage. The flops of the two reset synchronizers have asynchronous resets and are not scan flops. ``scan_mode`` is
-static and bypasses the reset synchronizers, so that the reset pins act directly in test. The chain lengths are to be
-measured after stitching.
+The block uses full scan with muxed-D scan flops. Every flop except the eight flops of the four reset synchronizers is
+swapped for its ASAP7 scan twin (``SDFHx1`` to ``SDFHx3``) after the floorplan. The synchronizer flops have
+asynchronous resets, for which the kit has no scan flop. The scan twin has only an inverted output, so every chain stage
+inverts, and a shift test must expect that. ``scan_mode`` is static and bypasses the reset synchronizers, so that the
+reset pins act directly in test.
 
-Clock gates on the slice registers, the tag-table rows, the CAM entries and the slot state are ``clock_gate`` wrappers
-around the ASAP7 integrated clock gate, with ``scan_en`` on the test enable.
+The chains are stitched after global placement, by location, along a serpentine over strips of 20 rows from the south
+edge. With 56 CAM entries there are 12,574 scan flops, in 16 chains of 782 or 783 flops on ``clk_core`` and one chain of
+51 flops on ``clk_fab`` (chain 16). No chain ends on a flop that takes its D input from the other clock, so no scan
+output follows an asynchronous input. ``scan_en`` reaches every scan flop and clock gate through a buffer tree.
+
+Clock gates on the slice registers, the response and skid registers, the tag-table rows, the CAM entries and the slot
+state are ``clock_gate`` wrappers around the ASAP7 integrated clock gate, with ``scan_en`` on the test enable.
 
 
 Floorplan
 =========
+
+The figures in this section come from the trial synthesis and the placement at the SS corner of the block with 56 CAM
+entries.
 
 Outline
 -------
@@ -764,42 +1037,66 @@ divided by the starting utilization of 0.53. Utilization counts cells, taps and 
      -
      - 13,353
 
-With about 9,000 um\ :sup:`2` of cells the core is (9,000 + 13,353) / 0.53 = 42,175 um\ :sup:`2`. The width is the
-square root of 1.6 times the area, about 260 um, and the height is about 162 um. The outline is recomputed from the first synthesis
-and fixed at RTL freeze. The cell area and the final outline are to be measured.
-
-Columns
--------
-
-Data enters at the west edge and leaves at the north and south, so the line buffer is placed as bit-sliced columns
-across the middle of the block. There are nine columns, eight data slices and one metadata column. Each column is a bank
-0 macro above a bank 1 macro, 84 um tall in all. The macros have their pins on one long edge, on M4. Data columns are paired
-with their pin edges facing a shared channel of about 12 um, with the left macro mirrored, and the metadata column has a
-channel of its own. The channels hold the slice write registers, the bank mux and the slice read registers, so that a
-slice's bits travel only vertically after the west fan-out.
+The synthesized netlist has 7,012.8 um\ :sup:`2` of cells, so the core is (7,012.8 + 13,352.6) / 0.53 = 38,425.2
+um\ :sup:`2`. The width is the square root of 1.6 times the area, rounded to the 0.054 um site, and the height is the
+width over 1.6, rounded to the 0.27 um row.
 
 .. list-table::
    :header-rows: 1
    :widths: 50 50
 
    * - Item
+     - Value
+   * - Core
+     - 247.968 by 154.980 um, 1.600 to 1
+   * - Margin around the core
+     - 1.08 um (four rows) above and below, 1.728 um on each side
+   * - Die
+     - 251.424 by 157.140 um, 1.600 to 1
+   * - Utilization at the floorplan
+     - 53.38% (20,512.3 um\ :sup:`2` of cells, taps and macros over 38,430.1 um\ :sup:`2`)
+   * - Utilization after placement
+     - 56.86%
+
+Columns
+-------
+
+Data enters at the west edge and leaves at the north and south, so the line buffer is placed as bit-sliced columns
+across the block. There are nine columns, one metadata column and eight data slices. Each column is a bank 0 macro
+above a bank 1 macro, with a street of 16 rows (4.32 um) between them, 88.32 um tall in all. The macros have their pins
+on one long edge, on M4.
+
+The metadata column is the westmost, with a channel of its own on its west side. Slices 0 to 7 follow from west to east
+in four pairs, (0, 1) to (6, 7). In each pair the left macro is mirrored (MY) and the right one is not (R0), so that
+both pin edges face a shared channel. The channels hold the slice write registers, the bank mux and the slice read
+registers, so that a slice's bits travel only vertically after the west fan-out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
      - Width (um)
-   * - Four data pairs, each 16.72 + 12 + 16.72
-     - 181.8
-   * - Metadata column and its channel, 16.72 + 12
-     - 28.7
-   * - Columns in total
-     - 210.5
-   * - Left for the west and east bands and the macro halos
-     - about 50
-   * - Height left above and below the columns, 162 - 84
-     - about 78
+   * - Metadata channel and column, 12.096 + 16.72
+     - 28.82
+   * - Four data pairs, each a 1.08 gap, 16.72 + 12.096 + 16.72
+     - 186.46
+   * - Columns in total, on the site grid
+     - 215.30
+   * - West band, the rest of the core width
+     - 32.67
 
-If the first synthesis gives much less cell area than planned, the west and east bands become narrow. The column
-channels or the arrangement must then be redesigned rather than the utilization changed.
+The columns end flush with the east edge, so there is no east band. With the plan's band widths an east band would be
+narrower than the 14 um that rows need to get taps. The fabric logic takes the south-east corner instead, and all spare
+width goes to the west band. The south band is 33.21 um and the north band 33.45 um tall.
 
-Bands
------
+Macros outside the columns
+--------------------------
+
+The read-context macro sits in the north-west corner, mirrored (MY) so that its pins face east towards the intake,
+which leaves the west edge below it free for the ``rr_`` pins. The snoop-queue macro sits in the north-east corner
+(R0) under the snoop pins, with its pins facing west towards the CAM. Both are set one site below the top edge of the
+core.
 
 .. list-table::
    :header-rows: 1
@@ -809,119 +1106,329 @@ Bands
      - Contents
    * - West
      - Input registers, tag table, intake and the read-context macro. The 512-bit fan-out from the west input registers
-       to the slice registers is the one long horizontal path, and runs on M6 over the macros.
+       to the slice registers is the one long horizontal path, and runs over the macros.
    * - North
-     - Response launch, skid and output registers, the CAM and the snoop-queue macro near the snoop pins.
+     - Response launch, bypass, skid and output registers, the CAM and the snoop-queue macro near the snoop pins.
    * - South
-     - Slice-to-edge write pipeline, credit counter and rewrite arbiter, and the request, grant and done logic at its
-       west end.
-   * - East
-     - AHB slave, the clock crossing and the scan ports.
+     - Slice-to-edge write pipeline, the request, grant and done logic at its west end, and the credit counter and
+       rewrite control with the AHB slave and the crossing at its east end.
 
 Pins
 ----
 
-Pins follow the columns. ``rsp_data`` slice k sits above column k, ``wr_data`` slice k below it, and ``wr_meta`` below
-the metadata column. ``clk_core`` enters at the middle of a long edge. The kit's default pin layers are M4 on the west
-and east edges and M5 on the north and south.
+Pins follow the columns. Pins on the west and east edges are on M4 and pins on the north and south edges on M5, at
+least two tracks apart. ``clk_core`` and ``rst_core_n`` enter at the middle of the south edge, so that the clock tree
+and the reset tree start from the centre of a long edge.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 30 12 44
+   :widths: 12 12 76
 
    * - Edge
-     - Ports
      - Pins
-     - Room
+     - Placement
    * - West
-     - ``rr_``
      - 617
-     - 162 um at 0.048 um pitch, about one pin in five tracks
+     - ``rr_``, below the read-context macro.
    * - North
-     - ``sn_``, ``sr_``, ``rsp_``
      - 582
-     - 260 um at 0.048 um pitch, 64 pins over each 16.72 um column
+     - ``rsp_data`` slice k above column k, and the other ``rsp_`` pins over the metadata column and 7.5 um to each
+       side. ``sn_`` and ``sr_`` over the snoop-queue macro, from the middle of slice 7 to the east end, which leaves
+       slice 7 of ``rsp_data`` the west half of its column.
    * - South
-     - ``wr_``, ``wc_``, ``rq_``, ``tg_``
-     - 657
-     - 260 um at 0.048 um pitch
+     - 659
+     - ``wr_data`` slice k below column k, and ``wr_meta`` below the metadata column and 7.5 um to each side. ``rq_``
+       and ``tg_`` under the west band. ``wr_valid``, ``wr_by_tag``, ``wr_tag``, ``wr_addr`` and ``wc_credit`` under
+       the last column pair. ``clk_core`` and ``rst_core_n`` at the middle.
    * - East
-     - ``ahb_``, ``scan_``
-     - 122
-     - 162 um
-   * - Clocks and resets
-     - ``clk_core``, ``clk_fab``, ``rst_core_n``, ``rst_fab_n``
-     - 4
-     - ``clk_core`` at the middle of a long edge
+     - 124
+     - ``ahb_``, ``clk_fab`` and ``rst_fab_n`` beside the south band. ``scan_`` between the columns and the snoop-queue
+       macro.
+
+The write control and credit pins sit at the east end because a grant updates the CAM and the snoop pool count in the
+cycle in which ``wr_valid`` is presented. With those pins at the west end, the path from ``wr_valid`` to the snoop
+pool count missed by 26 to 91 ps after placement on all five seeds tried. At the east end all of them met.
+
+Keep-outs and taps
+------------------
+
+Every macro has a halo of 1.08 um, in which no row or cell is placed. Tap cells are placed every 25 um, and the tap
+cell also serves as the endcap, so that the rows of about 10 um in the column channels still get a tap at each end.
+The 56-entry floorplan has 3,780 endcaps and 1,257 taps.
+
+Global placement is timing driven without cell padding, at a target density of 0.62. With one site of padding, one of
+five seeds missed timing by 106 ps. Fencing the CAM and changing the split between the north and south bands did not
+help.
 
 Power grid
 ----------
 
-The cell rows use M1 and M2 rails. Straps run on M5 and M6, and M5 also runs over the macros to reach their M4 supply
-pins. A mesh on M8 and M9 carries the block's supply pins. Signals stay on M1 to M7. The static drop must stay at or
-under 3% per rail. The analysis assumes every macro active, with 1.5 mW for each 256x64 macro and 1.0 mW for the others,
-which is 29 mW for the 20 macros. The cell power comes from the activity of the workload run and is to be measured, as
-are the strap pitches and the drop itself.
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 16 56
+
+   * - Layer
+     - Width (um)
+     - Pitch (um)
+     - Use
+   * - M1, M2
+     - 0.018
+     - 0.54
+     - Rails along the cell rows
+   * - M5
+     - 0.12
+     - 6.48
+     - Straps over the core and the macros, where they meet the macros' M4 supply pins
+   * - M6
+     - 0.288
+     - 10.8
+     - Straps
+   * - M7
+     - 0.544
+     - 21.6
+     - Straps that join M6 to M8, because M6 and M8 both run horizontally
+   * - M8, M9
+     - 1.6
+     - 21.6
+     - Mesh to the die edge, which carries the block's supply pins
+
+The default via arrays from M6 upwards put cuts closer than the cut spacing rules allow, so those connections have an
+explicit cut pitch of 0.34 by 0.08 um from M6 to M7, 0.08 um from M7 to M8 and 0.114 um from M8 to M9. The kit gives M8
+and M9 no resistance, so the flow sets one for the drop analysis. Signals stay on M1 to M7.
+
+The static drop must stay at or under 3% per rail. The analysis assumes every macro active, with 1.5 mW for each 256x64
+macro and 1.0 mW for the others, which is 29 mW for the 20 macros. The cell power comes from the activity of the workload
+run. This document gives no drop figure, because none had been measured on a routed block when it was written.
 
 Clock tree
 ----------
 
-The clock tree is built from the register sinks. The macros' clock pins are taken off the macro tree and hung on the
-register tree, so that their arrivals match the flops that launch into them. ``clk_fab`` drives a small tree in the east
-band. Skew and insertion delay are to be measured.
+The clock tree is built from the register sinks. The tree builder would put the macros on a tree of their own, balanced
+apart from the registers. Their clock pins are therefore taken off the tree, and each macro gets a leaf of its own,
+driven by a copy of the buffer that drives the nearest register leaf, on the same input net and beside the macro's clock
+pin. Each macro is so clocked with the registers in its own channel, which launch into its inputs and capture its
+outputs. The skew bound keeps the port registers well inside the port skew that the port budgets allow around the mean
+arrival. This document gives no skew or insertion delay, because no routed block had been signed off when it was
+written.
+
+Placed timing
+-------------
+
+After placement at the SS corner, with ideal clocks and the 5% derate, the worst setup slack is +10.6 ps and the total
+negative slack is 0. This figure is an estimate, because the macro paths rest on the typical-only timing model of the
+SRAM macros, derated by 10%.
 
 
 Size
 ====
 
-About 50,000 cells is the planned size, as the synthesized count. Hold buffers that layout adds on the
-zero-minimum-delay inputs and at the macro pins come on top of it. The locked ceiling on synthesized cells is 100,000.
+The planned size is about 50,000 cells, as the synthesized count. Hold buffers that layout adds on the
+zero-minimum-delay inputs and at the macro pins, the port buffers and the scan-enable tree come on top of it. The locked
+ceiling on synthesized cells is 100,000.
 
-The CAM moves the size most. ``PENDING_ENTRIES`` is 48 by default and may be set from 32 to 56 after the first synthesis
-to come nearest the planned size. Throughput does not depend on it. The main register groups follow from the widths
-above.
+The CAM moves the size most, and throughput does not depend on it. ``PENDING_ENTRIES`` may be set from 32 to 56, and it
+was chosen from trial synthesis at the SS corner with LVT cells only.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 20 30
+   :widths: 25 25 25 25
 
-   * - Registers
-     - Bits
+   * - ``PENDING_ENTRIES``
      - Cells
-   * - West input registers
-     - 617
-     - to be measured
-   * - Tag table, 256 tags of requester, opcode and bank
-     - 1,536
-     - to be measured
-   * - Slice write and slice read registers, 576 bits each
-     - 1,152
-     - to be measured
-   * - North output registers
-     - 538
-     - to be measured
-   * - South output registers
-     - 638
-     - to be measured
-   * - CAM, 48 entries of address, slot, list head and tail, and state
-     - about 2,700
-     - to be measured
-   * - Synthesized total
-     -
-     - to be measured
+     - Registers
+     - Area with macros (um\ :sup:`2`)
+   * - 32
+     - 40,385
+     - 11,090
+     - 19,177
+   * - 56
+     - 45,854
+     - 12,582
+     - 20,084
 
-You should expect the comparators, the bank muxes, the slot state and the control around these registers to make up the
-rest of the planned size. The cost of one CAM entry is to be measured at the first synthesis and decides the final
-``PENDING_ENTRIES``.
+One entry costs about 228 cells and 62 registers. Even the largest setting stays below the planned 50,000 cells, so
+``PENDING_ENTRIES`` is 56, the setting that comes nearest. The registers of the 56-entry netlist fall to the units as
+follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - Module
+     - Main groups
+     - Registers
+   * - ``intake``
+     - Tag table (1,536), tag state (1,024), request queue, candidates
+     - 2,933
+   * - ``line_buffer``
+     - West data, slice write and slice read registers (512 each), slot state (512)
+     - 2,211
+   * - ``mesh_port``
+     - Bypass (512), skid (1,054), response register (527)
+     - 2,100
+   * - ``pending_cam``
+     - 56 entries of address, slot, head, tail and state, ring pointers
+     - 3,479
+   * - ``snoop_queue`` outside the CAM
+     - Lookup stage, append stage, walker, pool bitmap, answers
+     - 344
+   * - ``write_port``
+     - By-tag queue (512), read pipeline, south output registers
+     - 1,278
+   * - ``ahb_regs`` with ``control_regs``
+     - Bus side, handshake, counters
+     - 219
+   * - ``dir_check``
+     - Check result
+     - 14
+   * - ``reset_sync`` at the top
+     - Core and fabric reset synchronizers
+     - 4
+   * - Total
+     -
+     - 12,582
 
 
 Protocol models
 ===============
 
-Two small Murphi models check the block's protocol before the RTL of the units they cover. The messages model covers the
-home agent, the scheduler and the block at the smallest size at which requests collide. It covers read requests and
-grants, returns with their done reports, rewrites by address and by tag under credits, and snoops with their responses,
-and a message that a state does not expect is an error. The pipeline model follows the directory pipeline cycle by
-cycle, with the tag table, the slots, the CAM at its smallest colliding size and the snoop lists, and with only the
-stalls and bypasses that this document states. Both check ownership, data, order and deadlock. Their results, what each
-leaves out and the decisions their writing required are to be added when the runs are complete.
+Two small Murphi models in ``model/murphi/`` check the block's protocol. They were written before the RTL of the units
+they cover. ``make model`` runs both outside CI, and ``model/murphi/run.sh --variants`` also runs the variants in which
+one rule is switched off. Each verifier is compiled with ``-O2 -mcx16``, runs on 4 threads and is stopped after 300 s.
+The results come from one run with the variants, which took 3 min 30 s in total.
+
+Messages model
+--------------
+
+The messages model follows the home agent, the scheduler and the block as an exchange of messages at the smallest size
+at which requests collide. It covers read requests and grants, returns with their done reports, rewrites by address and
+by tag under credits, and snoops with their answers. A message that a state does not expect is an error. The model
+checks that a line has at most one PENDING entry, that a return never reads a stale field, that a quiet line holds the
+last field computed for it, that a waited snoop is answered only after its line's write is granted and in arrival order,
+that no snoop is answered as not waited while its line's rewrite is pending, and that every state can reach the fully
+drained state.
+
+It has 3 lines, 2 tags, 2 CAM entries, 2 snoop IDs and 1 credit. It leaves out the slots, the banks and the snoop-queue
+words. The south outputs are one ordered channel of depth 1, and the directory field is one bit, which a return inverts
+or leaves.
+
+Pipeline model
+--------------
+
+The pipeline model follows the directory pipeline cycle by cycle, with the tag table, the slots, the CAM with its three
+states, the snoop lists, the lookup skid, the walker and the ``sr_`` output. It has only the stalls and bypasses that
+this document states, and it makes the same checks as the messages model, except that deadlock is checked in a drain
+mode. From any state the environment stops sending, keeps every ready high and gives credits, and a drain cycle that
+changes nothing before the block is quiet is a deadlock.
+
+It has 3 lines, 2 tags (4 slots), 2 CAM entries, 4 snoop-queue words, 2 snoop IDs and 1 credit. It leaves out these
+parts of the block.
+
+* The mesh always takes responses, so there is no response skid and no waiting-line read.
+* Every return changes its field.
+* Requests always wait, and one grant per cycle prefers bank 0, without bank alternation or context-macro scheduling.
+* The credit input register is merged into the counter.
+* A rewrite is presented 2 cycles after it is taken, where the RTL takes 3.
+* The walker's macro read latency is merged into one cycle.
+* With 2 tags, at most 2 returns arrive in 3 cycles, so three allocations in back-to-back cycles are not reached.
+* ``sn_ready`` is high only while every entry is free, in place of the rule of fewer than three free entries.
+* A loop through several states without progress would not be found as a deadlock.
+
+The rule of fewer than three free entries was run once by hand, with 3 entries and 4 lines. It found no error in
+8,840,425 states in 243 s, which is too close to the five-minute limit for the regular run.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 36 14 10
+
+   * - Run
+     - Result
+     - States
+     - Time (s)
+   * - Messages model
+     - No error, 3 cover points reached
+     - 4,324,854
+     - 108
+   * - Pipeline model
+     - No error, 7 cover points reached
+     - 1,002,149
+     - 18
+   * - Messages, no same-line rule
+     - A return reads a stale directory field
+     - 7,725
+     - 0
+   * - Messages, tag released at the response launch
+     - A rewrite by tag names a tag that was granted again
+     - 1,035,155
+     - 7
+   * - Messages, no lookup hold
+     - A snoop is answered not waited while its line's rewrite is pending
+     - 156,050
+     - 1
+   * - Pipeline, no same-line rule
+     - A return reads a stale directory field
+     - 2,383
+     - 0
+   * - Pipeline, no DRAINING state
+     - An entry is allocated again while its old list is walked
+     - 182,847
+     - 3
+   * - Pipeline, no lookup hold, third snoop ID
+     - A snoop misses a line whose rewrite is pending
+     - 16,938
+     - 0
+   * - Pipeline, no lookup hold while a walk runs
+     - No error
+     - 1,002,149
+     - 19
+
+Each failing variant shows that its rule is needed. The pipeline variant without the lookup hold needs a third snoop ID
+and a fifth queue word, so that a snoop can stay in the skid while the CAM fills. The one variant that passes shows
+that the model cannot prove the hold on lookups during a walk necessary, because walker priority alone keeps the order
+of one line's answers. The RTL keeps that hold, which costs snoop latency during a walk but not correctness.
+
+Decisions from the models
+-------------------------
+
+Writing and running the models fixed these rules, which the RTL follows.
+
+* The walker starts in the grant cycle, and lookups hold from then while the granted entry holds snoops.
+* The walker has priority on the 128x64 macro and on ``sr_``.
+* A snoop that reaches the append stage for a DRAINING entry is answered as waited, after that entry's list, and the
+  walker does not release an entry while the append stage holds a hit on it.
+* One line can have one PENDING and one DRAINING entry. Lookups match only the PENDING entry, and STATUS counts both.
+* ``tg_done`` is presented in cycle 3, so that the scheduler learns of a changed line before it can issue the next read
+  of it.
+* The models keep rewrites by entry and by tag in one order. The RTL presents rewrites by tag first, which is allowed,
+  because the order between the two kinds is free.
+
+Directed cases
+--------------
+
+Each counterexample is kept as a directed case in ``tests/cases/``, written as a sequence that a testbench can replay,
+with the outcome that must follow. The testbench does not read these files, and *Heron-DIR design review* names the
+runs that check the same rules.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - What must happen
+   * - ``murphi_skid_lookup_after_overflow.txt``
+     - A snoop held in the skid while the last entries are allocated and the snooped line overflows is looked up only
+       after that line's rewrite by tag, and is answered as waited.
+   * - ``murphi_entry_reuse_while_walking.txt``
+     - An entry whose list the walker cannot answer while ``sr_ready`` is low stays in use, so the next changed line
+       overflows instead of taking it, and the waiting snoop is answered exactly once.
+   * - ``murphi_pending_and_draining_same_line.txt``
+     - A line read again after its rewrite gets a second entry while the first drains. The old list is answered first,
+       and the new field is computed from the one written.
+   * - ``murphi_same_line_read_order.txt``
+     - A second read of a changed line waits until the first rewrite has been presented, and its update is computed
+       from that rewrite's field.
+   * - ``murphi_bytag_tag_not_regranted.txt``
+     - The tag of a line rewritten by tag is not granted again until that rewrite has been presented.
