@@ -22,13 +22,17 @@ foreach macro {fakeram_256x64 fakeram7_256x32 fakeram7_128x64} {
 }
 read_def $def_file
 
-# Hide the rails, straps and wires below the mesh
+# Hide the wires, rails and straps, leaving cells and macros
 set options {}
-foreach layer {M1 M2 M3 M4 M5 M6 M7 V0 V1 V2 V3 V4 V5 V6 V7 V8} {
+foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 V0 V1 V2 V3 V4 V5 V6 V7 V8} {
   lappend options -display_option [list Layers/$layer false]
 }
 
-# Save the picture
+# Save the picture, 0.15 um a pixel unless PICTURE_RESOLUTION sets another
+set resolution 0.15
+if {[info exists ::env(PICTURE_RESOLUTION)]} {
+  set resolution $::env(PICTURE_RESOLUTION)
+}
 file mkdir [file dirname $png_file]
-save_image -resolution 0.15 {*}$options $png_file
+save_image -resolution $resolution {*}$options $png_file
 puts "Picture: written"

@@ -1,0 +1,137 @@
+# Heron-DIR routing
+
+set corners {slow fast}
+source [file join [file dirname [info script]] settings.tcl]
+set block [ord::get_db_block]
+
+# Read the constraints with the tree in place
+set ::clock_tree_built 1
+read_sdc $func_sdc
+set_propagated_clock [all_clocks]
+
+# Keep signals off the supply mesh
+# M8 and M9 carry only the supply mesh, so signals and clocks stop at M7.
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment M2-M7 0.25
+
+# Route globally
+# The route stops with an error if overflow remains, and the congestion report then shows where.
+set congestion_report $::env(RESULTS)/6_congestion.rpt
+global_route -congestion_report_file $congestion_report -verbose
+
+# Repair timing on the global routes
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+repair_timing -setup -setup_margin 5 -skip_last_gasp
+repair_timing -hold -hold_margin 3 -max_buffer_percent 20 -max_utilization 80
+
+# Buffer the ports that repairs left bare
+# Setup repair can take out a port's buffer together with a buffer of its own behind it. Every port that switches
+# must meet a buffer or an inverter before any logic, so such ports get a buffer again. Tied outputs do not switch
+# and are left.
+global_route -start_incremental
+set clock_ports {clk_core clk_fab}
+set port_buffer BUFx2_ASAP7_75t_L
+set bare 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getName] in $clock_ports || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set iterms [$net getITerms]
+  if {[$bterm getIoType] eq "INPUT"} {
+    set buffered [expr {[llength $iterms] == 1 && [regexp {^(BUF|INV)} [[[[lindex $iterms 0] getInst] getMaster] getName]]}]
+  } else {
+    set buffered 0
+    foreach iterm $iterms {
+      if {[$iterm isOutputSignal] && [regexp {^(BUF|INV|TIE)} [[[$iterm getInst] getMaster] getName]]} {
+        set buffered 1
+      }
+    }
+  }
+  if {!$buffered && [llength $iterms] > 0} {
+    insert_buffer -buffer_cell $port_buffer -net [get_nets -of_objects [get_ports [$bterm getName]]] \
+      -buffer_name port_buffer_$bare -net_name port_net_$bare
+    puts "Route: buffer added at port [$bterm getName]"
+    incr bare
+  }
+}
+puts "Route: $bare ports buffered again"
+
+# Legalize and update the routes
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $congestion_report
+
+# Report timing before detailed routing
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+
+# Repair antennas
+# The kit's technology LEF carries no antenna rules and the kit has no diode cell, so the count is expected to be zero,
+# and any repair could use only metal bridges.
+set antenna_count [check_antennas]
+puts "Route: $antenna_count antenna violations on the global routes"
+if {$antenna_count > 0} {
+  repair_antennas -jumper_only
+}
+
+# Route in detail
+set drc_report $::env(RESULTS)/6_route_drc.rpt
+detailed_route -output_drc $drc_report -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+
+# Fill the rows
+# Filler cells only: decap cells put in after routing can break spacing to the wires.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+global_connect
+check_placement -verbose
+
+# Count what the router left
+set drc_count 0
+if {[file exists $drc_report]} {
+  set input [open $drc_report]
+  foreach line [split [read $input] \n] {
+    if {[string match "*violation type*" $line]} {
+      incr drc_count
+    }
+  }
+  close $input
+}
+set antenna_count [check_antennas -report_file $::env(RESULTS)/6_antenna.rpt]
+puts "Route: $drc_count router DRC violations, $antenna_count antenna violations"
+report_wire_length -summary -detailed_route
+
+# Write the routed design
+# The database and DEF are written before extraction, which drops the router's patches.
+write_db $::env(STAGE_OUT)
+write_def $::env(RESULTS)/6_final.def
+write_verilog -remove_cells [list $tap_master FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L] $::env(RESULTS)/6_final.v
+
+# Report timing on the extracted wires
+extract_parasitics -ext_model_file $kit/rcx_patterns.rules -for_timing
+set timing_report $::env(RESULTS)/6_final_timing.rpt
+report_checks -path_delay max -scenes slow -format slack_only
+report_checks -path_delay min -scenes fast -format slack_only
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+report_design_area
+report_check_types -max_slew -max_capacitance -violators
+report_checks -path_delay max -scenes slow -format slack_only > $timing_report
+report_checks -path_delay min -scenes fast -format slack_only >> $timing_report
+report_worst_slack -max -digits 1 >> $timing_report
+report_tns -max -digits 1 >> $timing_report
+report_worst_slack -min -digits 1 >> $timing_report
+report_tns -min -digits 1 >> $timing_report
+report_checks -path_delay max -scenes slow -group_path_count 10 -sort_by_slack -fields {fanout cap slew} -digits 1 \
+  >> $timing_report
+report_checks -path_delay min -scenes fast -group_path_count 10 -sort_by_slack -fields {fanout cap slew} -digits 1 \
+  >> $timing_report
+report_checks -path_delay max -scenes slow -group_path_count 3 -sort_by_slack -digits 1
+report_checks -path_delay min -scenes fast -group_path_count 3 -sort_by_slack -digits 1
+puts "Timing: report in $timing_report"
