@@ -178,8 +178,10 @@ signoff-scripts: scan-shift reset-check vt-share clock-report
 	scripts/check_withdrawn.sh $(RESULTS)/1_synth.v $(RESULTS)/6_final.v $(RESULTS)/6_final.def $(RESULTS)/6_final.gds
 
 # Whole sign-off from a clean checkout: every group in both modes, then the own scripts
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
+SIGNOFF_ARGS ?=
 signoff: gds views
-	signoff run $(SIGNOFF_CONFIG) -j $(NUM_THREADS)
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_THREADS) $(SIGNOFF_ARGS)
 	$(MAKE) signoff-scripts
 
 # Layout picture for the README

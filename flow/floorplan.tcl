@@ -21,7 +21,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Derive the outline
+# Report the outline that this netlist would give
 # The core is sized from the synthesized cells and the macros at 53% and drawn at 1.6 to 1. The margin around the core
 # keeps the same ratio, so the die is 1.6 to 1 as well.
 set utilization 0.53
@@ -29,8 +29,15 @@ set aspect 1.6
 set site_width 0.054
 set row_height 0.27
 set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_width [expr {round(sqrt($core_area * $aspect) / $site_width) * $site_width}]
-set core_height [expr {round($core_width / $aspect / $row_height) * $row_height}]
+set derived_width [expr {round(sqrt($core_area * $aspect) / $site_width) * $site_width}]
+set derived_height [expr {round($derived_width / $aspect / $row_height) * $row_height}]
+puts [format "Outline: this netlist gives a core of %.3f x %.3f um" $derived_width $derived_height]
+
+# Keep the frozen outline
+# The outline was fixed at RTL freeze from 7,012.8 um2 of cells and 13,352.6 um2 of macros, and stays while the
+# netlist changes. The floorplan check holds the utilization to 53% within a point.
+set core_width 247.968
+set core_height 154.980
 set margin_y [expr {4 * $row_height}]
 set margin_x [expr {round($margin_y * $aspect / $site_width) * $site_width}]
 set die_width [expr {$core_width + 2 * $margin_x}]
@@ -239,14 +246,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Build the core grid
 # Rails on M1 and M2 follow the rows. M5 runs over the macros as well, where it meets their M4 supply pins. M7 is used
-# only to lift M6 to the M8 and M9 mesh, which carries the block's supply pins.
+# only to lift M6 to the M8 and M9 mesh, which carries the block's supply pins. M5 and M6 at 5.4 um and M7 and M8 at
+# 10.8 um keep the static drop under 1%: at twice these pitches (M6 10.8, M7 and M8 21.6 um) the cells in the macro
+# band dropped 3.4% at the workload's power.
 define_pdn_grid -name core -voltage_domains CORE -pins {M8 M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 6.48 -offset 1.62
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.128 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch 21.6 -offset 5.4
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 5.4 -extend_to_boundary
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.62
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.128 -pitch 5.4 -offset 2.7
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch 10.8 -offset 5.4
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 5.4 -extend_to_boundary
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 5.4 -extend_to_boundary
 
 # Connect the layers
