@@ -528,7 +528,8 @@ The scheduler presents a read request with its context. At the edge at which the
 for a tag. The block grants exactly one tag for each request it takes, in the order it took them, as one ``tg_valid``
 cycle. A grant is made either at the launch of a response, which releases that response's tag, or in a cycle without a
 launch, from the free tags. A request taken in cycle 0 is granted on ``tg_`` in cycle 3 at the earliest. The choice of
-tag is free, and you must accept any tag value.
+tag is free, and you must accept any tag value. A tag released at a launch is granted again whenever one of its two
+slots is free and a request waits, so a changed line does not keep its tag out of use while its rewrite waits.
 
 The block holds at most four requests that are taken and not yet granted. ``rq_ready`` is high in a cycle only if a
 request taken in it still fits, counting the requests queued, the one in the input register and one more taken while
@@ -598,7 +599,9 @@ Misses are answered in the order in which the snoops were taken. The waiting sno
 order in which they were taken, at one per cycle as ``sr_ready`` allows. With ``sr_ready`` high, the first of them is
 presented in cycle G+4, where G is the cycle of the line's ``wr_valid``, and a line without waiting snoops frees its
 entry for a new allocation from G+2. The answers to waiting snoops have priority over misses on ``sr_``. Lines are
-answered in the order of their grants. Any other order between answers is free.
+answered in the order of their grants. A snoop that misses because it was looked up in or after its line's grant cycle
+is answered after the snoops that waited on that line, since no lookup is made while their walk runs. Any other order
+between answers is free.
 
 
 Where requests meet
