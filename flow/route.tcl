@@ -24,7 +24,9 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 repair_timing -setup -setup_margin 5 -skip_last_gasp
-repair_timing -hold -hold_margin 3 -max_buffer_percent 20 -max_utilization 80
+# Keep 8 ps of hold on the global routes: sign-off's own extraction of the routed wires came out up to about 4.5 ps
+# below this estimate, which at a 3 ps margin left rr_data[331] 0.08 ps short at FF.
+repair_timing -hold -hold_margin 8 -max_buffer_percent 20 -max_utilization 80
 
 # Buffer the ports that repairs left bare
 # Setup repair can take out a port's buffer together with a buffer of its own behind it. Every port that switches
