@@ -173,7 +173,7 @@ vt-share: $(RESULTS)/route.done
 	scripts/vt_share.sh $(RESULTS)/6_final.v
 
 signoff-scripts: scan-shift reset-check vt-share clock-report
-	STAGE_IN=$(RESULTS)/6_final.odb CHECK_PLACED=$(RESULTS)/6_final.def $(LAYOUT) scripts/check_floorplan.tcl \
+	CHECK_PLACED=$(RESULTS)/6_final.odb $(LAYOUT) scripts/check_floorplan.tcl \
 	    2>&1 | tee $(LOGS)/check_final.log
 	scripts/check_withdrawn.sh $(RESULTS)/1_synth.v $(RESULTS)/6_final.v $(RESULTS)/6_final.def $(RESULTS)/6_final.gds
 

@@ -312,7 +312,7 @@ proc clock_port {iterm} {
 }
 
 # Follow a scan net to the next stage
-# Buffers that repair put on a chain are passed through.
+# Buffers and inverters that repair put on a chain are passed through. The scan shift simulation checks the inversion.
 proc next_stage {net} {
   set frontier [list $net]
   for {set depth 0} {$depth < 16 && [llength $frontier]} {incr depth} {
@@ -329,7 +329,7 @@ proc next_stage {net} {
         if {$pin eq "SI"} {
           return [list flop $inst]
         }
-        if {$pin eq "A" && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        if {$pin eq "A" && [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
           lappend next [[$inst findITerm Y] getNet]
         }
       }
