@@ -1177,17 +1177,21 @@ Power grid
      - Rails along the cell rows
    * - M5
      - 0.12
-     - 6.48
+     - 5.4
      - Straps over the core and the macros, where they meet the macros' M4 supply pins
    * - M6
      - 0.288
-     - 10.8
+     - 5.4
      - Straps
    * - M7
      - 0.544
-     - 21.6
+     - 10.8
      - Straps that join M6 to M8, because M6 and M8 both run horizontally
-   * - M8, M9
+   * - M8
+     - 1.6
+     - 10.8
+     - Mesh to the die edge
+   * - M9
      - 1.6
      - 21.6
      - Mesh to the die edge, which carries the block's supply pins
@@ -1198,7 +1202,9 @@ and M9 no resistance, so the flow sets one for the drop analysis. Signals stay o
 
 The static drop must stay at or under 3% per rail. The analysis assumes every macro active, with 1.5 mW for each 256x64
 macro and 1.0 mW for the others, which is 29 mW for the 20 macros. The cell power comes from the activity of the workload
-run. This document gives no drop figure, because none had been measured on a routed block when it was written.
+run. With twice the pitches of M5 to M8 the cells in the macro band dropped 3.4%, so the pitches were halved. The
+signed-off layout drops 0.91% on each rail (6.4 mV of 0.7 V at the typical corner, with 114.8 mW of workload power). The
+SRAM models give typical power only, so the figure is an estimate.
 
 Clock tree
 ----------
@@ -1208,8 +1214,8 @@ apart from the registers. Their clock pins are therefore taken off the tree, and
 driven by a copy of the buffer that drives the nearest register leaf, on the same input net and beside the macro's clock
 pin. Each macro is so clocked with the registers in its own channel, which launch into its inputs and capture its
 outputs. The skew bound keeps the port registers well inside the port skew that the port budgets allow around the mean
-arrival. This document gives no skew or insertion delay, because no routed block had been signed off when it was
-written.
+arrival. On the signed-off layout the mean insertion delay of ``clk_core`` is 252 ps at SS, the skew over its
+registers 37 ps, the port registers lie within 15 ps of the mean arrival, and the clock slew is 24 ps.
 
 Placed timing
 -------------

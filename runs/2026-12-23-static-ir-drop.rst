@@ -41,3 +41,17 @@ pitch for these layers) and M7 and M8 at 10.8 um. M9 and the supply pins stay as
 
 The second row comes from ``make route`` on the same netlist and ``signoff run --only ir`` on its layout. Its timing is
 the router's own report, not sign-off's; the whole sign-off of this grid is recorded in the run table.
+
+Whole sign-off with the denser grid
+-----------------------------------
+
+The second whole sign-off (``make signoff SIGNOFF_ARGS=--record`` from a clean checkout) confirmed the drop at 0.91%
+(6.4 mV) and passed every check but one endpoint of hold::
+
+    FAIL  slack        37 of 39 items passed, 293 s
+            fail hold/func/FF: -7.5e-05 ns (at least 0), rr_data[331] to u_line_buffer.west_data[331]$_SDFF_PP0_/D
+
+Setup at SS was +46.4 ps, below the first run's +75.8 ps: the denser M5 to M8 straps take routing tracks, and the wire
+length rose from 634,000 to 646,000 um. Hold repair on the global routes had kept a margin of 3 ps, and sign-off's
+extraction of the routed wires gave that input 3.1 ps less hold than the router's estimate. The margin there is now
+8 ps, which added 97 hold buffers.

@@ -1,0 +1,93 @@
+Runs
+====
+
+Each row is a run that decided something. Setup is the worst slack at SS and hold the worst at FF, both from sign-off
+where a sign-off run exists and otherwise from the layout tool's own report at that stage. Overflow is global routing's
+count of tracks over the adjusted capacity; none of these runs was over the real capacity. Area is the die area, with
+the cell area after layout in parentheses. The record of each run is in the file named in the last column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 10 8 9 12 8 14 23
+
+   * - Run
+     - Stage reached
+     - Setup (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - Trial synthesis, 32 to 56 entries
+     - synthesis
+     - -62.5 at 56 entries (estimate)
+     - -3,851
+     - not timed
+     - not routed
+     - not routed
+     - 20,084 cells and macros at 56
+     - ``2026-12-23-trial-synthesis.rst``
+   * - South pins, five seeds each
+     - placement
+     - -91 to +34
+     - 0 at the kept setting
+     - not timed
+     - not routed
+     - not routed
+     - 38,984
+     - ``2026-12-23-placement-pins.rst``
+   * - Placement, 56 entries
+     - placement
+     - +10.6
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 39,509
+     - ``2026-12-23-trial-synthesis.rst``
+   * - Clock tree A to E, 48 entries
+     - routing and partial sign-off
+     - +86 (run D, sign-off)
+     - 0
+     - +3.8
+     - 102
+     - 0
+     - 38,984 (22,475 cells and macros)
+     - ``2026-12-23-clock-tree-macros.rst``
+   * - First whole sign-off, 56 entries
+     - sign-off, FAIL on ir and record
+     - +75.8
+     - 0
+     - +3.4
+     - 80
+     - 0
+     - 39,509 (9,409)
+     - ``2026-12-23-static-ir-drop.rst``
+   * - Denser grid, 56 entries
+     - routing, ir only
+     - +39.4 (router's report)
+     - 0
+     - +4.3 (router's report)
+     - 80
+     - 0
+     - 39,509
+     - ``2026-12-23-static-ir-drop.rst``
+   * - Second whole sign-off, denser grid
+     - sign-off, FAIL on one hold endpoint
+     - +46.4
+     - 0
+     - -0.075
+     - 80
+     - 0
+     - 39,509 (9,386)
+     - ``2026-12-23-static-ir-drop.rst``
+   * - Third whole sign-off
+     - sign-off, PASS
+     - +47.3
+     - 0
+     - +0.4
+     - 80
+     - 0
+     - 39,509 (9,467)
+     - ``2026-12-23-signoff-pass.rst``

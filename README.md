@@ -1,0 +1,115 @@
+# Heron-DIR
+
+Heron-DIR is the memory-directory state updater for one DDR5 channel of a four-socket server processor. Each 64-byte
+line on the DIMMs carries its directory field in 16 of its 64 metadata bits under a SEC-DED code. When a read returns,
+the block corrects and decodes the field, computes the next directory state from the requester and opcode, sends the
+line to the mesh and, if the field changed, holds the line until the channel scheduler accepts a full-line rewrite.
+Home-agent snoops to a line whose rewrite is pending wait in linked lists until that write is granted. The block
+takes one line per cycle (64 GB/s) at 1.0 GHz on ASAP7, flat, with 20 SRAM macros and about 46,000 synthesized cells.
+
+![Routed layout](doc/images/layout.png)
+
+The picture is the routed layout of the sign-off run below with wires hidden, drawn by `make picture` from the final
+DEF (`PICTURE_DEF`, `PICTURE_RESOLUTION=0.2`): the metadata column and eight data slices of the line buffer across
+the middle, the read-context macro north-west and the snoop-queue macro north-east.
+
+## Targets and results
+
+All figures come from one `make signoff SIGNOFF_ARGS=--record` run from a clean checkout of commit 1b216a7, which gave
+**SIGNOFF PASS** (28 checks passed; frozen, antenna, rebuilt, levels, faults and record not applicable), followed by the
+project's own scripts on the same build. Of those, the floorplan and scan check first failed on that build, because its
+chain trace did not pass through two inverters that repair had put on each chain; with the trace corrected it passes on
+the same database, and the scan shift simulation of the routed netlist passed in the run itself. `runs/signoff.csv` holds that run's figures. Paths through the SRAM macros,
+power and IR drop rest on the macros' typical-only timing and power views and are estimates.
+
+| Target (specification) | Bound | Result |
+|---|---|---|
+| Core clock 1.0 GHz, SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | setup slack at least 0 | +47.3 ps at SS |
+| Hold at SS and FF, 10 ps uncertainty | hold slack at least 0 | +0.4 ps at FF, +15.7 ps at SS |
+| Fabric clock 500 MHz, 60 ps setup uncertainty | met in every corner | met (in the slack above) |
+| Scan shift 100 MHz | setup and hold in shift mode | +486 ps setup at SS, +0.4 ps hold at FF |
+| Port budgets (west 450 ps, north 400 ps, south 650 ps, AHB 1.0 ns) | from the mean clock arrival | met; port registers within 15 ps of the mean (limit 30 ps or 5%) |
+| Clock tree | clock slew at most 60 ps | 24 ps; insertion 252 ps, skew 37 ps at SS |
+| Throughput | at least 1000 lines per 1000 cycles | 1000 |
+| Read return to mesh response | at most 5 cycles | 4 |
+| Write credit to write data | at most 5 cycles | 4 |
+| Size | about 50,000 cells, at most 100,000 synthesized | 45,834 synthesized, 62,723 placed with hold, clock and port buffers |
+| SLVT share | at most 28% of cells | 0% (all LVT) |
+| Outline | 1.6:1, 53% starting utilization | core 247.968 x 154.980 um (1.600:1), 53.38% at the floorplan, 59.8% routed |
+| Routing layers | signals M1 to M7, M8 and M9 for power | met; 0 router violations, 647,244 um of wire |
+| Static IR drop, 1.5 mW per 256x64 macro and 1.0 mW per other | at most 3% per rail | 0.91% on VDD and on VSS, at 114.8 mW |
+| DRC and LVS | no class of error beyond a stock block's | pass |
+| Withdrawn `fakeram_256x128` | none in netlist or GDS | none (`scripts/check_withdrawn.sh`) |
+| Scan | 16 balanced core chains and one fabric chain, every chain shifts | 782 to 783 flops a core chain, 51 on the fabric chain; shift simulation passes |
+| Reset | no control output unknown after reset | four-state check passes on RTL and routed netlist |
+| Testbench | bench, coverage, mutants, gate-level runs | pass; 12 runs in 7.4 s |
+
+## Status
+
+RTL freeze is declared at the commit that adds this line. After freeze an RTL change needs a reason from a report, a
+review or a failing test, written in its commit message. The outline is fixed at a core of 247.968 by 154.980 um and a
+die of 251.424 by 157.140 um.
+
+Closed:
+
+- The full RTL, self-checking testbench with its reference model, the two protocol models, constraints for both modes,
+  and the flow from synthesis to GDS and hand-off views.
+- A whole sign-off run passes at the specification's targets, and so do the project's own scripts (scan shift, reset
+  X check, SLVT share, clock report, floorplan and scan check, withdrawn-macro check).
+
+Open, and weaknesses found:
+
+- Hold at FF keeps only 0.4 ps after sign-off's extraction. A rebuild that moves a few wires could miss; the repair on
+  the global routes keeps 8 ps by the router's estimate, which sign-off's extraction shrinks by up to 4.5 ps.
+- Two mutants survive the testbench: a bit of the CAM's untaken count that cannot be set with 56 entries, and the pick
+  order of waiting lines, which the specification leaves free. Both are within the sign-off bars.
+- A waiting line leaves only in a cycle with no new return, so under a continuous return stream its wait is bounded by
+  the tags it holds, not by a cycle count (about 3,100 cycles were seen in the mesh-stall run).
+- The directed cases that the protocol models produced (`tests/cases/murphi_*.txt`) are not replayed by the testbench;
+  its runs check the same rules.
+- The SRAM macros have typical-only timing and power views, so every figure on a macro path, the power and the IR drop
+  are estimates.
+
+## Building and testing
+
+The test command is `make ci`. It runs the sign-off command on the lock, the design description, the testbench,
+coverage and mutants, then synthesis, floorplan, scan swap and placement, the floorplan and scan check, equivalence of
+the placed netlist with the RTL, and the early sign-off of the placed design in both modes. It takes about eight
+minutes on 8 threads.
+
+| Target | What it does |
+|---|---|
+| `make ci` | The checks above |
+| `make signoff` | Rebuilds everything to GDS and hand-off views, runs the whole sign-off, then the project's own scripts |
+| `make synth`, `floorplan`, `scan`, `place`, `cts`, `route`, `gds`, `views` | One stage each, redone when the content of its inputs changes |
+| `make signoff-scripts` | Scan shift through every chain, four-state reset check, SLVT share, clock report, floorplan check and the withdrawn-macro check on the routed design |
+| `make model` | The two protocol models, outside CI |
+| `make picture` | The layout picture |
+
+The build needs these installed tools: the `signoff` command (the project's sign-off), the synthesis, layout,
+simulation and equivalence tools named in [tools/README.rst](tools/README.rst), OpenROAD for pictures, Verilator,
+Python 3 with the `klayout` module for the GDS merge, the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`,
+and `rumur` (Debian package) for `make model`. Every step reads a run-time copy of the ASAP7 platform under `build/kit`
+from which `scripts/make_kit.sh` removes the withdrawn `fakeram_256x128`.
+
+## Hand-off
+
+`make views` writes to `build/heron_dir/views/`: the GDS, an abstract LEF, Liberty timing models at the slow and fast
+corners (one corner a session), the netlist, SPEF and SDC. The script that trims the kit is `scripts/make_kit.sh`.
+The SRAM timing views are typical only, so every figure on a path through a macro is an estimate.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file |
+| `tb/` | Testbench, port checks, SRAM and clock-gate simulation models |
+| `model/` | Reference model and the protocol models (`model/murphi/`) |
+| `constraints/` | SDC of the functional and shift modes |
+| `flow/` | Layout stages, one script each |
+| `tools/` | Everything that names a tool: make include, synthesis script, hooks |
+| `scripts/` | Kit copy, checks, GDS merge, picture |
+| `signoff/` | Sign-off configuration, locked limits, pending items |
+| `doc/` | Specification, interface, review table |
+| `runs/` | Run table and the record of each run that decided something |
+| `tests/` | Directed cases from the protocol models, scan and reset benches |
