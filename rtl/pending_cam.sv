@@ -2,7 +2,8 @@
 
 module pending_cam #(
   parameter int PENDING_ENTRIES = 56,
-  localparam int EntryBits = $clog2(PENDING_ENTRIES)
+  localparam int EntryBits = $clog2(PENDING_ENTRIES),
+  localparam int CountBits = $clog2(PENDING_ENTRIES + 1)
 ) (
   input  logic                       clk,
   input  logic                       rst,
@@ -72,7 +73,8 @@ module pending_cam #(
   logic [N-1:0] take_pointer;
   logic [N-1:0] release_pointer;
 
-  logic [6:0]   untaken;
+  logic [CountBits-1:0] untaken;
+  logic [CountBits-1:0] in_use_count;
 
   // Entry state vectors
   logic [N-1:0] pending;
@@ -232,28 +234,30 @@ module pending_cam #(
   end
 
   // Count entries in use, with each outcome prepared ahead of the late alloc_ok
-  logic [6:0] in_use_alloc;
-  logic [6:0] in_use_hold;
-  logic       free_alloc;
-  logic       free_hold;
+  logic [CountBits-1:0] in_use_alloc;
+  logic [CountBits-1:0] in_use_hold;
+  logic                 free_alloc;
+  logic                 free_hold;
 
-  assign in_use_alloc = walk_release ? in_use : in_use + 7'd1;
-  assign in_use_hold  = walk_release ? in_use - 7'd1 : in_use;
-  assign free_alloc   = walk_release ? in_use != 7'(N) : in_use != 7'(N - 1);
-  assign free_hold    = walk_release || in_use != 7'(N);
+  assign in_use_alloc = walk_release ? in_use_count : in_use_count + 1'b1;
+  assign in_use_hold  = walk_release ? in_use_count - 1'b1 : in_use_count;
+  assign free_alloc   = walk_release ? in_use_count != CountBits'(N) : in_use_count != CountBits'(N - 1);
+  assign free_hold    = walk_release || in_use_count != CountBits'(N);
 
   // Count this cycle's allocation at once but a release only from the next cycle, which keeps walk_release off this path
-  assign few_free = alloc_ok ? in_use > 7'(N - 4) : in_use > 7'(N - 3);
+  assign few_free = alloc_ok ? in_use_count > CountBits'(N - 4) : in_use_count > CountBits'(N - 3);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      in_use       <= '0;
+      in_use_count <= '0;
       cam_has_free <= 1'b1;
     end else begin
-      in_use       <= alloc_ok ? in_use_alloc : in_use_hold;
+      in_use_count <= alloc_ok ? in_use_alloc : in_use_hold;
       cam_has_free <= alloc_ok ? free_alloc : free_hold;
     end
   end
+
+  assign in_use = 7'(in_use_count);
 
   // Present the oldest untaken entry from registers
   logic [N-1:0] take_following;
@@ -271,13 +275,13 @@ module pending_cam #(
     end
   end
 
-  logic [6:0] untaken_alloc;
-  logic [6:0] untaken_hold;
-  logic       following_ready;
+  logic [CountBits-1:0] untaken_alloc;
+  logic [CountBits-1:0] untaken_hold;
+  logic                 following_ready;
 
-  assign untaken_alloc   = rw_take ? untaken : untaken + 7'd1;
-  assign untaken_hold    = rw_take ? untaken - 7'd1 : untaken;
-  assign following_ready = untaken > 7'd1;
+  assign untaken_alloc   = rw_take ? untaken : untaken + 1'b1;
+  assign untaken_hold    = rw_take ? untaken - 1'b1 : untaken;
+  assign following_ready = untaken > CountBits'(1);
 
   always_ff @(posedge clk) begin
     if (rst) begin
