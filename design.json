@@ -65,10 +65,10 @@
       "+test=mesh_stall",
       "+test=dir_errors +scan_mode=1",
       "+test=ahb",
-      "+test=reset_core",
-      "+test=reset_fab",
-      "+test=reset_both",
-      "+test=same_line"
+      "+test=resets",
+      "+test=same_line",
+      "+test=waiting_lines",
+      "+test=model_cases"
     ]
   },
   "spec": "doc/specification.rst",
