@@ -74,9 +74,11 @@ First review
        newer returns cannot pass the older line. Responses, grants and returns fall to about half the rate, and rewrites
        starve until the CAM overflows.
      - serious
-     - Response order is free. A new return bypasses whenever the output stage is free, a waiting line is read in a
-       cycle with no bypass and no write to its bank, and grants alternate banks where both slots are free.
-     - ``+test=mesh_stall``, which checks every line delivered and the rate after the stall
+     - Response order is free, and grants alternate banks where both slots are free. A waiting line is read from a
+       bank that no return writes and no rewrite read uses, ahead of a new return, which then waits in its slot
+       (finding 3 of the review of the first layout below).
+     - ``+test=mesh_stall``, which checks every line delivered and the rate after the stall, and
+       ``+test=waiting_lines``
    * - 7
      - The output register must choose its next contents at the end of the cycle in which the mesh drops ready. A
        registered ready is seen a cycle late, so each response would be held for two cycles, 500 lines per 1,000 cycles.
@@ -89,14 +91,14 @@ First review
        rewrite queue is empty, and the first snoop to A waits forever. After power-on these bits are random.
      - serious
      - The synchronous reset is ORed into every clock gate enable.
-     - ``+test=reset_core``, with a pending line and then a snoop to it, and the same run in the four-state simulator
+     - ``+test=resets``, with a pending line and then a snoop to it, and the same run in the four-state simulator
    * - 9
      - A core reset alone clears the core end of the AHB toggle handshake. The synchronized request then differs from the
        cleared copy and the last write is done again. A transfer in flight is completed with OKAY during the reset.
      - serious
      - Both ends of the handshake are reset by either reset, synchronized into each domain. An access made while the core
        domain is in reset gets an ERROR response.
-     - ``+test=reset_core`` and ``+test=reset_fab`` in each cycle of a crossing, and ``+test=ahb``
+     - ``+test=resets``, with core and fabric resets in each cycle of a crossing, and ``+test=ahb``
    * - 10
      - A registered ``sn_ready`` or ``rq_ready`` stays high until the edge after ``rst_core_n`` falls, so a request is
        taken and lost, and the scheduler pairs the first grant after reset with the lost request. Credits held or sent
@@ -104,7 +106,7 @@ First review
      - serious
      - Ready outputs are forced low from the assertion of the reset. The scheduler is reset with ``rst_core_n`` and sends
        its credits again. The second review tightened when it may send them (case 4 below).
-     - ``+test=reset_core`` and ``+test=reset_both``, with handshakes in flight on every port and an access in the first
+     - ``+test=resets``, with handshakes in flight on every port and an access in the first
        cycle after the reset
    * - 11
      - Line A's rewrite waits for a credit. A new read of A returns the DIMM's old field, its check starts from the wrong
@@ -182,16 +184,16 @@ by the fix of case 1.
      - serious
      - Fixed by the same-line rule. The scheduler keeps one read of a line until its ``tg_done`` report, and after a
        changed report until the line's rewrite is presented.
-     - ``+test=same_line``, the messages and pipeline models without the same-line rule, and the directed case
-       ``murphi_same_line_read_order``
+     - ``+test=same_line``, the messages and pipeline models without the same-line rule, and the replayed case
+       ``murphi_same_line_read_order`` in ``+test=model_cases``
    * - 2
      - With finding 11's return lookup, a later return of A moves A's entry to a newer slot. The rewrite already in the
        pipeline for the older slot then frees the moved entry, and the newer line is no longer pending.
      - serious
      - Removed by the same-line rule. A return can never find its line PENDING, so the return lookup and the entry move
        are dropped. A line can still have one PENDING and one DRAINING entry, and lookups match only the PENDING one.
-     - ``+test=same_line``, with the scheduler trying the closest legal sequence, and the directed case
-       ``murphi_pending_and_draining_same_line``
+     - ``+test=same_line``, with the scheduler trying the closest legal sequence, and the replayed case
+       ``murphi_pending_and_draining_same_line`` in ``+test=model_cases``
    * - 3
      - ``sr_ready`` low stalls the walker on entry E's list. E is freed at its grant, allocated again to line B, and B's
        list replaces the one not yet walked, so the waiting snoops of A are never answered.
@@ -199,18 +201,68 @@ by the fix of case 1.
      - Fixed by the DRAINING state. A granted entry leaves the lookups but counts as used until the walker has finished
        its list, and the walker takes DRAINING entries in grant order.
      - ``+test=snoop_collide``, with grants back to back, ``sr_ready`` low and new changed lines allocating at once, the
-       pipeline model without the DRAINING state, and the directed case ``murphi_entry_reuse_while_walking``
+       pipeline model without the DRAINING state, and the replayed case ``murphi_entry_reuse_while_walking`` in
+       ``+test=model_cases``
    * - 4
      - The scheduler sends its credits in the first cycles after ``rst_core_n`` rises, while the credit counter is still
        held in reset. The credits are lost, the scheduler believes the block holds them, and no rewrite is ever presented.
      - serious
      - Fixed by the ``rq_ready`` rule. ``rq_ready`` rises only once the credit counter is out of reset, and the scheduler
        sends credits only after it has seen ``rq_ready`` high.
-     - ``+test=reset_core`` and ``+test=reset_both``
+     - ``+test=resets``
    * - 5
      - A snoop to line A waits in the lookup skid while ``sn_ready`` is low. A changed return of A finds the CAM full.
        The skid then releases, the snoop misses and is answered not waited while A's rewrite by tag is pending.
      - serious
      - Fixed by holding lookups, the skid included, while no entry is free or a rewrite by tag is pending.
      - ``+test=overflow``, with two snoops held in the skid across an overflow, the messages and pipeline models
-       without the lookup hold, and the directed case ``murphi_skid_lookup_after_overflow``
+       without the lookup hold, and the replayed case ``murphi_skid_lookup_after_overflow`` in
+       ``+test=model_cases``
+
+
+Findings after the first layout
+===============================
+
+The RTL that gave the first signed-off layout was read again against the specification and the requirements. Each
+finding got its run first, which fails on that RTL, and then the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - The CAM's count of untaken entries was a fixed 7-bit register. With at most 56 entries its top bit can never be
+       set, so it was a flop without a function and a mutant on it could not be caught.
+     - lesser
+     - Both entry counts of ``pending_cam`` take ``$clog2(PENDING_ENTRIES + 1)`` bits. The STATUS field keeps 7 bits.
+     - Every bench run, and equivalence of the placed netlist with the RTL
+   * - 2
+     - The waiting-line pick order of bank 1 could be changed (lowest tag first) without any run failing, although the
+       specification states the order and it is visible at ``rsp_``.
+     - lesser
+     - No design change. A directed run stalls the mesh with known waiting tags in both banks, on both sides of tag
+       255, and checks the order of the responses bank by bank.
+     - ``+test=waiting_lines`` (its pick-order part fails with bank 1 picking lowest first)
+   * - 3
+     - A mesh stall leaves one line waiting. The scheduler then returns one line per cycle with recycled tags. A
+       bypassed return frees its tag, so the tags never run out and returns never pause, and a waiting line, which left
+       only in a cycle with no return, never leaves.
+     - serious
+     - Fixed by giving waiting lines priority. In a cycle with a return, the other bank's waiting candidate is launched
+       and the return waits in its slot. The specification (Waiting lines) bounds the wait in cycles at one return per
+       cycle and at the channel's peak of 0.8 lines per cycle.
+     - ``+test=waiting_lines``, which fails on the old RTL with 100 lines still waiting 2,000 cycles after the stall,
+       and prints the longest waits as FIGURE lines
+   * - 4
+     - The five counterexamples of the protocol models in ``tests/cases/`` were not replayed at the block's ports, so a
+       change that reopened one of them could pass every run.
+     - lesser
+     - Each case is played at the ports in ``+test=model_cases``, with a reset between cases, and each ``expect:``
+       line of the case is checked.
+     - ``+test=model_cases``. Each case's checks were seen failing on a seeded fault of that case, except the three
+       order checks of the pending-and-draining case and the order of D's answers in the skid case.

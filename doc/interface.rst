@@ -550,14 +550,14 @@ Responses
 ---------
 
 Every return gets exactly one response with its data, the requester and transaction ID of its request, and
-``rsp_dir_error``. While the mesh keeps ``rsp_ready`` high, a response is presented in cycle 4, within the bound of 5
-cycles. The order of responses is free, and a new return can overtake lines that wait for the mesh. With ``rsp_ready``
-high in every cycle the block sustains one response per cycle.
+``rsp_dir_error``. While the mesh keeps ``rsp_ready`` high and no line waits for the mesh, a response is presented in
+cycle 4, within the bound of 5 cycles. The order of responses is free. With ``rsp_ready`` high in every cycle the block
+sustains one response per cycle.
 
-A line that could not be launched when it returned waits for the mesh in its slot. It is launched only in a cycle L
-such that no return was presented in cycle L-2, and it is presented in cycle L+2. Its wait is therefore bounded by the
-tags that the waiting lines hold, not by a count of cycles. The testbench saw waits of about 3,100 cycles after a stall
-of the mesh.
+A line that could not be launched when it returned waits for the mesh in its slot, and waiting lines go ahead of new
+returns. A launched waiting line is presented two cycles after its launch, and a return that a waiting line overtakes
+then waits in its slot. The bound on a waiting line's wait, and the rates that it assumes, are given in the
+specification (Flow control and capacity, Waiting lines).
 
 Rewrites and credits
 --------------------

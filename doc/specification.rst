@@ -371,7 +371,7 @@ in the next one.
 Return to response
 ------------------
 
-This path is taken when the output stage has room, whether or not older lines wait.
+This path is taken when the output stage has room and no waiting line is launched in the return's cycle 2.
 
 .. list-table::
    :header-rows: 1
@@ -400,7 +400,8 @@ This path is taken when the output stage has room, whether or not older lines wa
 Waiting line to response
 ------------------------
 
-A line that found no room in the output stage waits in its slot. L is the cycle in which it is launched.
+A return waits in its slot when, in its cycle 2, the output stage has no room or a waiting line is launched ahead of
+it. L is the cycle in which it is launched.
 
 .. list-table::
    :header-rows: 1
@@ -607,20 +608,60 @@ Each bank takes one access per cycle, given in this order.
 #. Then one rewrite read, on a bank that no return writes in that cycle. Rewrites by tag go first, bank 0's candidate
    before bank 1's, and then the oldest rewrite by address. A rewrite read needs a credit, held or in the credit input
    register.
-#. Then one waiting-line read, only in a cycle with no return in its cycle 2 and with room in the output stage. It is
-   bank 0's candidate unless bank 0 has the rewrite read, and then bank 1's.
+#. Then one waiting-line read, with room in the output stage. In a cycle with a return in its cycle 2 it is the
+   candidate of the other bank. In a cycle without one it is bank 0's candidate unless bank 0 has the rewrite read,
+   and then bank 1's.
 
 Waiting lines
 -------------
 
-Response order to the mesh is free. A new return is launched by bypass whenever the output stage has room, even while
-older lines wait. Each bank keeps one waiting-line candidate and picks the next round robin, the next waiting tag above
-the previous candidate, wrapping at 255. After a launch the next candidate is picked in the following cycle, so a bank
-launches waiting lines at most every other cycle, and the two banks interleave.
+Response order to the mesh is free, and a waiting line goes ahead of a new return. In a cycle with room in the output
+stage, a waiting line is launched when its bank's candidate is present and neither the return in its cycle 2 nor a
+rewrite read uses that bank. The return of that cycle then waits in its slot, exactly as if the output stage had had no
+room. It still writes its bank, is reported on ``tg_done``, allocates a CAM entry or overflows, and keeps a double error
+for its response. The read-context access of the cycle belongs to the launched line, with its re-grant, and the
+return's context stays in the macro until its own launch. A return that finds no line ready to launch is launched by
+bypass, so with no line waiting every return is launched by bypass while the output stage has room.
 
-A waiting line leaves only in a cycle with no return, so its wait is bounded by the tags it holds and not by a count of
-cycles. While lines wait they hold their tags, and the scheduler's returns must fall once the free tags run out. The
-``mesh_stall`` run of the testbench saw waits of about 3,100 cycles after a stall of the mesh.
+Each bank keeps one waiting-line candidate and picks the next round robin, the next waiting tag above the previous
+candidate, wrapping at 255. After a launch the next candidate is picked in the following cycle, so a bank launches
+waiting lines at most every other cycle, and the two banks interleave.
+
+A waiting line's wait is bounded while the output stage has room in every cycle, which it has while ``rsp_ready``
+stays high. For a line T that waits in bank b, two facts bound its wait.
+
+* Bank b launches at most 255 other lines before T. Each candidate is the next waiting tag above the one before, and T
+  is waiting, so the candidates rise to T with at most one wrap and pass every other tag at most once.
+* Bank b lacks a candidate only in the cycle after each of its launches, and in T's first waiting cycle when the bank
+  held no other waiting line. That is at most 256 cycles of T's wait.
+
+A turn of bank b is a cycle in which any return in its cycle 2 writes the other bank and no rewrite read uses bank b.
+With returns at one per cycle, every turn of bank b is a cycle with a return, in which only bank b can launch, so bank b
+launches at every turn at which its candidate is present. T therefore leaves by the 512th turn of its bank. When the
+returns alternate between the banks and no rewrite read uses bank b, every second cycle is a turn and the candidate is
+present at each, so T leaves within about 512 cycles of the end of the stall, two for each of at most 256 launches. This
+assumes that returns reach both banks. A return's bank is set at its grant, as the other bank of the tag's last slot
+when that slot is free, but the scheduler chooses the order of the returns, and T cannot leave during a run of returns
+that all write its bank, however long the run.
+
+At the channel's peak of DDR5-6400, returns and rewrites together average at most 0.8 lines per cycle, so at least one
+cycle in five has neither a return in its cycle 2 nor a rewrite read. In such a free cycle bank 0's candidate is
+launched if present, and bank 1's otherwise.
+
+* T in bank 0 leaves by the 512th free cycle of its wait. At most 256 free cycles find bank 0 without a candidate, and
+  bank 0 launches in all the others, at most 256 lines with T.
+* T in bank 1 leaves by the 1,022nd free cycle of its wait. At most 256 free cycles find bank 1 without a candidate, and
+  bank 1 launches in at most 256 of the others, T included. Bank 0 takes the rest, at most 510 lines. At most 255 of
+  them wait when T starts, and a return is stored in bank 0 only when bank 1 launches in a return cycle, at most 255
+  times before T.
+
+At one free cycle in five the wait is therefore at most 2,560 cycles in bank 0 and 5,110 cycles in bank 1. These figures
+leave out the launches in return cycles, so they are loose. They assume that the average of 0.8 holds over the wait
+itself, which the channel's peak ensures only over a window long enough to smooth the scheduler's bursts. The
+``waiting_lines`` run of the testbench stalls the mesh for 100 cycles under returns at one per cycle, releases it, and
+measures each line's wait from its return to its response, the stall included. With returns at one per cycle and
+recycled tags the longest wait was 548 cycles, and with returns at four in every five cycles and then at a random 80% it
+was 286 cycles (seed 1). The run fails if any wait exceeds 5,110 cycles.
 
 Buffer capacity
 ---------------
@@ -1415,8 +1456,8 @@ Directed cases
 --------------
 
 Each counterexample is kept as a directed case in ``tests/cases/``, written as a sequence that a testbench can replay,
-with the outcome that must follow. The testbench does not read these files, and *Heron-DIR design review* names the
-runs that check the same rules.
+with the outcome that must follow. The testbench's ``model_cases`` run plays each case at the ports, with a reset
+between cases, and checks each outcome.
 
 .. list-table::
    :header-rows: 1
@@ -1426,7 +1467,7 @@ runs that check the same rules.
      - What must happen
    * - ``murphi_skid_lookup_after_overflow.txt``
      - A snoop held in the skid while the last entries are allocated and the snooped line overflows is looked up only
-       after that line's rewrite by tag, and is answered as waited.
+       after that line's rewrite by tag has been presented, and is answered only then.
    * - ``murphi_entry_reuse_while_walking.txt``
      - An entry whose list the walker cannot answer while ``sr_ready`` is low stays in use, so the next changed line
        overflows instead of taking it, and the waiting snoop is answered exactly once.

@@ -263,24 +263,28 @@ module intake (
   // Choose the launch
   logic       wait0_ok;
   logic       wait1_ok;
+  logic       wait_ready;
   logic       launch_wait;
   logic       wait_bank;
   logic [7:0] wait_tag;
   logic [7:0] launch_tag;
 
-  assign wait0_ok      = wait0_valid && !(rewrite_read && !rewrite_bank);
-  assign wait1_ok      = wait1_valid && !(rewrite_read && rewrite_bank);
-  assign launch_bypass = return2_valid && launch_room;
-  assign launch_wait   = !return2_valid && launch_room && (wait0_ok || wait1_ok);
-  assign launch_valid  = launch_bypass || launch_wait;
+  // A waiting line in the bank that the return does not write goes ahead of the return, which then waits in its
+  // slot. Without this, returns at one per cycle would keep a waiting line from ever leaving.
+  assign wait0_ok      = wait0_valid && !(return2_valid && !return2_bank) && !(rewrite_read && !rewrite_bank);
+  assign wait1_ok      = wait1_valid && !(return2_valid && return2_bank) && !(rewrite_read && rewrite_bank);
+  assign wait_ready    = wait0_ok || wait1_ok;
+  assign launch_bypass = launch_room && return2_valid && !wait_ready;
+  assign launch_wait   = launch_room && wait_ready;
+  assign launch_valid  = launch_room && (return2_valid || wait_ready);
   assign wait_bank     = !wait0_ok;
   assign wait_tag      = wait0_ok ? wait0_tag : wait1_tag;
-  assign launch_tag    = return2_valid ? return2_tag : wait_tag;
+  assign launch_tag    = wait_ready ? wait_tag : return2_tag;
 
   assign response_read    = launch_wait;
   assign response_bank    = wait_bank;
   assign response_tag     = wait_tag;
-  assign launch_dir_error = return2_valid ? check_double : line_error[wait_tag];
+  assign launch_dir_error = wait_ready ? line_error[wait_tag] : check_double;
 
   // Regrant the launched tag
   logic bypass_regrant;
@@ -313,7 +317,7 @@ module intake (
 
   assign grant      = regrant || free_grant;
   assign grant_tag  = launch_valid ? launch_tag : free_tag;
-  assign grant_bank = !launch_valid ? free_bank : launch_bypass ? bypass_bank : wait_regrant_bank;
+  assign grant_bank = !launch_valid ? free_bank : wait_ready ? wait_regrant_bank : bypass_bank;
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -361,7 +365,7 @@ module intake (
   logic [255:0] overflow_select;
   logic [255:0] release_select;
 
-  assign store_select    = {256{!launch_room}} & return2_select;
+  assign store_select    = {256{!launch_room || wait_ready}} & return2_select;
   assign overflow_select = {256{overflow}} & return2_select;
   assign release_select  = {256{bytag_release}} & (256'd1 << bytag_release_tag);
 
