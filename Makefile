@@ -22,11 +22,11 @@ include tools/tools.mk
 # Stage inputs
 RTL := $(sort $(wildcard rtl/*.sv))
 FUNC_SDC := constraints/heron_dir.func.sdc
-STAGE_SCRIPTS := flow/floorplan.tcl flow/scan.tcl flow/place.tcl flow/cts.tcl flow/route.tcl flow/views.tcl
+STAGE_SCRIPTS := flow/floorplan.tcl flow/scan.tcl flow/place.tcl flow/cts.tcl flow/route.tcl flow/eco.tcl flow/views.tcl
 LAYOUT_COMMON := $(filter-out $(STAGE_SCRIPTS),$(sort $(wildcard flow/*.tcl))) $(FUNC_SDC) $(LAYOUT_INPUTS)
 STAMP := scripts/stamp.sh
 
-.PHONY: all kit synth floorplan scan place cts route gds views equivalence check-floorplan clock-report scan-shift \
+.PHONY: all kit synth floorplan scan place cts route eco gds views equivalence check-floorplan clock-report scan-shift \
 	reset-check vt-share picture model ci signoff signoff-scripts clean FORCE
 all: gds views
 
@@ -112,8 +112,19 @@ $(RESULTS)/route.hash: $(RESULTS)/cts.done FORCE
 	@$(STAMP) $@ flow/route.tcl $(LAYOUT_COMMON) $(RESULTS)/5_cts.odb
 
 $(RESULTS)/route.done: $(RESULTS)/route.hash
-	STAGE_IN=$(RESULTS)/5_cts.odb STAGE_OUT=$(RESULTS)/6_final.odb \
+	STAGE_IN=$(RESULTS)/5_cts.odb STAGE_OUT=$(RESULTS)/6_route.odb \
 	    $(LAYOUT) flow/route.tcl 2>&1 | tee $(LOGS)/6_route.log
+	cp $< $@
+
+# Repair on the extracted detailed routes, legalize and route the changes
+eco: $(RESULTS)/eco.done
+
+$(RESULTS)/eco.hash: $(RESULTS)/route.done FORCE
+	@$(STAMP) $@ flow/eco.tcl $(LAYOUT_COMMON) $(RESULTS)/6_route.odb
+
+$(RESULTS)/eco.done: $(RESULTS)/eco.hash
+	STAGE_IN=$(RESULTS)/6_route.odb STAGE_OUT=$(RESULTS)/6_final.odb \
+	    $(LAYOUT) flow/eco.tcl 2>&1 | tee $(LOGS)/6_eco.log
 	scripts/check_withdrawn.sh $(RESULTS)/6_final.def $(RESULTS)/6_final.v
 	scripts/vt_share.sh $(RESULTS)/6_final.v | tee $(RESULTS)/reports/final_vt.txt
 	cp $< $@
@@ -121,7 +132,7 @@ $(RESULTS)/route.done: $(RESULTS)/route.hash
 # Stream out
 gds: $(RESULTS)/gds.done
 
-$(RESULTS)/gds.hash: $(RESULTS)/route.done FORCE
+$(RESULTS)/gds.hash: $(RESULTS)/eco.done FORCE
 	@$(STAMP) $@ scripts/gds_merge.py $(RESULTS)/6_final.def
 
 $(RESULTS)/gds.done: $(RESULTS)/gds.hash
@@ -133,7 +144,7 @@ $(RESULTS)/gds.done: $(RESULTS)/gds.hash
 # Hand-off views, one corner a session
 views: $(RESULTS)/views.done
 
-$(RESULTS)/views.hash: $(RESULTS)/route.done FORCE
+$(RESULTS)/views.hash: $(RESULTS)/eco.done FORCE
 	@$(STAMP) $@ flow/views.tcl $(LAYOUT_COMMON) $(RESULTS)/6_final.odb
 
 $(RESULTS)/views.done: $(RESULTS)/views.hash $(RESULTS)/gds.done
@@ -145,7 +156,7 @@ $(RESULTS)/views.done: $(RESULTS)/views.hash $(RESULTS)/gds.done
 	cp $< $@
 
 # Skew and insertion delay of the routed trees
-clock-report: $(RESULTS)/route.done
+clock-report: $(RESULTS)/eco.done
 	STAGE_IN=$(RESULTS)/6_final.odb $(LAYOUT) scripts/clock_report.tcl 2>&1 | tee $(LOGS)/6_final_clocks.log
 
 # Placed netlist against the RTL
@@ -163,13 +174,13 @@ check-floorplan: $(RESULTS)/place.done
 	$(LAYOUT) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
 
 # Own sign-off scripts on the routed netlist
-scan-shift: $(RESULTS)/route.done
+scan-shift: $(RESULTS)/eco.done
 	scripts/scan_shift.sh $(RESULTS)/6_final.v 2>&1 | tee $(LOGS)/scan_shift.log
 
-reset-check: $(RESULTS)/route.done
+reset-check: $(RESULTS)/eco.done
 	scripts/reset_xcheck.sh rtl $(RESULTS)/6_final.v 2>&1 | tee $(LOGS)/reset_xcheck.log
 
-vt-share: $(RESULTS)/route.done
+vt-share: $(RESULTS)/eco.done
 	scripts/vt_share.sh $(RESULTS)/6_final.v
 
 signoff-scripts: scan-shift reset-check vt-share clock-report

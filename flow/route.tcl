@@ -72,6 +72,8 @@ report_worst_slack -max -digits 1
 report_tns -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -min -digits 1
+report_checks -path_delay min -scenes fast -slack_max 30 -group_path_count 100000 -format end -digits 2 \
+  > $::env(RESULTS)/6_route_hold_estimate.rpt
 
 # Repair antennas
 # The kit's technology LEF carries no antenna rules and the kit has no diode cell, so the count is expected to be zero,
@@ -108,32 +110,5 @@ puts "Route: $drc_count router DRC violations, $antenna_count antenna violations
 report_wire_length -summary -detailed_route
 
 # Write the routed design
-# The database and DEF are written before extraction, which drops the router's patches.
+# Timing on the extracted wires is reported by the repair stage that follows.
 write_db $::env(STAGE_OUT)
-write_def $::env(RESULTS)/6_final.def
-write_verilog -remove_cells [list $tap_master FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L] $::env(RESULTS)/6_final.v
-
-# Report timing on the extracted wires
-extract_parasitics -ext_model_file $kit/rcx_patterns.rules -for_timing
-set timing_report $::env(RESULTS)/6_final_timing.rpt
-report_checks -path_delay max -scenes slow -format slack_only
-report_checks -path_delay min -scenes fast -format slack_only
-report_worst_slack -max -digits 1
-report_tns -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -min -digits 1
-report_design_area
-report_check_types -max_slew -max_capacitance -violators
-report_checks -path_delay max -scenes slow -format slack_only > $timing_report
-report_checks -path_delay min -scenes fast -format slack_only >> $timing_report
-report_worst_slack -max -digits 1 >> $timing_report
-report_tns -max -digits 1 >> $timing_report
-report_worst_slack -min -digits 1 >> $timing_report
-report_tns -min -digits 1 >> $timing_report
-report_checks -path_delay max -scenes slow -group_path_count 10 -sort_by_slack -fields {fanout cap slew} -digits 1 \
-  >> $timing_report
-report_checks -path_delay min -scenes fast -group_path_count 10 -sort_by_slack -fields {fanout cap slew} -digits 1 \
-  >> $timing_report
-report_checks -path_delay max -scenes slow -group_path_count 3 -sort_by_slack -digits 1
-report_checks -path_delay min -scenes fast -group_path_count 3 -sort_by_slack -digits 1
-puts "Timing: report in $timing_report"
