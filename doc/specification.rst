@@ -903,7 +903,52 @@ derates, and differ in the clock periods, the case analysis and the port budgets
      - Driven by ``BUFx4_ASAP7_75t_L`` and loaded with 5 fF
      - The same
 
-Port budgets count from the mean clock arrival at the port registers, and every minimum delay is zero. The functional
+Sign-off counts 15 timing exceptions over both modes, which cover 810 endpoints. The five case analyses above cover
+no endpoint of their own. The counts come from sign-off's exceptions check in the closure run, whose record
+(``runs/2026-12-23-closure.rst``) lists the endpoints by register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 30 28
+
+   * - Exception (line in ``heron_dir.func.sdc``, and in ``heron_dir.shift.sdc``)
+     - Endpoints in each mode
+     - Endpoints
+     - Reason
+   * - Maximum delay of 1.0 ns from ``clk_fab`` to ``clk_core`` (94, 76)
+     - 162
+     - The core-side control registers that an AHB write loads (``read_data``, ``scrub``, the four event counters,
+       32 bits each where wide) and the first stage of the request synchronizer
+     - The request toggle crosses through ``sync_2ff``, and the address, data and write flag it qualifies are held
+       stable until the acknowledge, so only their settling time counts
+   * - Maximum delay of 1.0 ns from ``clk_core`` to ``clk_fab`` (97, 79)
+     - 33
+     - ``ahb_hrdata`` (32 bits) and the first stage of the acknowledge synchronizer
+     - The acknowledge toggle crosses through ``sync_2ff``, and the read data it qualifies is held stable until the next
+       request
+   * - No hold check from ``clk_fab`` to ``clk_core`` (99, 81)
+     - 162
+     - The same endpoints as the maximum delay from ``clk_fab``
+     - The clocks are asynchronous, so no edge pairing exists
+   * - No hold check from ``clk_core`` to ``clk_fab`` (101, 83)
+     - 33
+     - The same endpoints as the maximum delay from ``clk_core``
+     - The clocks are asynchronous, so no edge pairing exists
+   * - Maximum delay of 1.0 ns from ``rst_core_n`` and ``rst_fab_n`` (106, func only)
+     - 15
+     - The asynchronous reset pins of the eight reset synchronizer flops, ``rq_ready`` and ``sn_ready``, and five gate
+       inputs where the reset pins meet ``scan_mode`` and the ready outputs
+     - The pins assert asynchronously and are released through ``reset_sync``, so they carry no input delay
+   * - No hold check from ``rst_core_n`` and ``rst_fab_n`` (108, func only)
+     - 15
+     - The same endpoints
+     - The release is synchronized inside the block, and the pins have no clock to pair a hold check with
+
+Each exception covers only the paths of its crossing or its reset pins. None is a blanket exception, and none matches
+no path.
+
+Port budgets count from the register nearest the mean clock arrival of all registers of a clock, and every minimum
+delay is zero. The functional
 budgets follow, and in ``shift`` every port has 4.0 ns of the 10 ns period. The time left inside the block sets where
 the port registers sit.
 
@@ -1231,11 +1276,11 @@ Power grid
    * - M8
      - 1.6
      - 10.8
-     - Mesh to the die edge
+     - Mesh to the die edge, which carries supply pins
    * - M9
      - 1.6
      - 21.6
-     - Mesh to the die edge, which carries the block's supply pins
+     - Mesh to the die edge, which carries supply pins
 
 The default via arrays from M6 upwards put cuts closer than the cut spacing rules allow, so those connections have an
 explicit cut pitch of 0.34 by 0.08 um from M6 to M7, 0.08 um from M7 to M8 and 0.114 um from M8 to M9. The kit gives M8
