@@ -47,7 +47,9 @@ report_worst_slack -min -digits 1
 
 # Write the views that do not depend on the corner
 if {$corner eq "slow"} {
-  write_abstract_lef $views/heron_dir.lef
+  # Block every layer that the block uses over the whole die, so that no chip wire runs over its own wires, which
+  # its timing did not see.
+  write_abstract_lef -bloat_occupied_layers $views/heron_dir.lef
   write_verilog -remove_cells [list $tap_master FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L] $views/heron_dir.v
   write_sdc $views/heron_dir.sdc
 }

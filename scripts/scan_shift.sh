@@ -10,8 +10,7 @@ root=$(cd "$(dirname "$0")/.." && pwd -P)
 cd "$root"
 netlist=${1:-}
 if [ -z "$netlist" ]; then
-    netlist=build/heron_dir/5_route.v
-    [ -f "$netlist" ] || netlist=build/heron_dir/4_place.v
+    netlist=build/heron_dir/6_final.v
 fi
 work=${2:-build/checks/scan}
 
