@@ -24,9 +24,10 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 repair_timing -setup -setup_margin 5 -skip_last_gasp
-# Keep 8 ps of hold on the global routes: sign-off's own extraction of the routed wires came out up to about 4.5 ps
-# below this estimate, which at a 3 ps margin left rr_data[331] 0.08 ps short at FF.
-repair_timing -hold -hold_margin 8 -max_buffer_percent 20 -max_utilization 80
+# Repair hold to zero only. The estimate on global routes read the worst hold endpoints 3 to 16 ps better than the
+# extracted detailed routes, so a margin here buffered the wrong endpoints, and the repair stage after routing keeps
+# the margin on the extracted wires.
+repair_timing -hold -hold_margin 0 -max_buffer_percent 20 -max_utilization 80
 
 # Buffer the ports that repairs left bare
 # Setup repair can take out a port's buffer together with a buffer of its own behind it. Every port that switches
