@@ -91,3 +91,30 @@ the cell area after layout in parentheses. The record of each run is in the file
      - 0
      - 39,509 (9,467)
      - ``2026-12-23-signoff-pass.rst``
+   * - Hold at sign-off's worst endpoints, commit d3069e9 routed again
+     - routing and sign-off slack
+     - +62.1
+     - 0
+     - +1.4
+     - 77
+     - 0
+     - 39,509
+     - ``2026-12-23-hold-margin.rst``
+   * - Global-route hold margin 0 against 8 ps, with the repair stage
+     - repair on extracted routes
+     - +58.7 (layout tool's extraction)
+     - 0
+     - +6.1 (layout tool's extraction)
+     - 77
+     - 0
+     - 39,509
+     - ``2026-12-23-hold-margin.rst``
+   * - Closure run, commit 529be2e
+     - sign-off, PASS, and every own script
+     - +66.1
+     - 0
+     - +5.0
+     - 77
+     - 0
+     - 39,509 (9,332)
+     - ``2026-12-23-closure.rst``

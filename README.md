@@ -9,79 +9,84 @@ takes one line per cycle (64 GB/s) at 1.0 GHz on ASAP7, flat, with 20 SRAM macro
 
 ![Routed layout](doc/images/layout.png)
 
-The picture is the routed layout of the sign-off run below with wires hidden, drawn by `make picture` from the final
+The picture is the routed layout of the closure run below with wires hidden, drawn by `make picture` from the final
 DEF (`PICTURE_DEF`, `PICTURE_RESOLUTION=0.2`): the metadata column and eight data slices of the line buffer across
 the middle, the read-context macro north-west and the snoop-queue macro north-east.
 
 ## Targets and results
 
-All figures come from one `make signoff SIGNOFF_ARGS=--record` run from a clean checkout of commit 1b216a7, which gave
-**SIGNOFF PASS** (28 checks passed; frozen, antenna, rebuilt, levels, faults and record not applicable), followed by the
-project's own scripts on the same build. Of those, the floorplan and scan check first failed on that build, because its
-chain trace did not pass through two inverters that repair had put on each chain; with the trace corrected it passes on
-the same database, and the scan shift simulation of the routed netlist passed in the run itself. `runs/signoff.csv` holds that run's figures. Paths through the SRAM macros,
-power and IR drop rest on the macros' typical-only timing and power views and are estimates.
+All figures come from one `make signoff SIGNOFF_ARGS=--record` run from a clean checkout of commit 529be2e (the
+closure run, `runs/2026-12-23-closure.rst`), which gave **SIGNOFF PASS** (28 checks passed; frozen, antenna, rebuilt,
+levels, faults and record not applicable) and then passed every project script in sequence on the same build, with no
+step by hand. `runs/signoff.csv` holds that run's figures. Paths through the SRAM macros, power and IR drop rest on
+the macros' typical-only timing and power views and are estimates.
 
 | Target (specification) | Bound | Result |
 |---|---|---|
-| Core clock 1.0 GHz, SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | setup slack at least 0 | +47.3 ps at SS |
-| Hold at SS and FF, 10 ps uncertainty | hold slack at least 0 | +0.4 ps at FF, +15.7 ps at SS |
+| Core clock 1.0 GHz, SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | setup slack at least 0 | +66.1 ps at SS |
+| Hold at SS and FF, 10 ps uncertainty | hold slack at least 0 | +5.0 ps at FF, +12.6 ps at SS |
 | Fabric clock 500 MHz, 60 ps setup uncertainty | met in every corner | met (in the slack above) |
-| Scan shift 100 MHz | setup and hold in shift mode | +486 ps setup at SS, +0.4 ps hold at FF |
-| Port budgets (west 450 ps, north 400 ps, south 650 ps, AHB 1.0 ns) | from the mean clock arrival | met; port registers within 15 ps of the mean (limit 30 ps or 5%) |
-| Clock tree | clock slew at most 60 ps | 24 ps; insertion 252 ps, skew 37 ps at SS |
+| Scan shift 100 MHz | setup and hold in shift mode | +458 ps setup at SS, +5.0 ps hold at FF |
+| Port budgets (west 450 ps, north 400 ps, south 650 ps, AHB 1.0 ns) | from the mean clock arrival | met; port registers within 18 ps of the mean at SS (limit 50 ps on clk_core, 100 ps on clk_fab) |
+| Clock tree | clock slew at most 60 ps | 24 ps; clk_core insertion 246 ps mean and skew 31 ps at SS, 152 ps and 23 ps at FF |
 | Throughput | at least 1000 lines per 1000 cycles | 1000 |
 | Read return to mesh response | at most 5 cycles | 4 |
 | Write credit to write data | at most 5 cycles | 4 |
-| Size | about 50,000 cells, at most 100,000 synthesized | 45,834 synthesized, 62,723 placed with hold, clock and port buffers |
+| Waiting line after a mesh stall | bounded in cycles (specification, Waiting lines) | 548 cycles at one return per cycle, 286 at 0.8 |
+| Size | about 50,000 cells, at most 100,000 synthesized | 45,538 synthesized, 60,682 after layout with hold, clock and port buffers |
 | SLVT share | at most 28% of cells | 0% (all LVT) |
-| Outline | 1.6:1, 53% starting utilization | core 247.968 x 154.980 um (1.600:1), 53.38% at the floorplan, 59.8% routed |
-| Routing layers | signals M1 to M7, M8 and M9 for power | met; 0 router violations, 647,244 um of wire |
-| Static IR drop, 1.5 mW per 256x64 macro and 1.0 mW per other | at most 3% per rail | 0.91% on VDD and on VSS, at 114.8 mW |
+| Outline | 1.6:1, 53% starting utilization, die 39,508 to 39,509 um2 | die 251.424 x 157.140 um (39,509 um2), core 247.968 x 154.980 um (1.600:1), 53.32% at the floorplan |
+| Routing layers | signals M1 to M7, M8 and M9 for power | met; 0 router violations, 651,620 um of wire |
+| Static IR drop, 1.5 mW per 256x64 macro and 1.0 mW per other | at most 3% per rail | 0.95% on VDD, 0.97% on VSS, at 114.9 mW |
 | DRC and LVS | no class of error beyond a stock block's | pass |
 | Withdrawn `fakeram_256x128` | none in netlist or GDS | none (`scripts/check_withdrawn.sh`) |
 | Scan | 16 balanced core chains and one fabric chain, every chain shifts | 782 to 783 flops a core chain, 51 on the fabric chain; shift simulation passes |
 | Reset | no control output unknown after reset | four-state check passes on RTL and routed netlist |
-| Testbench | bench, coverage, mutants, gate-level runs | pass; 12 runs in 7.4 s |
+| Timing exceptions | each with a written reason | 15, covering 810 endpoints, listed in the specification |
+| Testbench | bench, coverage, mutants, gate-level runs | pass; 12 runs, 2 mutant survivors of 30 (bar 26 caught) |
 
 ## Status
 
-RTL freeze is declared at the commit that adds this line. After freeze an RTL change needs a reason from a report, a
-review or a failing test, written in its commit message. The outline is fixed at a core of 247.968 by 154.980 um and a
-die of 251.424 by 157.140 um.
+RTL freeze is declared. After freeze an RTL change needs a reason from a report, a review or a failing test, written
+in its commit message; the changes since are the CAM count widths and the waiting-line priority, both from the review
+of the first layout (`doc/design_review.rst`). The outline is fixed at a core of 247.968 by 154.980 um and a die of
+251.424 by 157.140 um, and the limits hold the die area.
 
 Closed:
 
 - The full RTL, self-checking testbench with its reference model, the two protocol models, constraints for both modes,
-  and the flow from synthesis to GDS and hand-off views.
-- A whole sign-off run passes at the specification's targets, and so do the project's own scripts (scan shift, reset
-  X check, SLVT share, clock report, floorplan and scan check, withdrawn-macro check).
+  and the flow from synthesis through routing, the repair stage on the extracted routes, GDS and hand-off views.
+- One `make signoff` from a clean checkout passes the whole sign-off and every project script in sequence (scan shift,
+  reset X check, SLVT share, clock report, floorplan and scan check, withdrawn-macro check).
+- Hold keeps +5.0 ps at FF and +12.6 ps at SS after sign-off's extraction. The repair stage reads hold within 1.5 ps
+  of sign-off (`runs/2026-12-23-hold-margin.rst`).
+- A waiting line's wait is bounded in cycles, and the five protocol-model counterexamples are replayed at the ports
+  (`+test=model_cases`).
 
 Open, and weaknesses found:
 
-- Hold at FF keeps only 0.4 ps after sign-off's extraction. A rebuild that moves a few wires could miss; the repair on
-  the global routes keeps 8 ps by the router's estimate, which sign-off's extraction shrinks by up to 4.5 ps.
-- Two mutants survive the testbench: a bit of the CAM's untaken count that cannot be set with 56 entries, and the pick
-  order of waiting lines, which the specification leaves free. Both are within the sign-off bars.
-- A waiting line leaves only in a cycle with no new return, so under a continuous return stream its wait is bounded by
-  the tags it holds, not by a cycle count (about 3,100 cycles were seen in the mesh-stall run).
-- The directed cases that the protocol models produced (`tests/cases/murphi_*.txt`) are not replayed by the testbench;
-  its runs check the same rules.
+- Two mutants survived the closure run: bit 226 of bank 1's waiting-tag mask stuck at 1, and an index bit of the
+  rewrite pick in `write_port`. Both are within the sign-off bar; better tests are the next work.
+- A waiting line cannot leave during a run of returns that all write its bank; the bound in the specification assumes
+  returns that reach both banks, or the channel's average of 0.8 lines per cycle over the wait.
+- Four checks of the replayed model cases were never seen failing on a seeded fault: the three order checks of the
+  pending-and-draining case and the order of one line's answers in the skid case.
 - The SRAM macros have typical-only timing and power views, so every figure on a macro path, the power and the IR drop
   are estimates.
+- The reset pins are timed by a 1.0 ns maximum delay alone, with no port budget, which sign-off accepts.
 
 ## Building and testing
 
 The test command is `make ci`. It runs the sign-off command on the lock, the design description, the testbench,
 coverage and mutants, then synthesis, floorplan, scan swap and placement, the floorplan and scan check, equivalence of
 the placed netlist with the RTL, and the early sign-off of the placed design in both modes. It takes about eight
-minutes on 8 threads.
+minutes on 8 threads (9.5 minutes on 4 threads in the last trial from a clean clone).
 
 | Target | What it does |
 |---|---|
 | `make ci` | The checks above |
 | `make signoff` | Rebuilds everything to GDS and hand-off views, runs the whole sign-off, then the project's own scripts |
-| `make synth`, `floorplan`, `scan`, `place`, `cts`, `route`, `gds`, `views` | One stage each, redone when the content of its inputs changes |
+| `make synth`, `floorplan`, `scan`, `place`, `cts`, `route`, `eco`, `gds`, `views` | One stage each, redone when the content of its inputs changes; `eco` repairs timing on the extracted detailed routes |
 | `make signoff-scripts` | Scan shift through every chain, four-state reset check, SLVT share, clock report, floorplan check and the withdrawn-macro check on the routed design |
 | `make model` | The two protocol models, outside CI |
 | `make picture` | The layout picture |
