@@ -1289,8 +1289,8 @@ and M9 no resistance, so the flow sets one for the drop analysis. Signals stay o
 The static drop must stay at or under 3% per rail. The analysis assumes every macro active, with 1.5 mW for each 256x64
 macro and 1.0 mW for the others, which is 29 mW for the 20 macros. The cell power comes from the activity of the workload
 run. With twice the pitches of M5 to M8 the cells in the macro band dropped 3.4%, so the pitches were halved. The
-signed-off layout drops 0.91% on each rail (6.4 mV of 0.7 V at the typical corner, with 114.8 mW of workload power). The
-SRAM models give typical power only, so the figure is an estimate.
+closure run's layout drops 0.95% on VDD and 0.97% on VSS (6.6 and 6.8 mV of 0.7 V at the typical corner, with 114.9 mW
+of workload power). The SRAM models give typical power only, so the figure is an estimate.
 
 Clock tree
 ----------
