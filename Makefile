@@ -26,7 +26,7 @@ STAGE_SCRIPTS := flow/floorplan.tcl flow/scan.tcl flow/place.tcl flow/cts.tcl fl
 LAYOUT_COMMON := $(filter-out $(STAGE_SCRIPTS),$(sort $(wildcard flow/*.tcl))) $(FUNC_SDC) $(LAYOUT_INPUTS)
 STAMP := scripts/stamp.sh
 
-.PHONY: all kit synth floorplan scan place cts route eco gds views equivalence check-floorplan clock-report scan-shift \
+.PHONY: all kit synth floorplan scan place cts route eco gds views equivalence check-floorplan check-views clock-report scan-shift \
 	reset-check vt-share picture model ci signoff signoff-scripts clean FORCE
 all: gds views
 
@@ -142,18 +142,26 @@ $(RESULTS)/gds.done: $(RESULTS)/gds.hash
 	cp $< $@
 
 # Hand-off views, one corner a session
+# The model writer puts the constraints' 5% derate on the setup and hold arcs but not on the output arcs, which came
+# out 8 to 26 ps optimistic, so the output arcs are derated after writing.
 views: $(RESULTS)/views.done
 
 $(RESULTS)/views.hash: $(RESULTS)/eco.done FORCE
-	@$(STAMP) $@ flow/views.tcl $(LAYOUT_COMMON) $(RESULTS)/6_final.odb
+	@$(STAMP) $@ flow/views.tcl scripts/derate_model.py $(LAYOUT_COMMON) $(RESULTS)/6_final.odb
 
 $(RESULTS)/views.done: $(RESULTS)/views.hash $(RESULTS)/gds.done
 	for corner in slow fast; do \
 	    CORNER=$$corner STAGE_IN=$(RESULTS)/6_final.odb STAGE_OUT=$(RESULTS)/views \
 	        $(LAYOUT) flow/views.tcl 2>&1 | tee $(LOGS)/7_views_$$corner.log; \
+	    python3 scripts/derate_model.py $(RESULTS)/views/heron_dir.$$corner.lib --early 0.95 --late 1.05; \
 	done
 	cp $(RESULTS)/6_final.gds $(RESULTS)/views/heron_dir.gds
 	cp $< $@
+
+# Read the views back and compare the timing models with the block
+check-views: $(RESULTS)/views.done
+	python3 scripts/check_views.py $(RESULTS)/views --kit $(KIT_DIR) --work $(BUILD)/checks/views \
+	    2>&1 | tee $(LOGS)/check_views.log
 
 # Skew and insertion delay of the routed trees
 clock-report: $(RESULTS)/eco.done

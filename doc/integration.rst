@@ -1,0 +1,699 @@
+=====================
+Heron-DIR integration
+=====================
+
+Heron-DIR updates the memory directory for one DDR5 channel, and each of the processor's twelve channels has its own
+copy. It is one flat hard block, ``heron_dir``, on ASAP7 at a 1.0 GHz core clock, with 20 SRAM macros.
+Read returns enter at the west edge, responses and snoops meet the mesh stop at the north edge, the channel scheduler
+sits at the south edge and the fabric reaches its registers over AHB-Lite at the east edge.
+
+This guide is for you if you place the block in the chip. Every port, handshake and register is specified in
+*Heron-DIR interface*, and the working of the block in *Heron-DIR specification*. Figures quoted here come from the
+whole sign-off run of commit 529be2e (the closure run), which passed.
+
+
+Hand-off views
+==============
+
+``make views`` builds the routed design if it is out of date, streams it out and writes the views into
+``build/heron_dir/views/``. Every view comes from the same routed layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - File
+     - View
+     - How it is made
+   * - ``heron_dir.gds``
+     - Layout
+     - ``scripts/gds_merge.py`` reads the routed DEF with the kit's technology, cell and macro LEF and its layer map,
+       then puts the kit's LVT and SLVT cell layouts in place of the cells drawn from LEF. ``make gds`` writes it and
+       ``make views`` copies it.
+   * - ``heron_dir.lef``
+     - Abstract
+     - Written by the layout tool's abstract writer from the routed database, in the slow session
+   * - ``heron_dir.slow.lib``
+     - Timing model at SS
+     - Library ``heron_dir_slow``, cell ``heron_dir``, written in a session that loads the SS corner only
+   * - ``heron_dir.fast.lib``
+     - Timing model at FF
+     - Library ``heron_dir_fast``, cell ``heron_dir``, written in a session that loads the FF corner only
+   * - ``heron_dir.v``
+     - Netlist
+     - The routed netlist without its tap and filler cells, which have no logic
+   * - ``heron_dir.spef``
+     - Parasitics
+     - Extracted from the routed wires with the kit's extraction rules, in the slow session
+   * - ``heron_dir.sdc``
+     - Constraints
+     - The functional constraints as the slow session holds them, written out again
+
+The kit has no layout for the SRAM macros, so the GDS keeps ``fakeram_256x64``, ``fakeram7_256x32`` and
+``fakeram7_128x64`` as empty cells under those names. You merge their layouts from your SRAM release at chip level.
+The merge stops on any other cell without layout and on any cell of the withdrawn ``fakeram_256x128``.
+
+The abstract's size is the die. It carries every signal pin as drawn and the VDD and VSS pins as the full supply stripes
+on M8 and M9, and it blocks each layer that the block uses over the whole die, so that no chip wire is routed over the
+block's own wires, which its timing did not see. Signals inside the block stay on M1 to M7.
+
+Each timing model is written in a session with its own corner alone, because with both corners loaded the fast model
+took the slow clock-to-output delays. The session reads the functional constraints without their
+``set_driving_cell``, since a model counts the clock port's driving cell into every arc and would show you more hold
+than there is. Your own drivers therefore count in your timing. The clocks are propagated through the routed trees, so
+the arcs include the block's insertion delay. The kit has one set of extraction rules for every corner, so one SPEF is
+written. The models and ``heron_dir.sdc`` cover the functional mode, with ``scan_en`` and ``scan_mode`` held at 0. To
+time the shift mode, use the netlist and the SPEF with the shift-mode constraints in ``constraints/``.
+
+The port delays in ``heron_dir.sdc`` refer to one register clock pin inside the block, which stands for the mean clock
+arrival described under Clocks. The file therefore applies to the netlist with its SPEF and not to the timing models.
+
+The kit gives the SRAM macros a typical timing and power view only. Both corners read that view, and the constraints
+derate the macros' delays by 10% early and late. Every figure on a path through a macro, the block's power and its
+static drop are therefore estimates, and so is the drop that your grid may spend (see Power).
+
+
+Placing the block
+=================
+
+The outline is fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Value
+   * - Die, the abstract's size
+     - 251.424 by 157.140 um, 1.6 to 1, lower-left corner at (0, 0)
+   * - Core
+     - 247.968 by 154.980 um
+   * - Margin between die and core
+     - 1.08 um at the north and south edges, 1.728 um at the west and east edges
+
+Each edge faces one neighbour. The edges are those of the block as drawn. Pins are on M4 on the west and east edges and
+on M5 on the north and south edges, at least two tracks apart. The time that your side may spend on each port is its
+budget in *Heron-DIR interface*, section Ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 17 22 7 7 38
+
+   * - Edge
+     - Neighbour
+     - Ports
+     - Pins
+     - Layer
+     - Position along the edge
+   * - West
+     - DDR5 channel
+     - ``rr_``
+     - 617
+     - M4
+     - From the south end of the core to below the read-context macro in the north-west corner
+   * - North
+     - Mesh stop, for the mesh and the home agent
+     - ``rsp_``, ``sn_``, ``sr_``
+     - 582
+     - M5
+     - Slice k of ``rsp_data`` above data column k. The other ``rsp_`` pins over the metadata column, the westmost
+       column. ``sn_`` and ``sr_`` from the middle of data column 7 to the east end.
+   * - South
+     - Channel scheduler
+     - ``rq_``, ``tg_``, ``wr_``, ``wc_``, ``clk_core``, ``rst_core_n``
+     - 659
+     - M5
+     - Slice k of ``wr_data`` below data column k and ``wr_meta`` below the metadata column. ``rq_`` and ``tg_``
+       under the west band. ``wr_valid``, ``wr_by_tag``, ``wr_tag``, ``wr_addr`` and ``wc_credit`` under the last
+       column pair. ``clk_core`` at the middle of the edge (x = 125.712 um) and ``rst_core_n`` 2.0 um east of it.
+   * - East
+     - Fabric, and the tester
+     - ``ahb_``, ``clk_fab``, ``rst_fab_n``, ``scan_``
+     - 124
+     - M4
+     - ``ahb_``, ``clk_fab`` and ``rst_fab_n`` near the south end. ``scan_`` between the macro columns and the
+       snoop-queue macro in the north-east corner.
+
+The abstract gives the exact position of every pin, and *Heron-DIR specification*, section Floorplan, explains how the
+pins follow the columns of the line buffer.
+
+
+Power
+=====
+
+The block's supply pins are the stripes of its top mesh on M8 and M9. Both layers carry VDD and VSS pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 14 22 36
+
+   * - Layer
+     - Direction
+     - Width
+     - Pitch, VDD to VDD
+     - Ends at
+   * - M8
+     - horizontal
+     - 1.6 um
+     - 10.8 um
+     - West and east die edges
+   * - M9
+     - vertical
+     - 1.6 um
+     - 21.6 um
+     - North and south die edges
+
+Each pitch holds one VDD and one VSS stripe, 3.2 um apart centre to centre, and the first pair on each layer starts
+5.4 um from the south-west corner of the core. M8 and M9 are joined by vias wherever they cross inside the block. You
+connect your grid either by straps on the same layer and pitch that abut the stripes at the die edge, or by vias from
+the layer above onto the M9 stripes.
+
+The specification's limit of 3% static drop per rail covers the whole path from your supply to the block's cells, so
+the drop of your grid and the block's own drop add.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Share of the drop, per rail
+     - Value
+   * - Limit from your supply to the block's cells
+     - 3%
+   * - The block's own drop from its pins, at 114.9 mW (an estimate)
+     - 0.95% on VDD (6.6 mV) and 0.97% on VSS (6.8 mV) of 0.7 V
+   * - Left for your grid at the block's pins
+     - 2.03%, about 14.2 mV of 0.7 V
+
+The block's drop was analysed at the typical corner with every macro active and the cells at the activity of the
+testbench's workload run. The macros' power was assumed as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 26 26
+
+   * - Macro
+     - Count
+     - Power assumed each
+     - Power assumed in all
+   * - ``fakeram_256x64``
+     - 18
+     - 1.5 mW
+     - 27 mW
+   * - ``fakeram7_256x32``
+     - 1
+     - 1.0 mW
+     - 1 mW
+   * - ``fakeram7_128x64``
+     - 1
+     - 1.0 mW
+     - 1 mW
+
+If your SRAM release draws more than this, or your workload keeps the block busier, the block's drop grows and your
+share shrinks. Sign-off holds the block alone to the full 3%, so a later run can pass with a larger drop. Take your
+share from the drop of the run whose views you place.
+
+
+Clocks
+======
+
+``clk_core`` runs at 1.0 GHz and ``clk_fab`` at 500 MHz, asynchronous to each other. Each has its own tree in the
+block, built of buffers from its clock pin. Each SRAM macro is clocked from a copy of the leaf buffer nearest to it, so
+that it arrives with the registers around it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Clock
+     - Insertion delay at SS
+     - Insertion delay at FF
+   * - ``clk_core``
+     - 245.9 ps
+     - 152.1 ps
+   * - ``clk_fab``
+     - 51.6 ps
+     - 31.3 ps
+
+The insertion delay is the mean clock arrival at the block's register clock pins, counted from the clock pin, with
+each arrival taken midway between its early and late value. Clock gates and macros are left out of the mean. ``make
+clock-report`` measures it on the routed design and writes ``build/heron_dir/6_final_clocks.rpt``. The skew over the
+``clk_core`` registers was 30.8 ps at SS and 23.2 ps at FF.
+
+The port budgets in *Heron-DIR interface* are delays outside the block, counted from this mean arrival, and every
+minimum delay is zero. At each corner, balance your tree so that the neighbour's registers at each port are clocked
+at the arrival of your clock at the block's clock pin plus the insertion delay above. A neighbour register clocked
+later than that loses the difference from the budget of the inputs it drives and needs as much minimum delay outside
+on the outputs it captures. One clocked earlier loses the difference from the outputs it captures and needs it as
+minimum delay on the inputs it drives. The block holds its own port registers within 30 ps or 5% of the period of
+the mean, whichever is larger, which is 50 ps on ``clk_core`` and 100 ps on ``clk_fab``. They lay within 18.0 ps at
+SS.
+
+
+Resets
+======
+
+Both resets are active low, asserted asynchronously and released through a synchronizer in each domain that they
+clear. The reset pins carry no input delay, and the paths from them are bounded to 1.0 ns inside the block, so your
+reset drivers need no timing against either clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 54
+
+   * - Reset
+     - Released in its own domain
+     - Minimum length
+   * - ``rst_core_n``
+     - Two ``clk_core`` edges after the pin rises
+     - 16 ``clk_core`` cycles and 8 ``clk_fab`` cycles, with both clocks running
+   * - ``rst_fab_n``
+     - Two ``clk_fab`` edges after the pin rises
+     - 16 ``clk_core`` cycles and 8 ``clk_fab`` cycles, with both clocks running
+
+The length is the same for either reset alone and for both together, and *Heron-DIR specification*, section Resets,
+derives it. Both clocks must run during either reset, because each reset clears registers in both domains. Either
+reset can be asserted alone, and the same section gives what each does. Keep ``scan_mode`` at 0 in functional use,
+because at 1 it bypasses the reset synchronizers. What the ports do during and after a reset, and how the scheduler and
+the fabric resume, is given in *Heron-DIR interface*, section Resets.
+
+
+Scan
+====
+
+The block uses full scan with muxed-D scan flops. The chains are stitched by location after placement, so their order
+is found in the netlist only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Item
+     - Value
+   * - Ports
+     - ``scan_en``, ``scan_mode``, ``scan_in[16:0]`` and ``scan_out[16:0]``, on the east edge
+   * - Chains
+     - 17. Chains 0 to 15 on ``clk_core``, chain 16 on ``clk_fab``.
+   * - Chain lengths
+     - 782 or 783 flops on chains 0 to 15 and 51 on chain 16
+   * - Flops left off the chains
+     - The eight flops of the four reset synchronizers, which have asynchronous resets
+   * - Shift rate
+     - 100 MHz, a 10 ns period on both clocks, with 4.0 ns outside the block on every port
+   * - ``scan_mode``
+     - Static. 1 in test, where it bypasses the reset synchronizers, and 0 in functional use.
+   * - ``scan_en``
+     - 1 while the chains shift. It is also the test enable of every clock gate.
+   * - Resets while shifting
+     - Both held high
+
+Every scan flop has an inverted output, and repair may add inverters to a chain, so take each chain's length and
+inversion from the netlist you receive. ``scripts/scan_shift.sh NETLIST WORK_DIR`` traces every chain from its scan
+output to its scan input, prints its length and whether it inverts, and simulates a shift through all of them. It
+ends with ``scan: PASS`` when every chain shifts. Give it the netlist explicitly. The shift mode kept +458 ps of
+setup at SS and +5.0 ps of hold at FF, and the shift simulation passed on all 17 chains of the routed netlist.
+
+
+Obligations of the neighbours
+=============================
+
+Each rule that the neighbours must keep is stated once, in *Heron-DIR interface*. The table shows where.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 44 36
+
+   * - Neighbour
+     - Rule
+     - Where it is stated
+   * - Channel scheduler
+     - The same-line rule
+     - Section Where requests meet, Same-line rule
+   * - Channel scheduler
+     - After a core reset, credits and then requests only once ``rq_ready`` has been seen high
+     - Sections Resets and Obligations of the neighbours
+   * - Channel scheduler
+     - Grants, returns, rewrites and the limit of 63 credits
+     - Section Obligations of the neighbours
+   * - Mesh stop
+     - Valid and fields held until the transfer, and no answer expected to a snoop taken before a core reset
+     - Sections Handshakes and Obligations of the neighbours
+   * - Every neighbour on ``clk_core``
+     - ``rq_ready`` and ``sn_ready`` low from the assertion of ``rst_core_n``, valid outputs low from the next edge
+     - Section Resets
+   * - Fabric
+     - No AHB access until two ``clk_fab`` cycles after ``rst_fab_n`` rises
+     - Sections AHB and the resets and Obligations of the neighbours
+
+Your own obligations are the reset length with both clocks running, and ``scan_mode`` held at 0 outside test, both
+under Resets above.
+
+
+Trimming the kit
+================
+
+The SRAM release withdrew ``fakeram_256x128``, and every step of the build reads a run-time copy of the ASAP7 platform
+from which ``scripts/make_kit.sh`` has removed it. The installed platform is left as it is. Set ``FLOW_HOME`` to the
+flow folder whose ``platforms/asap7`` you copy, and give the target folder as the argument (``build/kit/asap7`` when
+none is given)::
+
+    FLOW_HOME=/opt/orfs/flow scripts/make_kit.sh build/kit/asap7
+
+``make kit`` runs the same and runs it again when the script or the platform changes. The script copies the platform
+into a staging folder beside the target, deletes every file and folder whose name contains ``fakeram_256x128``, and
+deletes each line that names it from the text files. It then searches the copy again, in file names, text and
+compressed files, and if anything still names the macro it fails and removes the staging copy. Only a clean copy
+replaces the previous one.
+
+``scripts/check_withdrawn.sh`` checks netlists, DEF and GDS, compressed or not. It fails on a file that is missing,
+empty or names ``fakeram_256x128``. Run it on the views you place::
+
+    scripts/check_withdrawn.sh build/heron_dir/views/heron_dir.v build/heron_dir/views/heron_dir.gds
+
+It prints ``withdrawn: ok`` for each clean file and ends with ``withdrawn: PASS, no fakeram_256x128 in 2 file(s)``.
+The build also runs it on the netlists of synthesis, placement and routing, on the routed DEF and on the GDS.
+
+
+Checking the views
+==================
+
+``scripts/check_views.py`` reads a set of views back with the open tools and compares each timing model with the
+block that it stands for. Give it the folder of views. It writes its logs into ``build/views_check``, or into the
+folder given with ``--work``::
+
+    scripts/check_views.py build/heron_dir/views
+
+OpenROAD reads the kit's technology LEF and ``heron_dir.lef`` with ``read_lef``. The script checks every signal pin
+against the edge and layer that the floorplan gave its group, the order of the groups and line-data slices along each
+edge, the position of ``clk_core`` and ``rst_core_n``, and the VDD and VSS pins on M8 and M9. OpenSTA reads each model
+with ``read_liberty`` and lists the pins and arc sets that its reader built, so no arc is taken from the Liberty text.
+Every port of the netlist must have a pin, every input must have setup and hold arcs to the clock of its port delay,
+and every output must have a clock-to-output arc. Only the clock pins, the inputs that no cell reads and the inputs
+held by ``set_case_analysis`` are exempt, and the reset pins are listed with the arcs they have.
+
+The script then times 33 sample ports of the five interfaces in OpenSTA at SS and FF, first in the netlist with its
+SPEF and ``heron_dir.sdc``, once as given and once without the 5% derate, and then in each model. The model is placed
+in a wrapper with propagated clocks, the constraints' 5 fF load on the outputs, and no uncertainty or derate. Use
+propagated clocks in your own timing too, because with ideal clocks OpenSTA takes the model's clock tree delay off
+every arc. An input figure is the setup or hold that data at the pin must meet, counted from the clock edge at the
+block's clock pin, and an output figure is the arrival after that edge. The block's figures leave out the clock
+uncertainty, since the models carry none and your constraints add it. A difference of more than 3 ps in setup at SS,
+hold at FF, maximum clock-to-output at SS or minimum clock-to-output at FF fails the check. ``--signoff`` names a
+sign-off result folder and adds its slack for the same ports.
+
+The script ends with ``views: PASS``, or with a ``FAIL`` line for each problem and exit status 1. A copy of the views
+with ``rr_data[5]`` moved to the east edge of the abstract and its setup arc removed from the SS model gave four more
+``FAIL`` lines. They named the moved pin, the missing arc and the two setup paths that the model then lacked.
+
+The views of the closure run of commit 529be2e were checked in this way. The abstract and both models pass their
+checks, and the comparison fails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15
+
+   * - Ports
+     - Edge
+     - Layer
+     - Pins
+   * - ``rr_``
+     - West
+     - M4
+     - 617
+   * - ``rsp_``
+     - North
+     - M5
+     - 529
+   * - ``sn_``
+     - North
+     - M5
+     - 42
+   * - ``sr_``
+     - North
+     - M5
+     - 11
+   * - ``rq_``
+     - South
+     - M5
+     - 19
+   * - ``tg_``
+     - South
+     - M5
+     - 19
+   * - ``wr_``
+     - South
+     - M5
+     - 618
+   * - ``wc_``
+     - South
+     - M5
+     - 1
+   * - ``clk_core``, ``rst_core_n``
+     - South
+     - M5
+     - 2
+   * - ``ahb_``
+     - East
+     - M4
+     - 86
+   * - ``clk_fab``, ``rst_fab_n``
+     - East
+     - M4
+     - 2
+   * - ``scan_``
+     - East
+     - M4
+     - 36
+
+No pin is off its edge or layer. ``clk_core`` is centred at x = 125.724 um, 0.012 um from the middle of the die, and
+``rst_core_n`` at 127.692 um. All 19 orderings hold. These are the eight slices of ``rsp_data`` and of ``wr_data``
+from west to east, ``rq_`` and ``tg_`` west of ``wr_meta`` and ``wr_meta`` west of ``wr_data``, the other ``rsp_``
+pins west of ``rsp_data``, ``sn_`` and ``sr_`` east of slice 6, and the east-edge ``ahb_``, ``clk_fab`` and
+``rst_fab_n`` pins below ``scan_``. VDD and VSS each have 42 pin shapes on M8, 14 of them across the whole width, and
+36 on M9, 12 of them across the whole height, and none on another layer. The obstructions cover the whole die on M1
+to M9 and on the threshold-voltage layers LVTN and LVTP.
+
+Both models have a pin for each of the 1,982 ports and the same arcs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 50
+
+   * - Ports
+     - Count
+     - Arcs in each model
+   * - Inputs with a port delay on ``clk_core``
+     - 695
+     - Setup and hold to ``clk_core``
+   * - Inputs with a port delay on ``clk_fab``
+     - 16
+     - Setup and hold to ``clk_fab``
+   * - Outputs on ``clk_core``
+     - 1,193
+     - Clock-to-output from ``clk_core``, an early and a late arc set
+   * - Outputs on ``clk_fab``
+     - 35
+     - Clock-to-output from ``clk_fab``, an early and a late arc set
+   * - ``clk_core``, ``clk_fab``
+     - 2
+     - Period, pulse width, and minimum and maximum clock tree delay
+   * - ``rst_core_n``, ``rst_fab_n``
+     - 2
+     - Setup to both clocks, and from ``rst_core_n`` a combinational arc to ``rq_ready`` and to ``sn_ready``
+   * - ``scan_en``, ``scan_mode``
+     - 2
+     - None, since both are held at 0
+   * - ``ahb_haddr[1:0]``, ``ahb_hsize[2:0]``, ``ahb_htrans[0]``, ``ahb_hwdata[31:1]``
+     - 37
+     - None, since no cell reads them
+
+The reset pins have no port delay. The constraints bound the paths from them to 1.0 ns and remove their hold, and
+each model holds the release of a reset as a setup arc against the rising edge of each clock at the block's clock pin,
+with no hold arc. At SS these are -109 ps from ``rst_core_n`` to ``clk_core``, +65 ps to ``clk_fab``, -205 ps from
+``rst_fab_n`` to ``clk_core`` and -28 ps to ``clk_fab``. The assertion of ``rst_core_n``, which pulls ``rq_ready`` and
+``sn_ready`` low without a clock, is a combinational arc of 165 ps and 292 ps at SS.
+
+The SPEF annotates every driver in the netlist except 101 whose nets reach no other pin, 67 of them unused SRAM
+read-data bits. The table gives the compared figures of 17 of the 33 sample ports, in ps. Each figure is the worse of
+rise and fall, and the difference is the larger of the two differences between model and block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 10 10 10 10 10 10
+
+   * - Port
+     - Figure, at SS and at FF
+     - Model SS
+     - Block SS
+     - Difference
+     - Model FF
+     - Block FF
+     - Difference
+   * - ``rr_valid``
+     - Setup, hold
+     - -67.3
+     - -67.3
+     - 0.0
+     - 105.5
+     - 105.5
+     - 0.0
+   * - ``rr_data[5]``
+     - Setup, hold
+     - -36.2
+     - -36.1
+     - 0.0
+     - 93.8
+     - 93.8
+     - 0.0
+   * - ``rr_data[386]``
+     - Setup, hold
+     - -89.5
+     - -89.5
+     - 0.0
+     - 109.6
+     - 109.5
+     - +0.1
+   * - ``sn_valid``
+     - Setup, hold
+     - 143.7
+     - 140.2
+     - +6.2
+     - 106.6
+     - 106.6
+     - 0.0
+   * - ``sn_addr[0]``
+     - Setup, hold
+     - -59.6
+     - -60.0
+     - +6.7
+     - 113.7
+     - 106.1
+     - +7.5
+   * - ``sn_id[7]``
+     - Setup, hold
+     - -53.6
+     - -54.1
+     - +4.6
+     - 118.0
+     - 114.1
+     - +4.0
+   * - ``sn_ready``
+     - Clock-to-output, maximum and minimum
+     - 536.5
+     - 562.9
+     - -26.4
+     - 289.9
+     - 275.5
+     - +14.4
+   * - ``rsp_ready``
+     - Setup, hold
+     - 216.9
+     - 216.8
+     - -0.1
+     - 99.3
+     - 99.2
+     - +0.5
+   * - ``rsp_data[5]``
+     - Clock-to-output, maximum and minimum
+     - 410.1
+     - 430.1
+     - -20.0
+     - 223.4
+     - 212.3
+     - +11.1
+   * - ``sr_valid``
+     - Clock-to-output, maximum and minimum
+     - 438.8
+     - 460.3
+     - -21.4
+     - 239.8
+     - 228.0
+     - +12.0
+   * - ``rq_valid``
+     - Setup, hold
+     - -63.1
+     - -63.1
+     - 0.0
+     - 108.7
+     - 108.7
+     - +0.1
+   * - ``wc_credit``
+     - Setup, hold
+     - -78.5
+     - -78.4
+     - -0.1
+     - 102.7
+     - 102.7
+     - 0.0
+   * - ``wr_data[100]``
+     - Clock-to-output, maximum and minimum
+     - 365.3
+     - 383.5
+     - -18.2
+     - 207.7
+     - 197.4
+     - +10.3
+   * - ``tg_valid``
+     - Clock-to-output, maximum and minimum
+     - 375.3
+     - 394.0
+     - -18.7
+     - 211.0
+     - 200.5
+     - +10.5
+   * - ``ahb_hsel``
+     - Setup, hold
+     - 141.8
+     - 141.4
+     - +0.4
+     - -11.4
+     - -12.5
+     - +2.6
+   * - ``ahb_haddr[11]``
+     - Setup, hold
+     - 61.6
+     - 61.3
+     - +2.9
+     - 5.8
+     - 0.2
+     - +5.6
+   * - ``ahb_hrdata[0]``
+     - Clock-to-output, maximum and minimum
+     - 158.3
+     - 166.1
+     - -7.8
+     - 81.3
+     - 77.3
+     - +4.1
+
+In the compared figures, the input checks of the west edge, the south edge, ``rsp_ready``, ``sr_ready``,
+``ahb_htrans[1]`` and ``ahb_hwdata[0]`` agree within 0.5 ps. The check found two faults in the models of that run.
+
+* The clock-to-output arc of every sample output was shorter than the block's at SS, by 8 to 26 ps, and longer at FF,
+  by 4 to 14 ps, as the table shows. Both errors are optimistic for you. The arcs equalled the block timed without the
+  5% derate within 0.8 ps, while the setup and hold arcs carry the derate. The views stage now derates the output
+  arcs of both models by 0.95 early and 1.05 late after they are written (``scripts/derate_model.py``), and with
+  that every sample output of the same run came within 0.9 ps of the block.
+* On ``sn_valid``, ``sn_addr[0]``, ``sn_id[7]``, ``ahb_hsel`` and ``ahb_haddr[11]``, whose paths end at registers
+  with a load enable (the snoop skid and lookup registers, and the AHB request registers), the models ask for more
+  setup or hold than the block needs. The excess is up to 7.5 ps in the compared figures and 14.1 ps in the hold of
+  ``sn_addr[0]`` at SS. No input figure of the models is below the block's by more than 0.2 ps, so this errs on the
+  safe side. For ``sn_addr[0]`` the excess stays the same at input slews from 0 to 160 ps, and neither the derate, the
+  uncertainty nor the case analysis explains it. Its cause was not found, so the check still fails on it, and the
+  fault stays open.
+
+Sign-off drives every input through a BUFx4, which the models and this check leave to you. Its slack for the sample
+ports that its report lists lies within 9 ps of the block's figures here, except for the setup of ``wc_credit``
+(14 ps) and of ``rr_data[386]`` (28 ps), whose pin presents 14 fF.
+
+
+Open items and estimates
+========================
+
+* Paths through the SRAM macros, the power, the static drop and the drop left for your grid rest on the macros'
+  typical-only views and are estimates.
+* A line that waits for the mesh cannot leave during a run of returns that all write its bank. *Heron-DIR
+  specification*, section Waiting lines, bounds the wait for returns that reach both banks and for the channel's
+  average of 0.8 lines per cycle.
+* Hold keeps +5.0 ps at FF after sign-off's extraction. Flat timing at your level may read a few picoseconds less.
+* Two mutants survived the testbench in the closure run, within the sign-off bar: a bit of bank 1's waiting-tag mask
+  and an index bit of the rewrite pick.
