@@ -9,7 +9,8 @@ sits at the south edge and the fabric reaches its registers over AHB-Lite at the
 
 This guide is for you if you place the block in the chip. Every port, handshake and register is specified in
 *Heron-DIR interface*, and the working of the block in *Heron-DIR specification*. Figures quoted here come from the
-whole sign-off run of commit 529be2e (the closure run), which passed.
+whole sign-off run of commit 529be2e (the closure run), which passed, and equal those of the release run of commit
+8f89fa2, whose views are the ones you receive.
 
 
 Hand-off views
@@ -681,6 +682,9 @@ In the compared figures, the input checks of the west edge, the south edge, ``rs
   uncertainty nor the case analysis explains it. Its cause was not found, so the check still fails on it, and the
   fault stays open.
 
+The views of the release run of commit 8f89fa2 gave the same results: pins and arcs pass, every compared output
+within 0.9 ps, and the five inputs above up to 7.5 ps pessimistic.
+
 Sign-off drives every input through a BUFx4, which the models and this check leave to you. Its slack for the sample
 ports that its report lists lies within 9 ps of the block's figures here, except for the setup of ``wc_credit``
 (14 ps) and of ``rr_data[386]`` (28 ps), whose pin presents 14 fF.
@@ -695,5 +699,7 @@ Open items and estimates
   specification*, section Waiting lines, bounds the wait for returns that reach both banks and for the channel's
   average of 0.8 lines per cycle.
 * Hold keeps +5.0 ps at FF after sign-off's extraction. Flat timing at your level may read a few picoseconds less.
-* Two mutants survived the testbench in the closure run, within the sign-off bar: a bit of bank 1's waiting-tag mask
-  and an index bit of the rewrite pick.
+* Two mutants survived the testbench in the closure and release runs, within the sign-off bar: a bit of bank 1's
+  waiting-tag mask and an index bit of the rewrite pick. Tests that catch them were added after the release.
+* The timing models ask a few picoseconds more setup or hold than the block on five inputs, as Checking the views
+  describes.

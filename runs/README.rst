@@ -118,3 +118,12 @@ the cell area after layout in parentheses. The record of each run is in the file
      - 0
      - 39,509 (9,332)
      - ``2026-12-23-closure.rst``
+   * - Release 1.0, commit 8f89fa2, with the release bars
+     - sign-off, PASS, and every own script
+     - +66.1
+     - 0
+     - +5.0
+     - 77
+     - 0
+     - 39,509 (9,332)
+     - ``2026-12-23-release-1.0.rst``

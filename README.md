@@ -65,8 +65,12 @@ Closed:
 
 Open, and weaknesses found:
 
-- Two mutants survived the closure run: bit 226 of bank 1's waiting-tag mask stuck at 1, and an index bit of the
-  rewrite pick in `write_port`. Both are within the sign-off bar; better tests are the next work.
+- Two mutants survived the closure and release runs: bit 226 of bank 1's waiting-tag mask stuck at 1, and an index bit
+  of the rewrite pick in `write_port`. Both are within the sign-off bar. Tests that catch them, and the same fault at
+  every other tag and pick node, were added after the release; no whole sign-off has run with them yet.
+- The timing models ask up to 7.5 ps more setup or hold than the block at the compared points (14.1 ps in one hold
+  at SS) on five inputs into load-enabled registers. This is pessimistic, its cause was not found, and
+  `make check-views` fails on it.
 - A waiting line cannot leave during a run of returns that all write its bank; the bound in the specification assumes
   returns that reach both banks, or the channel's average of 0.8 lines per cycle over the wait.
 - Four checks of the replayed model cases were never seen failing on a seeded fault: the three order checks of the
@@ -74,6 +78,26 @@ Open, and weaknesses found:
 - The SRAM macros have typical-only timing and power views, so every figure on a macro path, the power and the IR drop
   are estimates.
 - The reset pins are timed by a 1.0 ns maximum delay alone, with no port budget, which sign-off accepts.
+
+## Release 1.0
+
+Release 1.0 is commit 8f89fa2. One `make signoff SIGNOFF_ARGS=--release` from a clean checkout of it built the GDS and
+every hand-off view and gave **SIGNOFF PASS** with the release bars (29 checks, the record check included), and the
+project's scripts passed on the same build (`runs/2026-12-23-release-1.0.rst`, with the SHA-256 of each hand-off
+file). Its figures equal the closure run's in the table above. What is signed off is the block as above, at the
+specification's targets. What stays open is listed under Status: the two mutants (tests added after the release), the
+timing models' extra setup and hold on five inputs, and the estimates that rest on typical-only SRAM views.
+
+| Hand-off file | Made by |
+|---|---|
+| `heron_dir.gds` | `make gds`: `scripts/gds_merge.py` merges the kit's cell layouts into the routed DEF |
+| `heron_dir.lef` | `make views`: abstract of the routed design, every used layer blocked |
+| `heron_dir.slow.lib`, `heron_dir.fast.lib` | `make views`: timing model, one corner a session, output arcs derated by `scripts/derate_model.py` |
+| `heron_dir.v`, `heron_dir.spef`, `heron_dir.sdc` | `make views`: routed netlist, extracted parasitics, constraints without driving cells |
+| `scripts/make_kit.sh` | The script that removes `fakeram_256x128` from a copy of the kit |
+
+`doc/integration.rst` is the integrator's guide, and `make check-views` reads the views back and compares the models
+with the block.
 
 ## Building and testing
 
@@ -87,6 +111,7 @@ minutes on 8 threads (9.5 minutes on 4 threads in the last trial from a clean cl
 | `make ci` | The checks above |
 | `make signoff` | Rebuilds everything to GDS and hand-off views, runs the whole sign-off, then the project's own scripts |
 | `make synth`, `floorplan`, `scan`, `place`, `cts`, `route`, `eco`, `gds`, `views` | One stage each, redone when the content of its inputs changes; `eco` repairs timing on the extracted detailed routes |
+| `make check-views` | Reads the hand-off views back and compares the timing models with the block (fails on the open item above) |
 | `make signoff-scripts` | Scan shift through every chain, four-state reset check, SLVT share, clock report, floorplan check and the withdrawn-macro check on the routed design |
 | `make model` | The two protocol models, outside CI |
 | `make picture` | The layout picture |
