@@ -43,7 +43,7 @@ the macros' typical-only timing and power views and are estimates.
 | Scan | 16 balanced core chains and one fabric chain, every chain shifts | 782 to 783 flops a core chain, 51 on the fabric chain; shift simulation passes |
 | Reset | no control output unknown after reset | four-state check passes on RTL and routed netlist |
 | Timing exceptions | each with a written reason | 15, covering 810 endpoints, listed in the specification |
-| Testbench | bench, coverage, mutants, gate-level runs | pass; 12 runs, 2 mutant survivors of 30 (bar 26 caught) |
+| Testbench | bench, coverage, mutants, gate-level runs | pass; 12 runs, 2 mutant survivors of 30 (bar 26 caught), none with the tests added since |
 
 ## Status
 
@@ -67,7 +67,8 @@ Open, and weaknesses found:
 
 - Two mutants survived the closure and release runs: bit 226 of bank 1's waiting-tag mask stuck at 1, and an index bit
   of the rewrite pick in `write_port`. Both are within the sign-off bar. Tests that catch them, and the same fault at
-  every other tag and pick node, were added after the release; no whole sign-off has run with them yet.
+  every other tag and pick node, were added after the release (commit b21626e). The mutant check of a CI trial from a
+  clean clone of that commit reported no survivor; no whole sign-off has run with them yet.
 - The timing models ask up to 7.5 ps more setup or hold than the block at the compared points (14.1 ps in one hold
   at SS) on five inputs into load-enabled registers. This is pessimistic, its cause was not found, and
   `make check-views` fails on it.
