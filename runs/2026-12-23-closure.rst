@@ -172,3 +172,6 @@ Two mutants survived in this run, within the bar of 26 caught of 30: bit 226 of 
 candidate" mask stuck at 1 (``rtl/intake.sv:103``, in ``wait1_pick``), which the pick-order checks miss because no
 bank 1 round puts tag 226 below its candidate, and bit 0 of an index inverted in ``u_write_port.pick_high``
 (``rtl/write_port.sv:64``).
+
+Tests that catch both survivors, and the same faults at every other tag and pick node, were added after the release in
+commit b21626e. A CI trial from a clean clone of that commit ran the mutant check with no survivor.
