@@ -46,8 +46,8 @@ set rtl_files [lsort [glob $results/synth_rtl/*.sv]]
 puts "synth: reading [llength $rtl_files] RTL files"
 read_rtl -top heron_dir {*}$rtl_files
 
-# Functional constraints
-read_sdc -read_dir /opt/signoff constraints/heron_dir.func.sdc
+# Functional constraints of the grade
+read_sdc -read_dir /opt/signoff constraints/$::env(GRADE).func.sdc
 
 # Take the clocks as arriving at the registers with no tree. Port budgets count from the mean clock arrival at the
 # registers, and with a modelled tree the outputs would lose its depth and the inputs, rsp_ready among them, gain it.
@@ -57,7 +57,7 @@ set_clock_latency 0 [all_clocks]
 set_layout_estimate -figures {derate 0.05}
 
 # Build
-puts "synth: building heron_dir"
+puts "synth: building heron_dir for $::env(GRADE)"
 synthesize -effort high -stages $results/synth_stages
 write_netlist $results/1_synth.v
 write_register_record $reports/synth_registers.tsv
