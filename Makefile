@@ -7,27 +7,52 @@ SHELL := bash
 
 NUM_THREADS ?= 8
 FLOW_HOME ?= /opt/orfs/flow
-SIGNOFF_CONFIG ?= signoff/heron_dir.toml
+
+# Speed grades
+# heron_dir is the 1.0 GHz grade and heron_dir_1250 the 1.25 GHz grade of the same block. GRADE picks the one that a
+# stage target builds; make signoff and make ci take both unless GRADE is given.
+GRADES := heron_dir heron_dir_1250
+GRADE ?= heron_dir
+ifeq ($(filter $(GRADE),$(GRADES)),)
+$(error GRADE must be one of $(GRADES))
+endif
+SIGNOFF_CONFIG := signoff/$(GRADE).toml
 
 # Build folders
 # Name build/ by its real path, because the equivalence checker refuses a path through a symbolic link.
 BUILD := $(shell mkdir -p build && cd build && pwd -P)
-RESULTS := $(BUILD)/heron_dir
+RESULTS := $(BUILD)/$(GRADE)
 LOGS := $(RESULTS)/logs
 KIT_DIR := $(BUILD)/kit/asap7
-export NUM_THREADS FLOW_HOME RESULTS KIT_DIR
+export NUM_THREADS FLOW_HOME GRADE RESULTS KIT_DIR
 
 include tools/tools.mk
 
 # Stage inputs
 RTL := $(sort $(wildcard rtl/*.sv))
-FUNC_SDC := constraints/heron_dir.func.sdc
+FUNC_SDC := constraints/$(GRADE).func.sdc
 STAGE_SCRIPTS := flow/floorplan.tcl flow/scan.tcl flow/place.tcl flow/cts.tcl flow/route.tcl flow/eco.tcl flow/views.tcl
 LAYOUT_COMMON := $(filter-out $(STAGE_SCRIPTS),$(sort $(wildcard flow/*.tcl))) $(FUNC_SDC) $(LAYOUT_INPUTS)
+
+# Pins of the 1.25 GHz grade
+# The grade takes every pin's shape and place from the 1.0 GHz grade's floorplan, so that the two abstracts can be
+# exchanged, and its sign-off compares them with the 1.0 GHz grade's routed design.
+REFERENCE := $(BUILD)/heron_dir
+ifeq ($(GRADE),heron_dir)
+PIN_SOURCE :=
+unexport PIN_SOURCE
+else
+PIN_SOURCE := $(REFERENCE)/2_floorplan.def
+export PIN_SOURCE
+$(PIN_SOURCE): FORCE
+	$(MAKE) GRADE=heron_dir floorplan
+$(REFERENCE)/eco.done: FORCE
+	$(MAKE) GRADE=heron_dir eco
+endif
 STAMP := scripts/stamp.sh
 
 .PHONY: all kit synth floorplan scan place cts route eco gds views equivalence check-floorplan check-views clock-report scan-shift \
-	reset-check vt-share picture model ci signoff signoff-scripts clean FORCE
+	reset-check vt-share path-classes picture model ci signoff signoff-grade signoff-scripts clean FORCE
 all: gds views
 
 # Run-time copy of the kit without the withdrawn macro
@@ -51,7 +76,7 @@ $(RESULTS)/synth.done: $(RESULTS)/synth.hash
 	rm -rf $(RESULTS)/synth_rtl
 	mkdir -p $(RESULTS)/synth_rtl
 	cp $(RTL) $(RESULTS)/synth_rtl/
-	@echo "synth: synthesizing heron_dir with $(NUM_THREADS) threads"
+	@echo "synth: synthesizing $(GRADE) with $(NUM_THREADS) threads"
 	$(SYNTHESIZE) 2>&1 | tee $(LOGS)/1_synth.log
 	scripts/check_withdrawn.sh $(RESULTS)/1_synth.v
 	scripts/vt_share.sh $(RESULTS)/1_synth.v | tee $(RESULTS)/reports/synth_vt.txt
@@ -60,8 +85,8 @@ $(RESULTS)/synth.done: $(RESULTS)/synth.hash
 # Floorplan: outline, macros, pins, taps and power grid
 floorplan: $(RESULTS)/floorplan.done
 
-$(RESULTS)/floorplan.hash: $(RESULTS)/synth.done FORCE
-	@$(STAMP) $@ flow/floorplan.tcl $(LAYOUT_COMMON) $(RESULTS)/1_synth.v $(KIT_DIR)/.made
+$(RESULTS)/floorplan.hash: $(RESULTS)/synth.done $(PIN_SOURCE) FORCE
+	@$(STAMP) $@ flow/floorplan.tcl $(LAYOUT_COMMON) $(RESULTS)/1_synth.v $(KIT_DIR)/.made $(PIN_SOURCE)
 
 $(RESULTS)/floorplan.done: $(RESULTS)/floorplan.hash
 	@mkdir -p $(LOGS)
@@ -181,6 +206,11 @@ $(RESULTS)/equivalence.done: $(RESULTS)/equivalence.hash
 check-floorplan: $(RESULTS)/place.done
 	$(LAYOUT) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
 
+# Failing setup paths by class at one stage (CLASS_STAGE = 4_place, 5_cts or 6_final)
+CLASS_STAGE ?= 4_place
+path-classes:
+	STAGE_IN=$(RESULTS)/$(CLASS_STAGE).odb $(LAYOUT) scripts/path_classes.tcl 2>&1 | tee $(LOGS)/$(CLASS_STAGE)_classes.log
+
 # Own sign-off scripts on the routed netlist
 scan-shift: $(RESULTS)/eco.done
 	scripts/scan_shift.sh $(RESULTS)/6_final.v 2>&1 | tee $(LOGS)/scan_shift.log
@@ -197,9 +227,24 @@ signoff-scripts: scan-shift reset-check vt-share clock-report
 	scripts/check_withdrawn.sh $(RESULTS)/1_synth.v $(RESULTS)/6_final.v $(RESULTS)/6_final.def $(RESULTS)/6_final.gds
 
 # Whole sign-off from a clean checkout: every group in both modes, then the own scripts
-# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
+# Both grades are signed off, the 1.0 GHz grade first because the 1.25 GHz grade's pins are compared with its layout.
+# A failing grade does not stop the other, but fails the target. SIGNOFF_ARGS=--record writes the run's figures to
+# runs/signoff.csv.
 SIGNOFF_ARGS ?=
-signoff: gds views
+ifeq ($(origin GRADE),command line)
+RUN_GRADES := $(GRADE)
+else
+RUN_GRADES := $(GRADES)
+endif
+
+signoff:
+	status=0; \
+	for grade in $(RUN_GRADES); do \
+	    $(MAKE) GRADE=$$grade signoff-grade || status=1; \
+	done; \
+	exit $$status
+
+signoff-grade: gds views $(if $(PIN_SOURCE),$(REFERENCE)/eco.done)
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_THREADS) $(SIGNOFF_ARGS)
 	$(MAKE) signoff-scripts
 
@@ -211,11 +256,17 @@ picture: $(RESULTS)/place.done
 model:
 	model/murphi/run.sh
 
-# Continuous integration: lock, design, bench, coverage and mutants, then the flow through placement
+# Continuous integration: lock, design, bench, coverage and mutants, then each grade's flow through placement
+# The 1.25 GHz grade runs the same RTL, so its bench runs at its clocks while coverage and mutants run once.
 ci: kit
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(NUM_THREADS) --out $(BUILD)/signoff/ci_function
-	$(MAKE) synth place check-floorplan equivalence
-	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/4_place.def -j $(NUM_THREADS)
+	signoff run signoff/heron_dir.toml --only lock,design,bench,coverage,mutants -j $(NUM_THREADS) \
+	    --out $(BUILD)/signoff/ci_function
+	signoff run signoff/heron_dir_1250.toml --only lock,design,bench -j $(NUM_THREADS) \
+	    --out $(BUILD)/signoff/ci_function_1250
+	for grade in $(RUN_GRADES); do \
+	    $(MAKE) GRADE=$$grade synth place check-floorplan equivalence; \
+	    signoff run signoff/$$grade.toml --early $(BUILD)/$$grade/4_place.def -j $(NUM_THREADS); \
+	done
 
 clean:
 	rm -rf $(RESULTS)

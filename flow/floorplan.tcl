@@ -167,76 +167,141 @@ proc ports_matching {pattern} {
   return $names
 }
 
-# Fix the clock and reset pins
-# clk_core enters at the middle of the south edge, and rst_core_n beside it, so the tree and the reset tree start from
-# the centre of the long edge.
-set middle_x [expr {$die_width / 2}]
-place_pin -pin_name clk_core -layer $pin_layer_vertical -location [list $middle_x 0] -pin_size {0.024 0.5} \
-  -force_to_die_boundary
-place_pin -pin_name rst_core_n -layer $pin_layer_vertical -location [list [expr {$middle_x + 2.0}] 0] \
-  -pin_size {0.024 0.5} -force_to_die_boundary
+# Copy the pins of a reference floorplan
+# Each signal pin gets the reference's layer, shape and place, so that a grade built from another netlist keeps the
+# abstract of the released grade.
+proc copy_pins {def_file} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set handle [open $def_file]
+  set in_pins 0
+  set copied 0
+  set name ""
+  set boxes {}
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^UNITS DISTANCE MICRONS (\d+)} $line -> units] && $units != [$block getDbUnitsPerMicron]} {
+      error "Pins: $def_file has $units units a micron, the block [$block getDbUnitsPerMicron]"
+    }
+    if {[regexp {^PINS } $line]} {
+      set in_pins 1
+    } elseif {[regexp {^END PINS} $line]} {
+      break
+    } elseif {!$in_pins} {
+      continue
+    } elseif {[regexp {^\s*- (\S+) \+ NET} $line -> name]} {
+      set boxes {}
+    } elseif {[regexp {\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $line -> layer x0 y0 x1 y1]} {
+      lappend boxes [list $layer $x0 $y0 $x1 $y1]
+    } elseif {[regexp {\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)} $line -> status x y orient]} {
+      if {$name in {VDD VSS}} {
+        continue
+      }
+      if {$orient ne "N" || [llength $boxes] != 1} {
+        error "Pins: $name in $def_file is not one upright shape"
+      }
+      set bterm [$block findBTerm $name]
+      if {$bterm eq "NULL"} {
+        error "Pins: $name of $def_file is not a port of this netlist"
+      }
+      foreach bpin [$bterm getBPins] {
+        odb::dbBPin_destroy $bpin
+      }
+      lassign [lindex $boxes 0] layer x0 y0 x1 y1
+      set bpin [odb::dbBPin_create $bterm]
+      odb::dbBox_create $bpin [$tech findLayer $layer] [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] \
+        [expr {$y + $y1}]
+      $bpin setPlacementStatus [dict get {PLACED PLACED FIXED FIRM} $status]
+      incr copied
+    }
+  }
+  close $handle
 
-# Put the line data over its columns
-# Slice k of rsp_data leaves above column k and slice k of wr_data below it, each over the column and its half of the
-# channel. The east half of slice 7 on the north edge is left to the snoop ports.
-set channel_half [expr {$channel / 2}]
-for {set slice 0} {$slice < 8} {incr slice} {
-  set left [dict get $column_x $slice]
-  set right [expr {$left + $line_width}]
-  if {$slice % 2 == 0} {
-    set right [expr {$right + $channel_half}]
-  } else {
-    set left [expr {$left - $channel_half}]
+  # Refuse a port that the reference does not place
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND} && [llength [$bterm getBPins]] == 0} {
+      error "Pins: [$bterm getName] has no place in $def_file"
+    }
   }
-  set top_right [expr {$slice == 7 ? $left + ($right - $left) / 2 : $right}]
-  set low [expr {64 * $slice}]
-  set high [expr {$low + 63}]
-  set rsp_pins {}
-  set wr_pins {}
-  for {set bit $low} {$bit <= $high} {incr bit} {
-    lappend rsp_pins "rsp_data\[$bit\]"
-    lappend wr_pins "wr_data\[$bit\]"
-  }
-  set_io_pin_constraint -pin_names $rsp_pins -region [format "top:%.3f-%.3f" $left $top_right]
-  set_io_pin_constraint -pin_names $wr_pins -region [format "bottom:%.3f-%.3f" $left $right]
+  puts "Pins: $copied pins copied from $def_file"
 }
-# The metadata bits spread 7.5 um to each side of their column, since 64 pins at two tracks need more than its width.
-set meta_left [expr {[dict get $column_x meta] - 7.5}]
-set meta_right [expr {[dict get $column_x meta] + $line_width + 7.5}]
-set_io_pin_constraint -pin_names [ports_matching {^wr_meta}] -region [format "bottom:%.3f-%.3f" $meta_left $meta_right]
 
-# Put the response control over the metadata column
-set_io_pin_constraint -pin_names [ports_matching {^rsp_(valid|requester|txn|dir_error|ready)}] \
-  -region [format "top:%.3f-%.3f" $meta_left $meta_right]
+# Place the pins
+# The 1.0 GHz grade derives the pin regions from the macro columns. The 1.25 GHz grade copies that grade's pins.
+set pin_source [expr {[info exists ::env(PIN_SOURCE)] ? $::env(PIN_SOURCE) : ""}]
+if {$pin_source ne ""} {
+  copy_pins $pin_source
+} else {
+  # Fix the clock and reset pins
+  # clk_core enters at the middle of the south edge, and rst_core_n beside it, so the tree and the reset tree start from
+  # the centre of the long edge.
+  set middle_x [expr {$die_width / 2}]
+  place_pin -pin_name clk_core -layer $pin_layer_vertical -location [list $middle_x 0] -pin_size {0.024 0.5} \
+    -force_to_die_boundary
+  place_pin -pin_name rst_core_n -layer $pin_layer_vertical -location [list [expr {$middle_x + 2.0}] 0] \
+    -pin_size {0.024 0.5} -force_to_die_boundary
 
-# Put the snoop ports over the snoop-queue macro
-set snoop_left [expr {[dict get $column_x 7] + $line_width / 2}]
-set_io_pin_constraint -pin_names [ports_matching {^(sn|sr)_}] \
-  -region [format "top:%.3f-%.3f" $snoop_left [expr {$core_x + $core_width}]]
+  # Put the line data over its columns
+  # Slice k of rsp_data leaves above column k and slice k of wr_data below it, each over the column and its half of the
+  # channel. The east half of slice 7 on the north edge is left to the snoop ports.
+  set channel_half [expr {$channel / 2}]
+  for {set slice 0} {$slice < 8} {incr slice} {
+    set left [dict get $column_x $slice]
+    set right [expr {$left + $line_width}]
+    if {$slice % 2 == 0} {
+      set right [expr {$right + $channel_half}]
+    } else {
+      set left [expr {$left - $channel_half}]
+    }
+    set top_right [expr {$slice == 7 ? $left + ($right - $left) / 2 : $right}]
+    set low [expr {64 * $slice}]
+    set high [expr {$low + 63}]
+    set rsp_pins {}
+    set wr_pins {}
+    for {set bit $low} {$bit <= $high} {incr bit} {
+      lappend rsp_pins "rsp_data\[$bit\]"
+      lappend wr_pins "wr_data\[$bit\]"
+    }
+    set_io_pin_constraint -pin_names $rsp_pins -region [format "top:%.3f-%.3f" $left $top_right]
+    set_io_pin_constraint -pin_names $wr_pins -region [format "bottom:%.3f-%.3f" $left $right]
+  }
+  # The metadata bits spread 7.5 um to each side of their column, since 64 pins at two tracks need more than its width.
+  set meta_left [expr {[dict get $column_x meta] - 7.5}]
+  set meta_right [expr {[dict get $column_x meta] + $line_width + 7.5}]
+  set_io_pin_constraint -pin_names [ports_matching {^wr_meta}] -region [format "bottom:%.3f-%.3f" $meta_left $meta_right]
 
-# Put requests and grants under the west band
-set_io_pin_constraint -pin_names [ports_matching {^(rq|tg)_}] -region [format "bottom:%.3f-%.3f" $core_x $columns_x]
+  # Put the response control over the metadata column
+  set_io_pin_constraint -pin_names [ports_matching {^rsp_(valid|requester|txn|dir_error|ready)}] \
+    -region [format "top:%.3f-%.3f" $meta_left $meta_right]
 
-# Put the rewrite control and credits under the last pair
-# The rewrite order comes from the pending-line CAM, and a grant updates the CAM and the snoop-pool count in the same
-# cycle, so the credit counter and write control belong at the east end, nearer the CAM. At the west end these paths
-# crossed the whole die and missed by up to 90 ps after placement.
-set_io_pin_constraint -pin_names [ports_matching {^(wr_(valid|by_tag|tag|addr)|wc_)}] \
-  -region [format "bottom:%.3f-%.3f" [dict get $column_x 6] [expr {$core_x + $core_width}]]
+  # Put the snoop ports over the snoop-queue macro
+  set snoop_left [expr {[dict get $column_x 7] + $line_width / 2}]
+  set_io_pin_constraint -pin_names [ports_matching {^(sn|sr)_}] \
+    -region [format "top:%.3f-%.3f" $snoop_left [expr {$core_x + $core_width}]]
 
-# Put the read returns on the west edge below the context macro
-set context_bottom [expr {$core_y + $core_height - $context_height - 2 * $halo}]
-set_io_pin_constraint -pin_names [ports_matching {^rr_}] -region [format "left:%.3f-%.3f" $core_y $context_bottom]
+  # Put requests and grants under the west band
+  set_io_pin_constraint -pin_names [ports_matching {^(rq|tg)_}] -region [format "bottom:%.3f-%.3f" $core_x $columns_x]
 
-# Put the fabric side and scan on the east edge
-# The columns end at the east edge, so these pins use the stretches beside the south band and below the snoop-queue macro.
-set_io_pin_constraint -pin_names [concat [ports_matching {^ahb_}] clk_fab rst_fab_n] \
-  -region [format "right:%.3f-%.3f" $core_y [expr {$core_y + $south_band - $halo}]]
-set north_low [expr {$core_y + $south_band + $stack_height + $halo}]
-set north_high [expr {$core_y + $core_height - $snoop_height - 2 * $halo}]
-set_io_pin_constraint -pin_names [ports_matching {^scan_}] -region [format "right:%.3f-%.3f" $north_low $north_high]
+  # Put the rewrite control and credits under the last pair
+  # The rewrite order comes from the pending-line CAM, and a grant updates the CAM and the snoop-pool count in the same
+  # cycle, so the credit counter and write control belong at the east end, nearer the CAM. At the west end these paths
+  # crossed the whole die and missed by up to 90 ps after placement.
+  set_io_pin_constraint -pin_names [ports_matching {^(wr_(valid|by_tag|tag|addr)|wc_)}] \
+    -region [format "bottom:%.3f-%.3f" [dict get $column_x 6] [expr {$core_x + $core_width}]]
 
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 2 -min_distance_in_tracks
+  # Put the read returns on the west edge below the context macro
+  set context_bottom [expr {$core_y + $core_height - $context_height - 2 * $halo}]
+  set_io_pin_constraint -pin_names [ports_matching {^rr_}] -region [format "left:%.3f-%.3f" $core_y $context_bottom]
+
+  # Put the fabric side and scan on the east edge
+  # The columns end at the east edge, so these pins use the stretches beside the south band and below the snoop-queue macro.
+  set_io_pin_constraint -pin_names [concat [ports_matching {^ahb_}] clk_fab rst_fab_n] \
+    -region [format "right:%.3f-%.3f" $core_y [expr {$core_y + $south_band - $halo}]]
+  set north_low [expr {$core_y + $south_band + $stack_height + $halo}]
+  set north_high [expr {$core_y + $core_height - $snoop_height - 2 * $halo}]
+  set_io_pin_constraint -pin_names [ports_matching {^scan_}] -region [format "right:%.3f-%.3f" $north_low $north_high]
+
+  place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 2 -min_distance_in_tracks
+}
 
 # Join the supply pins
 add_global_connection -net VDD -pin_pattern {^VDD$} -power

@@ -52,10 +52,14 @@ foreach corner $corners {
   }
 }
 
-# Keep repairs to LVT
-# SLVT is held to 28% of the cells, so the layout steps add none. Sub-unit drives and DFFHQx4, which has no scan twin, are
-# barred as in synthesis.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* *_ASAP7_75t_SL}
+# Bar cells from repairs
+# Sub-unit drives and DFFHQx4, which has no scan twin, are barred as in synthesis. SLVT is held to 28% of the cells, so
+# the 1.0 GHz grade adds none, and the 1.25 GHz grade lets the repairs use it on the paths that miss.
+set grade $::env(GRADE)
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*}
+if {$grade eq "heron_dir"} {
+  set_dont_use {*_ASAP7_75t_SL}
+}
 
 # Name the fixed cells
 set site asap7sc7p5t
@@ -80,4 +84,4 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 
 # Name the timing inputs
 set repo [file normalize [file join [file dirname [info script]] ..]]
-set func_sdc $repo/constraints/heron_dir.func.sdc
+set func_sdc $repo/constraints/$grade.func.sdc

@@ -61,9 +61,21 @@ while {[gets $handle line] >= 0} {
 }
 close $handle
 set utilization [expr {100.0 * $floorplan_area / $core_area}]
-item [expr {abs($utilization - 53.0) <= 1.0}] utilization \
-  [format "%.2f%% at the floorplan (cells, taps and macros %.1f um2 over a core of %.1f um2), target 53%% within a point" \
-  $utilization $floorplan_area $core_area]
+set grade [expr {[info exists ::env(GRADE)] ? $::env(GRADE) : "heron_dir"}]
+if {$grade eq "heron_dir"} {
+  item [expr {abs($utilization - 53.0) <= 1.0}] utilization \
+    [format "%.2f%% at the floorplan (cells, taps and macros %.1f um2 over a core of %.1f um2), target 53%% within a point" \
+    $utilization $floorplan_area $core_area]
+} else {
+  # Hold the 1.25 GHz grade to the released outline's budget
+  # The outline was sized at 53.32% from the 1.0 GHz grade's 6,990 um2 of synthesized cells, and the grade may use up
+  # to 15% more synthesized cell area in the same core.
+  set released 53.32
+  set budget [expr {$released + 100.0 * 0.15 * 6990.0 / $core_area}]
+  item [expr {$utilization <= $budget}] utilization \
+    [format "%.2f%% at the floorplan (cells, taps and macros %.1f um2 over a core of %.1f um2), %+.2f points from the released %.2f%%, budget %.2f%%" \
+    $utilization $floorplan_area $core_area [expr {$utilization - $released}] $released $budget]
+}
 set placed_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -78,6 +90,13 @@ item [expr {abs($die_ratio - 1.6) <= 0.016 && abs($core_ratio - 1.6) <= 0.016}] 
   [format "die %.3f x %.3f um (%.3f to 1), core %.3f x %.3f um (%.3f to 1), target 1.6 within 1%%" \
   [expr {[$die dx] / $dbu}] [expr {[$die dy] / $dbu}] $die_ratio \
   [expr {[$core dx] / $dbu}] [expr {[$core dy] / $dbu}] $core_ratio]
+
+# Check the frozen outline
+# Both grades keep the outline fixed at RTL freeze, so that their abstracts can be exchanged.
+set die_size [format "%.3f x %.3f" [expr {[$die dx] / $dbu}] [expr {[$die dy] / $dbu}]]
+set core_size [format "%.3f x %.3f" [expr {[$core dx] / $dbu}] [expr {[$core dy] / $dbu}]]
+item [expr {$die_size eq "251.424 x 157.140" && $core_size eq "247.968 x 154.980"}] outline \
+  "die $die_size um, core $core_size um, frozen at die 251.424 x 157.140 um and core 247.968 x 154.980 um"
 
 # Find the macros
 set macros [dict create]
