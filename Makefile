@@ -128,6 +128,7 @@ $(RESULTS)/cts.done: $(RESULTS)/cts.hash
 	STAGE_IN=$(RESULTS)/4_place.odb STAGE_OUT=$(RESULTS)/5_cts.odb \
 	    $(LAYOUT) flow/cts.tcl 2>&1 | tee $(LOGS)/5_cts.log
 	STAGE_IN=$(RESULTS)/5_cts.odb $(LAYOUT) scripts/clock_report.tcl 2>&1 | tee $(LOGS)/5_cts_clocks.log
+	scripts/vt_share.sh $(RESULTS)/5_cts.v | tee $(RESULTS)/reports/cts_vt.txt
 	cp $< $@
 
 # Global and detailed routing, antennas, fill
@@ -139,6 +140,7 @@ $(RESULTS)/route.hash: $(RESULTS)/cts.done FORCE
 $(RESULTS)/route.done: $(RESULTS)/route.hash
 	STAGE_IN=$(RESULTS)/5_cts.odb STAGE_OUT=$(RESULTS)/6_route.odb \
 	    $(LAYOUT) flow/route.tcl 2>&1 | tee $(LOGS)/6_route.log
+	scripts/vt_share.sh $(RESULTS)/6_route.v | tee $(RESULTS)/reports/route_vt.txt
 	cp $< $@
 
 # Repair on the extracted detailed routes, legalize and route the changes

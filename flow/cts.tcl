@@ -198,4 +198,6 @@ report_checks -path_delay min -scenes fast -group_path_count 3 -sort_by_slack -d
 puts "Timing: report in $timing_report"
 
 # Write the design with its trees
+# The netlist serves the count of cells by threshold voltage.
 write_db $::env(STAGE_OUT)
+write_verilog -remove_cells [list $tap_master] $::env(RESULTS)/5_cts.v

@@ -4,7 +4,6 @@ set corners {slow fast}
 source [file join [file dirname [info script]] settings.tcl]
 set block [ord::get_db_block]
 set results $::env(RESULTS)
-set fillers {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 

@@ -91,7 +91,7 @@ detailed_route -output_drc $drc_report -bottom_routing_layer M2 -top_routing_lay
 
 # Fill the rows
 # Filler cells only: decap cells put in after routing can break spacing to the wires.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+filler_placement $fillers
 global_connect
 check_placement -verbose
 
@@ -113,3 +113,4 @@ report_wire_length -summary -detailed_route
 # Write the routed design
 # Timing on the extracted wires is reported by the repair stage that follows.
 write_db $::env(STAGE_OUT)
+write_verilog -remove_cells [concat [list $tap_master] $fillers] $::env(RESULTS)/6_route.v

@@ -67,6 +67,14 @@ set tap_master TAPCELL_ASAP7_75t_L
 set scan_twins [dict create DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L \
   DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L]
 
+# Name the fillers
+# A filler must match the threshold voltage of the cells beside it, so the 1.25 GHz grade, which uses SLVT, fills with
+# both flavours.
+set fillers {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+if {$grade ne "heron_dir"} {
+  lappend fillers FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+}
+
 # Set layer limits
 # Signals stay on M1 to M7, and M8 and M9 carry only the supply mesh.
 set signal_layers M2-M7
