@@ -208,7 +208,7 @@ $(RESULTS)/equivalence.done: $(RESULTS)/equivalence.hash
 check-floorplan: $(RESULTS)/place.done
 	$(LAYOUT) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
 
-# Failing setup paths by class at one stage (CLASS_STAGE = 4_place, 5_cts or 6_final)
+# Setup paths by class at one stage (CLASS_STAGE = 4_place, 5_cts or 6_final)
 CLASS_STAGE ?= 4_place
 path-classes:
 	STAGE_IN=$(RESULTS)/$(CLASS_STAGE).odb $(LAYOUT) scripts/path_classes.tcl 2>&1 | tee $(LOGS)/$(CLASS_STAGE)_classes.log

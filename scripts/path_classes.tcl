@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] .. flow settings.tcl]
 set limit [expr {[info exists ::env(PATH_LIMIT)] ? $::env(PATH_LIMIT) : 20000}]
+set slack_max [expr {[info exists ::env(SLACK_MAX)] ? $::env(SLACK_MAX) : 0}]
 set report_file [file rootname $::env(STAGE_IN)]_classes.rpt
 if {[info exists ::env(CLASS_REPORT)]} {
   set report_file $::env(CLASS_REPORT)
@@ -45,16 +46,22 @@ proc path_class {start end} {
       return $name
     }
   }
-  set start_unit [lindex [split $start ./] 0]
-  set end_unit [lindex [split $end ./] 0]
-  return "$start_unit to $end_unit"
+  return "[unit_of $start] to [unit_of $end]"
 }
 
-# Collect the failing endpoints
+# Name the unit of a pin, or the interface of a port
+proc unit_of {name} {
+  if {[regexp {^([a-z]+_)[^./]*$} $name -> prefix]} {
+    return "${prefix} ports"
+  }
+  return [lindex [split $name ./] 0]
+}
+
+# Collect the endpoints below the slack bound
 set worst [dict create]
 set count [dict create]
 set example [dict create]
-set paths [find_timing_paths -path_delay max -group_path_count $limit -endpoint_path_count 1 -slack_max 0 \
+set paths [find_timing_paths -path_delay max -group_path_count $limit -endpoint_path_count 1 -slack_max $slack_max \
   -sort_by_slack]
 foreach path $paths {
   set slack [get_property $path slack]
@@ -67,7 +74,7 @@ foreach path $paths {
     dict set example $class "$start -> $end"
   }
 }
-puts "Classes: [llength $paths] failing setup endpoints in $::env(STAGE_IN)"
+puts "Classes: [llength $paths] setup endpoints below $slack_max ps in $::env(STAGE_IN)"
 
 # Write the table, worst class first
 set rows {}
