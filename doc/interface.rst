@@ -12,7 +12,10 @@ the block is described in *Heron-DIR specification*.
 Every port except ``ahb_`` is on ``clk_core``, and all of them are sampled and launched on the rising edge. A cycle ends
 at a rising edge, and a signal presented in a cycle is sampled at the edge that ends it. Cycle 0 of a transfer is the
 cycle in which it is presented at the pins. Budgets are the delay outside the block, counted from the mean clock arrival
-at the port registers. Every minimum delay is zero.
+at the port registers. Every minimum delay is zero. The budgets in the tables are those of the 1.0 GHz grade,
+``heron_dir``. The 1.25 GHz grade, ``heron_dir_1250``, keeps each interface's share of its 0.8 ns period, so its
+``rr_`` budget is 360 ps, its north budgets 320 ps and its south budgets 520 ps, while ``ahb_`` keeps 1.0 ns. Both
+grades behave identically at every port in every cycle.
 
 
 Ports
@@ -484,7 +487,7 @@ the clock crossings.
      -
      - south
      -
-     - Core clock, 1.0 GHz, at the middle of the south edge
+     - Core clock, 1.0 GHz (1.25 GHz in ``heron_dir_1250``), at the middle of the south edge
    * - ``clk_fab``
      - in
      - 1

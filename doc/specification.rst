@@ -9,8 +9,8 @@ field, compares it with the requester, sends the data to the mesh and, if the di
 until the channel scheduler accepts a full-line rewrite with the new field. A home-agent snoop to a line whose rewrite
 is still pending waits until that write is granted.
 
-The block is one flat level, ``heron_dir``, built on ASAP7 with a 1.0 GHz core clock. It has about 46,000 synthesized
-cells and 20 SRAM macros. Read returns arrive out of order at up to one per cycle, each with 512 data bits, 64 metadata
+The block is one flat level, ``heron_dir``, built on ASAP7 with a 1.0 GHz core clock, and a speed grade of the same
+block, ``heron_dir_1250``, closes at 1.25 GHz. It has about 46,000 synthesized cells and 20 SRAM macros. Read returns arrive out of order at up to one per cycle, each with 512 data bits, 64 metadata
 bits and an 8-bit read tag, and the block sustains one line per cycle. That is 64 GB/s, above the 51.2 GB/s peak of a
 DDR5-6400 channel.
 
@@ -1065,7 +1065,7 @@ Modes
    * - ``func``
      - 0
      - 0
-     - Functional operation at 1.0 GHz and 500 MHz
+     - Functional operation at 1.0 GHz (1.25 GHz in ``heron_dir_1250``) and 500 MHz
    * - ``shift``
      - 1
      - 1
@@ -1084,6 +1084,81 @@ output follows an asynchronous input. ``scan_en`` reaches every scan flop and cl
 
 Clock gates on the slice registers, the response and skid registers, the tag-table rows, the CAM entries and the slot
 state are ``clock_gate`` wrappers around the ASAP7 integrated clock gate, with ``scan_en`` on the test enable.
+
+
+Speed grades
+============
+
+The block is built in two speed grades from the same RTL. ``heron_dir`` runs ``clk_core`` at 1.0 GHz, and
+``heron_dir_1250`` at 1.25 GHz for channels up to DDR5-8800, whose 70.4 GB/s peak one line per cycle exceeds only at
+the faster clock (80 GB/s). The two grades behave identically at every port, cycle by cycle, so both latencies stay at
+4 cycles. They share the outline, every pin's layer, shape and position, the modes, the scan chains, the power grid and
+the routing layers, so that you can exchange one grade's abstract for the other's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - ``heron_dir``
+     - ``heron_dir_1250``
+   * - ``clk_core`` period at SS, 0.63 V, 100 C
+     - 1.000 ns
+     - 0.800 ns
+   * - ``clk_core`` setup and hold uncertainty
+     - 30 ps and 10 ps
+     - 30 ps and 10 ps, since jitter does not scale with the period
+   * - ``rr_`` input delay (45% of the period)
+     - 450 ps, 520 ps inside
+     - 360 ps, 410 ps inside
+   * - ``sn_``, ``sr_``, ``rsp_`` delays (40%)
+     - 400 ps, 570 ps inside
+     - 320 ps, 450 ps inside
+   * - ``wr_``, ``wc_``, ``rq_``, ``tg_`` delays (65%)
+     - 650 ps, 320 ps inside
+     - 520 ps, 250 ps inside
+   * - ``ahb_``, other ports, ``shift`` mode
+     - 1.0 ns on ``clk_fab``, 0.5 ns, 4.0 ns
+     - The same
+   * - Macro power for the static drop
+     - 1.5 mW per 256x64, 1.0 mW per other macro
+     - 1.875 mW and 1.25 mW, scaled with the clock
+   * - Line rate at one line per cycle
+     - 64 GB/s
+     - 80 GB/s
+   * - Functional constraints
+     - ``constraints/heron_dir.func.sdc``
+     - ``constraints/heron_dir_1250.func.sdc``
+   * - Shift constraints
+     - ``constraints/heron_dir.shift.sdc``
+     - The same file, since both clocks shift at 10 ns in either grade
+   * - Design description and sign-off configuration
+     - ``design.json``, ``signoff/heron_dir.toml``
+     - ``designs/heron_dir_1250.json``, ``signoff/heron_dir_1250.toml``
+   * - Build folder
+     - ``build/heron_dir``
+     - ``build/heron_dir_1250``
+
+The neighbours of the block, the mesh stop and the channel scheduler, run on the same core clock, so each interface
+keeps its share of the cycle and its budget scales with the period. The time inside the block is the period less the
+outside delay and the setup uncertainty.
+
+The 1.25 GHz grade is synthesized at 0.8 ns with LVT cells, like the 1.0 GHz grade. Its layout repairs may swap cells
+to SLVT on paths that miss, and the SLVT share is counted after every stage against the 28% bound. The 1.0 GHz grade
+uses no SLVT cell. Both grades insert their fillers by threshold voltage.
+
+The 1.25 GHz grade's floorplan places the macros as the 1.0 GHz grade's does and copies every signal pin from the 1.0
+GHz grade's floorplan, so that a netlist that pulls pins elsewhere cannot move them. Its sign-off compares its pins,
+their order along each edge and its outline with the 1.0 GHz grade's routed design of the same build.
+
+The outline was sized at 53.32% utilization from the 1.0 GHz grade's 6,990 um\ :sup:`2` of synthesized cells. The 1.25
+GHz grade may use up to 15% more synthesized cell area in the same core, which is 56.05% at the floorplan, and its
+routed utilization should stay near the 1.0 GHz grade's 59%. The floorplan check holds each grade to its own bound.
+
+The testbench derives the fabric period from the core period unless it is given, and would run ``clk_fab`` at 1.6 ns
+with a 0.8 ns core clock. Every run of the 1.25 GHz grade therefore sets the fabric period to 2.003 ns, 0.15% slower
+than the 2.0 ns target, so that the phase between the two clocks drifts through every crossing cycle as it does in the
+1.0 GHz grade's runs. The AHB and crossing runs of that grade see a clock ratio of about 2.5.
 
 
 Floorplan
