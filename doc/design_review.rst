@@ -266,3 +266,62 @@ finding got its run first, which fails on that RTL, and then the fix.
        line of the case is checked.
      - ``+test=model_cases``. Each case's checks were seen failing on a seeded fault of that case, except the three
        order checks of the pending-and-draining case and the order of D's answers in the skid case.
+
+
+Speed grade heron_dir_1250
+==========================
+
+The plan of the 1.25 GHz grade and its limits were reviewed in the same way against the budgets, with the 1.0 GHz
+grade's release timing rescaled to 0.8 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - S1
+     - The outline is fixed, and the 1.0 GHz grade's floorplan was 53.32% utilized with 6,990 um2 of synthesized cells,
+       so its floorplan check fails after about 263 um2 more. Synthesis at 0.8 ns grows the netlist, and an RTL change
+       lands on the 1.0 GHz grade too.
+     - serious
+     - The outline stays. The faster grade has its own bound of 15% more synthesized cell area (56.05% at the
+       floorplan) in the floorplan check, and the 1.0 GHz grade keeps 53% within a point.
+     - The floorplan check of each grade. The faster grade's first layout used 53.43%, with 42.5 um2 more cell area
+       (``runs/2026-12-23-grade-1250-first-layout.rst``). No RTL changed, so the 1.0 GHz grade's check is unchanged.
+   * - S2
+     - The bench derives the fabric period from the core period unless told, so at 0.8 ns it runs ``clk_fab`` at 1.6
+       ns, faster than the 2.0 ns signed off, and power is measured at the wrong clocks.
+     - serious
+     - The grade's design description gives 0.8 ns and 2.0 ns, and every bench run sets ``+fab_period_ns=2.003``.
+     - The grade's bench and power checks in sign-off, which passed at 0.8 ns and 2.003 ns with 143.0 mW.
+   * - S3
+     - The plan's list of what must speed up missed the paths into the read-context and metadata macros, the 16
+       event counters and the scan ports in functional mode, whose chain ends lie about 330 um from the scan pins.
+     - serious
+     - The plan lists them, with chain ends at the scan pins among the means.
+     - The grade's placed paths by class, in its first-layout record. Every class met after the tree's repair, so
+       no chain end was moved.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Lesser finding
+     - Outcome, and what covers it
+   * - The bench, model and cases were said to be locked while only the limits were.
+     - They are locked, and the sign-off's lock check compares them in both grades' runs.
+   * - The floorplan derives pin regions from the macro columns, so a moved macro would move pins.
+     - The faster grade copies every pin from the 1.0 GHz grade's floorplan, and its sign-off's ``frozen`` check
+       compares pins, pin order and outline with that grade's routed design.
+   * - The core reset synchronizer to the output slices misses by 6 ps at 0.8 ns, and a copied synchronizer stage would
+       fail the crossings check.
+     - No synchronizer stage is copied. The path placed at +146 ps in the grade's own netlist, and the crossings check
+       passes.
+   * - The line-rate goal uses the sign-off period, not the bench's.
+     - No change. The bench counts lines per cycle at the signed-off clocks, and the goal gives 80 GB/s.
+   * - The port skew bound falls to 40 ps at 0.8 ns.
+     - No clock skew was scheduled. The clock report gives port registers within 17.8 ps of the mean at SS.

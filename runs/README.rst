@@ -127,3 +127,12 @@ the cell area after layout in parentheses. The record of each run is in the file
      - 0
      - 39,509 (9,332)
      - ``2026-12-23-release-1.0.rst``
+   * - 1.25 GHz grade, first layout at 0.8 ns, RTL unchanged
+     - placement, then sign-off, PASS, and every own script
+     - -83.0 placed, +41.9 at sign-off
+     - -2,795 placed, 0 at sign-off
+     - +2.4
+     - 132
+     - 0
+     - 39,509 (9,374)
+     - ``2026-12-23-grade-1250-first-layout.rst``

@@ -17,3 +17,22 @@ heron_dir,setup_slack_ns,0.066089
 heron_dir,synth_cells,45538
 heron_dir,timed_endpoints,56397
 heron_dir,wire_length_um,651616
+heron_dir_1250,bench_credit_to_write_cycles,4
+heron_dir_1250,bench_lines_per_kcycle,1000
+heron_dir_1250,bench_return_to_response_cycles,4
+heron_dir_1250,bench_waiting_line_wait_full_rate_cycles,625
+heron_dir_1250,bench_waiting_line_wait_peak_rate_cycles,322
+heron_dir_1250,cell_area_um2,9374.42
+heron_dir_1250,core_area_um2,38430.1
+heron_dir_1250,die_area_um2,39508.8
+heron_dir_1250,excepted_endpoints,808
+heron_dir_1250,exceptions,15
+heron_dir_1250,hold_slack_ns,0.002423
+heron_dir_1250,line_rate_gb_per_s,80
+heron_dir_1250,max_delays_ns,1
+heron_dir_1250,period_ns,0.8
+heron_dir_1250,power_mw,142.954
+heron_dir_1250,setup_slack_ns,0.04187
+heron_dir_1250,synth_cells,45797
+heron_dir_1250,timed_endpoints,56396
+heron_dir_1250,wire_length_um,673710
