@@ -401,9 +401,19 @@ uncertainty, since the models carry none and your constraints add it. A differen
 hold at FF, maximum clock-to-output at SS or minimum clock-to-output at FF fails the check. ``--signoff`` names a
 sign-off result folder and adds its slack for the same ports.
 
+``--same-pins OTHER`` compares the abstract with another grade's, given as its views folder or its LEF, whose cell is
+also ``heron_dir``. OpenROAD reads the other abstract in a session of its own, and the script requires the same size
+and origin, the same signal pins with the same direction, use, layers and rectangles to the database unit, and the
+same VDD and VSS shapes. It prints a ``DIFF`` line for each pin that differs, missing or extra, with the shift of a
+moved pin. It adds one ``FAIL`` line if any signal pin differs, one if a supply pin does and one if the outline
+does, and otherwise ends its part with ``same pins: PASS``. The obstructions are listed as the same or as differing
+on some layers but are not compared, since a grade with SLVT cells also blocks the SLVTN and SLVTP layers.
+
 The script ends with ``views: PASS``, or with a ``FAIL`` line for each problem and exit status 1. A copy of the views
 with ``rr_data[5]`` moved to the east edge of the abstract and its setup arc removed from the SS model gave four more
-``FAIL`` lines. They named the moved pin, the missing arc and the two setup paths that the model then lacked.
+``FAIL`` lines. They named the moved pin, the missing arc and the two setup paths that the model then lacked. With
+``--same-pins`` naming a copy of the abstract in which ``sn_addr[3]`` was moved east by one M5 track (0.048 um), the
+script gave one more ``FAIL`` line, which named the pin and its shift, and against the abstract itself it passed.
 
 The views of the closure run of commit 529be2e were checked in this way. The abstract and both models pass their
 checks, and the comparison fails.

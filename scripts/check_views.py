@@ -254,6 +254,121 @@ def check_lef(facts, ports, failures):
     return sorted(obstructions)
 
 
+def read_abstract(facts):
+    """Read an abstract's size, origin, pins and obstructions in database units."""
+    dbu = float(facts[0][3])
+    width, height = int(facts[0][4]), int(facts[0][5])
+    origin = (0, 0)
+    pins = {}
+    obstructions = []
+    for fields in facts[1:]:
+        if fields[0] == "origin":
+            origin = tuple(round(float(value) * dbu) for value in fields[1:3])
+        elif fields[0] == "pin":
+            name, direction, use, layer = fields[1:5]
+            pin = pins.setdefault(name, {"direction": direction, "use": use, "shapes": []})
+            pin["shapes"].append((layer, *(round(float(value) * dbu) for value in fields[5:9])))
+        elif fields[0] == "obstruction":
+            obstructions.append((fields[1], *(round(float(value) * dbu) for value in fields[2:6])))
+    for pin in pins.values():
+        pin["shapes"].sort()
+    return {"dbu": dbu, "size": (width, height), "origin": origin, "pins": pins, "obstructions": sorted(obstructions)}
+
+
+def pin_difference(name, here, there, dbu):
+    """Describe how one pin of the other abstract differs from this one's, or return None if it is the same."""
+    if (here["direction"], here["use"]) != (there["direction"], there["use"]):
+        return f"{name} is {here['direction']} {here['use']} here and {there['direction']} {there['use']} there"
+    if here["shapes"] == there["shapes"]:
+        return None
+    layers_here = sorted({shape[0] for shape in here["shapes"]})
+    layers_there = sorted({shape[0] for shape in there["shapes"]})
+    if layers_here != layers_there:
+        return f"{name} on {'+'.join(layers_here)} here and on {'+'.join(layers_there)} there"
+    if len(here["shapes"]) == len(there["shapes"]):
+        # The same shapes moved together
+        pairs = list(zip(here["shapes"], there["shapes"]))
+        shifts = {(b[1] - a[1], b[2] - a[2], b[3] - a[3], b[4] - a[4]) for a, b in pairs}
+        if len(shifts) == 1 and all(a[0] == b[0] for a, b in pairs):
+            dx0, dy0, dx1, dy1 = shifts.pop()
+            if (dx0, dy0) == (dx1, dy1):
+                return f"{name} moved by {dx0 / dbu:+.3f} um in x and {dy0 / dbu:+.3f} um in y"
+    count = max(len(here["shapes"]), len(there["shapes"]))
+    pairs = [(here["shapes"][index] if index < len(here["shapes"]) else None,
+              there["shapes"][index] if index < len(there["shapes"]) else None) for index in range(count)]
+    first_here, first_there = next(pair for pair in pairs if pair[0] != pair[1])
+
+    def show(shape):
+        if shape is None:
+            return "nothing"
+        layer, x0, y0, x1, y1 = shape
+        return f"{layer} ({x0 / dbu:.3f}, {y0 / dbu:.3f})-({x1 / dbu:.3f}, {y1 / dbu:.3f})"
+    return (f"{name} has {len(here['shapes'])} shapes here and {len(there['shapes'])} there, first differing: "
+            f"{show(first_here)} here, {show(first_there)} there")
+
+
+def compare_abstracts(facts, other_facts, other, failures):
+    """Compare this abstract with another grade's pin by pin: size, origin, every pin's shapes and the supply pins."""
+    here, there = read_abstract(facts), read_abstract(other_facts)
+    say(f"same pins: this abstract against {other}")
+    if here["dbu"] != there["dbu"]:
+        failures.append(f"same pins: {here['dbu']:g} database units per um here, {there['dbu']:g} in {other}")
+        return
+    dbu = here["dbu"]
+    def outline(abstract):
+        (width, height), (x, y) = abstract["size"], abstract["origin"]
+        return f"{width / dbu:.3f} x {height / dbu:.3f} um, origin ({x / dbu:.3f}, {y / dbu:.3f})"
+    if outline(here) == outline(there) and here["size"] == there["size"] and here["origin"] == there["origin"]:
+        say(f"  size {outline(here)} on both")
+    else:
+        failures.append(f"same pins: the abstract is {outline(here)} here and {outline(there)} in {other}")
+
+    # Compare the signal pins and the supply pins apart
+    def supply(pin):
+        return pin["use"] in ("POWER", "GROUND")
+    for kind, is_supply in (("signal", False), ("supply", True)):
+        names_here = {name for name, pin in here["pins"].items() if supply(pin) == is_supply}
+        names_there = {name for name, pin in there["pins"].items() if supply(pin) == is_supply}
+        missing = sorted(names_here - names_there)
+        extra = sorted(names_there - names_here)
+        differing = [line for line in (pin_difference(name, here["pins"][name], there["pins"][name], dbu)
+                                       for name in sorted(names_here & names_there)) if line]
+        shapes = sum(len(here["pins"][name]["shapes"]) for name in names_here)
+        say(f"  {len(names_here)} {kind} pins with {shapes} shapes here, {len(names_there)} there: "
+            f"{len(names_here & names_there) - len(differing)} the same, {len(differing)} different, "
+            f"{len(missing)} missing there, {len(extra)} only there")
+        if is_supply:
+            for name in sorted(names_here & names_there):
+                layers = collections.Counter(shape[0] for shape in here["pins"][name]["shapes"])
+                say(f"  {name}: " + ", ".join(f"{count} shapes on {layer}" for layer, count in sorted(layers.items()))
+                    + (", the same there" if not pin_difference(name, here["pins"][name], there["pins"][name], dbu)
+                       else ", different there"))
+        for line in differing[:20]:
+            say(f"  DIFF {line}")
+        if len(differing) > 20:
+            say(f"  DIFF and {len(differing) - 20} more")
+        for label, names in (("missing there", missing), ("only there", extra)):
+            if names:
+                say(f"  DIFF {kind} pins {label}: {compress(names)}")
+        problems = len(differing) + len(missing) + len(extra)
+        if problems:
+            if differing:
+                first = differing[0]
+            else:
+                first = f"{missing[0]} missing there" if missing else f"{extra[0]} only there"
+            failures.append(f"same pins: {problems} of {len(names_here | names_there)} {kind} pins differ from "
+                            f"{other}, first: {first}")
+
+    # Note the obstructions, which the grades may draw differently without moving a pin
+    if here["obstructions"] == there["obstructions"]:
+        say(f"  obstructions the same ({len(here['obstructions'])} rectangles)")
+    else:
+        layers = sorted({box[0] for box in set(here["obstructions"]) ^ set(there["obstructions"])})
+        say(f"  note: obstructions differ on {', '.join(layers)} (not compared)")
+    if not any(line.startswith("same pins:") for line in failures):
+        say(f"same pins: PASS, the pins, supply pins and size equal those of {other}")
+
+
 def check_liberty(facts, corner, ports, unloaded, constants, port_clock, failures):
     """Check that every port has a pin and the arcs its kind needs in one timing model."""
     library = facts[0][1]
@@ -372,6 +487,9 @@ def main():
     parser.add_argument("--kit", default=os.path.join(REPO, "build", "kit", "asap7"), help="trimmed ASAP7 platform")
     parser.add_argument("--work", default=os.path.join(REPO, "build", "views_check"), help="folder for logs")
     parser.add_argument("--signoff", help="sign-off result folder of the block, for a slack cross-check")
+    parser.add_argument("--same-pins", metavar="OTHER",
+                        help="another grade's views folder or abstract (cell heron_dir) whose size, origin, pins and "
+                             "supply pins must equal this abstract's, shape by shape")
     arguments = parser.parse_args()
     views = os.path.abspath(arguments.views)
     work = os.path.abspath(arguments.work)
@@ -382,6 +500,13 @@ def main():
         if not os.path.isfile(os.path.join(views, name)) or os.path.getsize(os.path.join(views, name)) == 0:
             sys.exit(f"views: FAIL {name} is missing or empty in {views}")
     say(f"reading {views}")
+    other_lef = None
+    if arguments.same_pins:
+        other_lef = os.path.abspath(arguments.same_pins)
+        if os.path.isdir(other_lef):
+            other_lef = os.path.join(other_lef, "heron_dir.lef")
+        if not os.path.isfile(other_lef) or os.path.getsize(other_lef) == 0:
+            sys.exit(f"views: FAIL {other_lef} is missing or empty")
 
     # Read the netlist's ports and the constraints
     ports, declarations, netlist_text = read_ports(os.path.join(views, "heron_dir.v"))
@@ -413,6 +538,8 @@ def main():
     # Start every tool session
     common = {"VIEWS_DIR": views, "KIT_DIR": os.path.abspath(arguments.kit), "VIEWS_PORTS": sample_file}
     jobs = {"lef": run_step("lef", work, "openroad", common, "lef")}
+    if other_lef:
+        jobs["other lef"] = run_step("lef", work, "openroad", dict(common, VIEWS_LEF=other_lef), "lef_other")
     for corner in ("slow", "fast"):
         liberty = os.path.join(views, f"heron_dir.{corner}.lib")
         jobs[f"liberty {corner}"] = run_step("liberty", work, "sta", dict(common, VIEWS_LIBERTY=liberty),
@@ -423,6 +550,9 @@ def main():
     facts, _ = finish(jobs.pop("lef"))
     say("abstract:")
     obstruction_layers = check_lef(facts, ports, failures)
+    if other_lef:
+        other_facts, _ = finish(jobs.pop("other lef"))
+        compare_abstracts(facts, other_facts, other_lef, failures)
 
     # Check the timing models
     resets = []

@@ -70,15 +70,20 @@ proc time_ports {view} {
 }
 
 # Read back the abstract
+# VIEWS_LEF names another abstract to read in place of the folder's, such as another grade's for the pin comparison.
 if {$step eq "lef"} {
+  set lef [expr {[info exists ::env(VIEWS_LEF)] ? $::env(VIEWS_LEF) : "$views/heron_dir.lef"}]
   read_lef $kit/lef/asap7_tech_1x_201209.lef
-  read_lef $views/heron_dir.lef
+  read_lef $lef
   set master [[ord::get_db] findMaster heron_dir]
   if {$master eq "NULL"} {
-    error "heron_dir.lef holds no heron_dir macro"
+    error "$lef holds no heron_dir macro"
   }
   set dbu [expr {double([[[ord::get_db] getTech] getDbUnitsPerMicron])}]
-  fact size [format %.3f [expr {[$master getWidth] / $dbu}]] [format %.3f [expr {[$master getHeight] / $dbu}]]
+  fact size [format %.3f [expr {[$master getWidth] / $dbu}]] [format %.3f [expr {[$master getHeight] / $dbu}]] \
+    [format %.0f $dbu] [$master getWidth] [$master getHeight]
+  lassign [$master getOrigin] origin_x origin_y
+  fact origin [expr {$origin_x / $dbu}] [expr {$origin_y / $dbu}]
 
   # List every pin shape
   foreach mterm [$master getMTerms] {
