@@ -61,10 +61,12 @@ block's own wires, which its timing did not see. Signals inside the block stay o
 Each timing model is written in a session with its own corner alone, because with both corners loaded the fast model
 took the slow clock-to-output delays. The session reads the functional constraints without their
 ``set_driving_cell``, since a model counts the clock port's driving cell into every arc and would show you more hold
-than there is. Your own drivers therefore count in your timing. The clocks are propagated through the routed trees, so
-the arcs include the block's insertion delay. The kit has one set of extraction rules for every corner, so one SPEF is
-written. The models and ``heron_dir.sdc`` cover the functional mode, with ``scan_en`` and ``scan_mode`` held at 0. To
-time the shift mode, use the netlist and the SPEF with the shift-mode constraints in ``constraints/``.
+than there is. Your own drivers therefore count in your timing. The session times the inputs of each gate one by one,
+as sign-off does, and not two pins that carry one net as switching together, which is the layout tool's default (see
+Checking the views). The clocks are propagated through the routed trees, so the arcs include the block's insertion
+delay. The kit has one set of extraction rules for every corner, so one SPEF is written. The models and
+``heron_dir.sdc`` cover the functional mode, with ``scan_en`` and ``scan_mode`` held at 0. To time the shift mode, use
+the netlist and the SPEF with the shift-mode constraints in ``constraints/``.
 
 The port delays in ``heron_dir.sdc`` refer to one register clock pin inside the block, which stands for the mean clock
 arrival described under Clocks. The file therefore applies to the netlist with its SPEF and not to the timing models.
@@ -688,12 +690,26 @@ In the compared figures, the input checks of the west edge, the south edge, ``rs
   with a load enable (the snoop skid and lookup registers, and the AHB request registers), the models ask for more
   setup or hold than the block needs. The excess is up to 7.5 ps in the compared figures and 14.1 ps in the hold of
   ``sn_addr[0]`` at SS. No input figure of the models is below the block's by more than 0.2 ps, so this errs on the
-  safe side. For ``sn_addr[0]`` the excess stays the same at input slews from 0 to 160 ps, and neither the derate, the
-  uncertainty nor the case analysis explains it. Its cause was not found, so the check still fails on it, and the
-  fault stays open.
+  safe side.
 
 The views of the release run of commit 8f89fa2 gave the same results: pins and arcs pass, every compared output
 within 0.9 ps, and the five inputs above up to 7.5 ps pessimistic.
+
+The cause of the second fault is the layout tool's model writer, which by default times two input pins of one gate
+that carry the same net as switching together, while sign-off and this check time each pin on its own. The
+load-enable multiplexers of these registers are AO32 and AO332 gates with one signal on two pins, such as ``A2`` and
+``A3`` of the AO332 and the AO32 that ``sn_addr[0]`` drives. Timed together such a gate rises later and falls sooner:
+at SS that AO332 took 49.7 ps instead of 43.0 ps rising and 18.4 ps instead of 32.1 ps falling, which makes the 6.7 ps
+of setup and the 14.1 ps of hold. The excess was the same at input slews from 0 to 160 ps and clock slews of 0 and
+40 ps, and the derate, the clock insertion and the endpoints of the model's arcs are the block's. In the release models
+30 of the 711 inputs with a port delay, on ``sn_``, ``ahb_haddr[11:10]``, ``ahb_hsel``, ``ahb_hready`` and
+``ahb_hwrite``, ask more than 3 ps beyond the block, at most 17.0 ps in the hold of ``sn_addr[16]`` at SS and 10.4 ps
+at FF.
+
+The views stage now writes the models with ``set_joint_inputs 0``. Views written again in this way from the release's
+routed design pass the check: every compared figure of the 33 sample ports is within 0.9 ps of the block, and every
+setup and hold figure of all 711 inputs, at both corners, within 0.4 ps. The models, like sign-off, thus leave out
+that two pins on one net switch together. If your own timing counts that, it is at most the excess above.
 
 Sign-off drives every input through a BUFx4, which the models and this check leave to you. Its slack for the sample
 ports that its report lists lies within 9 ps of the block's figures here, except for the setup of ``wc_credit``
@@ -711,5 +727,7 @@ Open items and estimates
 * Hold keeps +5.0 ps at FF after sign-off's extraction. Flat timing at your level may read a few picoseconds less.
 * Two mutants survived the testbench in the closure and release runs, within the sign-off bar: a bit of bank 1's
   waiting-tag mask and an index bit of the rewrite pick. Tests that catch them were added after the release.
-* The timing models ask a few picoseconds more setup or hold than the block on five inputs, as Checking the views
-  describes.
+* The release 1.0 timing models ask up to 7.5 ps more setup or hold than the block on five sample inputs, and up to
+  17.0 ps on 30 inputs in all, because they time two pins of a gate on one net as switching together (Checking the
+  views). Models written by the views stage from now on time the pins one by one, as sign-off does, and match the
+  block.
