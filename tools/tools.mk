@@ -11,3 +11,7 @@ LAYOUT_INPUTS = tools/tools.mk
 # Equivalence of the placed netlist with the RTL
 EQUIVALENCE = tools/eqcheck/run.sh
 EQUIVALENCE_INPUTS = tools/eqcheck/run.sh tools/eqcheck/job.yaml.in tools/tools.mk
+
+# Timing model settings of the layout tool, sourced by the views stage
+VIEWS_HOOK = tools/hooks/views.tcl
+export VIEWS_HOOK
