@@ -48,6 +48,8 @@ $(PIN_SOURCE): FORCE
 	$(MAKE) GRADE=heron_dir floorplan
 $(REFERENCE)/eco.done: FORCE
 	$(MAKE) GRADE=heron_dir eco
+$(REFERENCE)/views.done: FORCE
+	$(MAKE) GRADE=heron_dir views
 endif
 STAMP := scripts/stamp.sh
 
@@ -174,7 +176,7 @@ $(RESULTS)/gds.done: $(RESULTS)/gds.hash
 views: $(RESULTS)/views.done
 
 $(RESULTS)/views.hash: $(RESULTS)/eco.done FORCE
-	@$(STAMP) $@ flow/views.tcl scripts/derate_model.py $(LAYOUT_COMMON) $(RESULTS)/6_final.odb
+	@$(STAMP) $@ flow/views.tcl scripts/derate_model.py $(VIEWS_HOOK) $(LAYOUT_COMMON) $(RESULTS)/6_final.odb
 
 $(RESULTS)/views.done: $(RESULTS)/views.hash $(RESULTS)/gds.done
 	for corner in slow fast; do \
@@ -186,9 +188,10 @@ $(RESULTS)/views.done: $(RESULTS)/views.hash $(RESULTS)/gds.done
 	cp $< $@
 
 # Read the views back and compare the timing models with the block
-check-views: $(RESULTS)/views.done
-	python3 scripts/check_views.py $(RESULTS)/views --kit $(KIT_DIR) --work $(BUILD)/checks/views \
-	    2>&1 | tee $(LOGS)/check_views.log
+# The 1.25 GHz grade's abstract is also compared pin by pin with the 1.0 GHz grade's.
+check-views: $(RESULTS)/views.done $(if $(PIN_SOURCE),$(REFERENCE)/views.done)
+	python3 scripts/check_views.py $(RESULTS)/views --kit $(KIT_DIR) --work $(BUILD)/checks/$(GRADE)/views \
+	    $(if $(PIN_SOURCE),--same-pins $(REFERENCE)/views) 2>&1 | tee $(LOGS)/check_views.log
 
 # Skew and insertion delay of the routed trees
 clock-report: $(RESULTS)/eco.done

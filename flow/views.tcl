@@ -40,12 +40,11 @@ if {$corner eq "slow"} {
   extract_parasitics -ext_model_file $kit/rcx_patterns.rules -for_timing
 }
 
-# Time the inputs of a gate one by one
-# Sign-off and the block's timing in OpenSTA time each input pin of a gate on its own. By default the layout tool times
-# two pins of a gate that carry one net as switching together, and the load-enable multiplexers (AO32 and AO332 with
-# one signal on two pins) then rise later and fall sooner. With that default the models asked more setup or hold than
-# the block on 57 inputs, by more than 3 ps on 30 of them and by up to 17 ps (hold of sn_addr[16] at SS).
-set_joint_inputs 0
+# Apply the layout tool's own model settings
+# The hook makes the model time each input pin of a gate on its own, as sign-off does.
+if {[info exists ::env(VIEWS_HOOK)]} {
+  source $::env(VIEWS_HOOK)
+}
 
 # Write the timing model
 write_timing_model -library_name heron_dir_$corner -cell_name heron_dir $views/heron_dir.$corner.lib
