@@ -706,7 +706,8 @@ of setup and the 14.1 ps of hold. The excess was the same at input slews from 0 
 ``ahb_hwrite``, ask more than 3 ps beyond the block, at most 17.0 ps in the hold of ``sn_addr[16]`` at SS and 10.4 ps
 at FF.
 
-The views stage now writes the models with ``set_joint_inputs 0``. Views written again in this way from the release's
+The views stage now has the layout tool time each input pin of a gate on its own when it writes the models, by a
+setting in ``tools/hooks/views.tcl``. Views written again in this way from the release's
 routed design pass the check: every compared figure of the 33 sample ports is within 0.9 ps of the block, and every
 setup and hold figure of all 711 inputs, at both corners, within 0.4 ps. The models, like sign-off, thus leave out
 that two pins on one net switch together. If your own timing counts that, it is at most the excess above.

@@ -5,7 +5,7 @@ The view check failed on the release 1.0 views because the timing models asked m
 ``sn_valid``, ``sn_addr[0]``, ``sn_id[7]``, ``ahb_hsel`` and ``ahb_haddr[11]``, inputs into registers with a load
 enable. The routed design of ``build/heron_dir`` was copied to a folder of its own before the work. Its hand-off files
 (LEF, netlist, SPEF, SDC and both models) equal those of release 1.0 by SHA-256, so it is the release's layout. The
-views stage (``flow/views.tcl`` in the layout tool, laypnr 0.25.0, four threads, then ``scripts/derate_model.py``)
+views stage (``flow/views.tcl`` in the layout tool of ``tools/README.rst``, four threads, then ``scripts/derate_model.py``)
 wrote the views again from its ``6_final.odb`` with the run-time kit ``build/kit/asap7``, and
 ``scripts/check_views.py`` read them back. Written with the flow as released, the views were byte for byte the
 release's.
@@ -13,8 +13,7 @@ release's.
 Cause
 -----
 
-The layout tool times two input pins of one gate that carry the same net as switching together, unless
-``set_joint_inputs 0`` is given. OpenSTA, in which sign-off and the check time the block, times each pin on its own.
+By default the layout tool times two input pins of one gate that carry the same net as switching together. OpenSTA, in which sign-off and the check time the block, times each pin on its own.
 Synthesis built the load-enable multiplexers of these registers as AO32 and AO332 gates with one signal on two pins:
 ``sn_addr[0]`` reaches ``A2`` and ``A3`` of AO332 ``_061261_`` (to ``u_snoop_queue.lookup_q[8]``) and of AO32
 ``_062154_`` (to ``skid_q[8]``), ``ahb_haddr[11]`` ``A2`` and ``A3`` of AO32 ``_072963_``, and ``sn_valid`` the net
@@ -66,7 +65,8 @@ The other suspects were measured and ruled out:
 Fix
 ---
 
-``flow/views.tcl`` gives ``set_joint_inputs 0`` before ``write_timing_model``. Only the timing models change. The
+The views stage now has the layout tool time each input pin of a gate on its own before ``write_timing_model``, by a
+setting that stands in ``tools/hooks/views.tcl``. Only the timing models change. The
 abstract, netlist, SPEF and SDC stay byte for byte the same, and in each model only setup and hold tables of inputs and
 the clock pins' minimum period tables moved (by at most 0.36 ps). No clock-to-output arc moved.
 
