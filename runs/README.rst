@@ -136,3 +136,12 @@ the cell area after layout in parentheses. The record of each run is in the file
      - 0
      - 39,509 (9,374)
      - ``2026-12-23-grade-1250-first-layout.rst``
+   * - Timing-model pessimism, release 1.0 design, views written again
+     - views and view check, PASS
+     - +66.1 (release sign-off, not run again)
+     - 0
+     - +5.0 (release sign-off, not run again)
+     - 77
+     - 0
+     - 39,509 (9,332)
+     - ``2026-12-23-model-pessimism.rst``
