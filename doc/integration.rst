@@ -3,7 +3,8 @@ Heron-DIR integration
 =====================
 
 Heron-DIR updates the memory directory for one DDR5 channel, and each of the processor's twelve channels has its own
-copy. It is one flat hard block, ``heron_dir``, on ASAP7 at a 1.0 GHz core clock, with 20 SRAM macros.
+copy. It is one flat hard block, ``heron_dir``, on ASAP7 at a 1.0 GHz core clock, with 20 SRAM macros, and its speed
+grade ``heron_dir_1250`` runs the same block at 1.25 GHz (see Speed grade heron_dir_1250).
 Read returns enter at the west edge, responses and snoops meet the mesh stop at the north edge, the channel scheduler
 sits at the south edge and the fabric reaches its registers over AHB-Lite at the east edge.
 
@@ -717,6 +718,77 @@ ports that its report lists lies within 9 ps of the block's figures here, except
 (14 ps) and of ``rr_data[386]`` (28 ps), whose pin presents 14 fF.
 
 
+Speed grade heron_dir_1250
+==========================
+
+The block comes in a second speed grade, ``heron_dir_1250``, with ``clk_core`` at 1.25 GHz for channels up to
+DDR5-8800. It is the same RTL with the same behaviour at every port in every cycle, the same outline, the same pins on
+the same layers at the same places, the same supply pins and the same scan chains. Its views describe the cell
+``heron_dir`` like the 1.0 GHz grade's, so you can place either abstract in the same spot and exchange them. Its
+sign-off compares its pins, their order along each edge and its outline with the 1.0 GHz grade's routed design, and
+``make check-views GRADE=heron_dir_1250`` compares its abstract pin by pin with the 1.0 GHz grade's. Both passed
+(``runs/2026-12-23-grade-1250-first-layout.rst``). The abstracts differ only in their obstructions, which in the faster
+grade also cover the SLVT implant layers.
+
+``make views GRADE=heron_dir_1250`` writes the grade's views into ``build/heron_dir_1250/views/`` under the same file
+names. What differs from the 1.0 GHz grade:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - ``heron_dir``
+     - ``heron_dir_1250``
+   * - ``clk_core`` period
+     - 1.0 ns
+     - 0.8 ns
+   * - ``rr_`` budget outside the block
+     - 450 ps
+     - 360 ps
+   * - ``sn_``, ``sr_``, ``rsp_`` budgets
+     - 400 ps
+     - 320 ps
+   * - ``wr_``, ``wc_``, ``rq_``, ``tg_`` budgets
+     - 650 ps
+     - 520 ps
+   * - ``ahb_`` budget, on ``clk_fab`` at 500 MHz
+     - 1.0 ns
+     - 1.0 ns
+   * - ``clk_core`` insertion delay at SS and FF
+     - 245.9 ps and 152.1 ps
+     - 235.7 ps and 142.6 ps
+   * - ``clk_fab`` insertion delay at SS and FF
+     - 51.6 ps and 31.3 ps
+     - 51.3 ps and 31.2 ps
+   * - Port registers from the mean arrival at SS (bound)
+     - 18.0 ps (50 ps)
+     - 17.8 ps (40 ps)
+   * - Power in the workload run at TT (an estimate)
+     - 114.9 mW
+     - 143.0 mW
+   * - Static drop from the block's pins, VDD and VSS (an estimate)
+     - 0.95% and 0.97%
+     - 1.00% and 1.13%
+   * - Drop left for your grid
+     - 2.03%
+     - 1.87%, about 13.1 mV of 0.7 V
+   * - Macro power assumed for the drop
+     - 1.5 mW per 256x64, 1.0 mW per other
+     - 1.875 mW and 1.25 mW
+   * - SLVT share of the cells
+     - 0%
+     - 2.9%
+
+The mesh stop and the channel scheduler run on the same core clock, so each interface keeps its share of the shorter
+cycle. Balance your tree to the faster grade's insertion delays when you place its views. The models of both grades are
+written the same way, one corner a session with the output arcs derated, and the faster grade's models match its block
+within 0.6 ps at the 33 sample ports (``make check-views GRADE=heron_dir_1250``). In the faster grade's slow model, for example, the setup
+of ``rr_data[5]`` is -41.0 ps and of ``sn_addr[0]`` -21.4 ps, so data may reach these pins that long after the edge
+at the clock pin, the hold of ``rr_tag[3]`` is 90.3 ps at FF, and ``rsp_data[5]`` leaves 459.3 ps after the edge at
+SS. Plan your side of each budget from the grade's own model, not from the 1.0 GHz grade's figures.
+
+
 Open items and estimates
 ========================
 
@@ -725,7 +797,8 @@ Open items and estimates
 * A line that waits for the mesh cannot leave during a run of returns that all write its bank. *Heron-DIR
   specification*, section Waiting lines, bounds the wait for returns that reach both banks and for the channel's
   average of 0.8 lines per cycle.
-* Hold keeps +5.0 ps at FF after sign-off's extraction. Flat timing at your level may read a few picoseconds less.
+* Hold keeps +5.0 ps at FF after sign-off's extraction in the 1.0 GHz grade and +2.4 ps in the 1.25 GHz grade, on a
+  data macro's write data. Flat timing at your level may read a few picoseconds less.
 * Two mutants survived the testbench in the closure and release runs, within the sign-off bar: a bit of bank 1's
   waiting-tag mask and an index bit of the rewrite pick. Tests that catch them were added after the release.
 * The release 1.0 timing models ask up to 7.5 ps more setup or hold than the block on five sample inputs, and up to
