@@ -69,3 +69,23 @@ reason = "held stable from the request toggle until the acknowledge returns"
 what = "unread_input"
 names = ["ahb_hsize", "ahb_htrans[0]", "ahb_haddr[0]", "ahb_haddr[1]", "ahb_hwdata"]
 reason = "every access is taken as a word, SEQ and NONSEQ alike, and only CONTROL bit 0 stores write data"
+
+# Snoop on old entry
+[[fault]]
+patch = "tests/faults/pending_draining_snoop_on_old_entry.patch"
+fails = "bench:run/test=model_cases*"
+
+# New snoop misses
+[[fault]]
+patch = "tests/faults/pending_draining_snoop_misses_new_entry.patch"
+fails = "bench:run/test=model_cases*"
+
+# Second rewrite stale slot
+[[fault]]
+patch = "tests/faults/pending_draining_second_rewrite_stale_slot.patch"
+fails = "bench:run/test=model_cases*"
+
+# Early snoop ready drop
+[[fault]]
+patch = "tests/faults/skid_sn_ready_falls_one_entry_early.patch"
+fails = "bench:run/test=model_cases*"
