@@ -264,8 +264,10 @@ finding got its run first, which fails on that RTL, and then the fix.
      - lesser
      - Each case is played at the ports in ``+test=model_cases``, with a reset between cases, and each ``expect:``
        line of the case is checked.
-     - ``+test=model_cases``. Each case's checks were seen failing on a seeded fault of that case, except the three
-       order checks of the pending-and-draining case and the order of D's answers in the skid case.
+     - ``+test=model_cases``. Each case's checks were seen failing on a seeded fault of that case. The three order
+       checks of the pending-and-draining case and the order of D's answers in the skid case fail on the four faults
+       of ``tests/faults/``, which sign-off plants, three of them after another check of the case
+       (``runs/2026-12-23-model-case-faults.rst``).
 
 
 Speed grade heron_dir_1250

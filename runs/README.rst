@@ -145,3 +145,12 @@ the cell area after layout in parentheses. The record of each run is in the file
      - 0
      - 39,509 (9,332)
      - ``2026-12-23-model-pessimism.rst``
+   * - Model-case order checks, four seeded RTL faults
+     - sign-off faults check (RTL bench only), PASS 4 of 4
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - no layout
+     - ``2026-12-23-model-case-faults.rst``
