@@ -10,8 +10,8 @@ sits at the south edge and the fabric reaches its registers over AHB-Lite at the
 
 This guide is for you if you place the block in the chip. Every port, handshake and register is specified in
 *Heron-DIR interface*, and the working of the block in *Heron-DIR specification*. Figures quoted here come from the
-whole sign-off run of commit 529be2e (the closure run), which passed, and equal those of the release run of commit
-8f89fa2, whose views are the ones you receive.
+release 1.1 run of commit 85476ab, which signed off both grades and wrote the views you receive. The 1.0 GHz grade's
+figures equal those of its closure run of commit 529be2e and its release 1.0 run of commit 8f89fa2.
 
 
 Hand-off views

@@ -154,3 +154,12 @@ the cell area after layout in parentheses. The record of each run is in the file
      - not routed
      - no layout
      - ``2026-12-23-model-case-faults.rst``
+   * - Release 1.1, commit 85476ab, both grades with the release bars
+     - sign-off, PASS for both grades, every own script and the view check
+     - +66.1 and +41.9
+     - 0
+     - +5.0 and +2.4
+     - 77 and 132
+     - 0
+     - 39,509 (9,332 and 9,374)
+     - ``2026-12-23-release-1.1.rst``

@@ -18,13 +18,13 @@ the macros and pins the same way.
 
 ## Targets and results
 
-The 1.0 GHz figures come from one `make signoff SIGNOFF_ARGS=--record` run from a clean checkout of commit 529be2e
-(the closure run, `runs/2026-12-23-closure.rst`), which gave **SIGNOFF PASS** and then passed every project script in
-sequence on the same build. The 1.25 GHz figures come from the grade's sign-off with `--record` on the build of commit
-edcf9af (`runs/2026-12-23-grade-1250-first-layout.rst`), which gave **SIGNOFF PASS** (29 checks passed; antenna,
-rebuilt, levels, faults and record not applicable), and from every project script on the same build. Both rows of
-`runs/signoff.csv` hold those runs' figures. Paths through the SRAM macros, power and IR drop rest on the macros'
-typical-only timing and power views and are estimates.
+All figures come from the release 1.1 run (`runs/2026-12-23-release-1.1.rst`): one `make signoff
+SIGNOFF_ARGS=--release` from a clean checkout of commit 85476ab, which built both grades and gave **SIGNOFF PASS** for
+each with the release bars (30 checks passed in each grade), then passed every project script and the view check on
+both builds with no step by hand. Its figures equal those of the 1.0 GHz grade's closure run
+(`runs/2026-12-23-closure.rst`) and of the 1.25 GHz grade's first layout
+(`runs/2026-12-23-grade-1250-first-layout.rst`), and the record check held them to `runs/signoff.csv`. Paths through
+the SRAM macros, power and IR drop rest on the macros' typical-only timing and power views and are estimates.
 
 | Target (specification) | `heron_dir` bound | `heron_dir` result | `heron_dir_1250` bound | `heron_dir_1250` result |
 |---|---|---|---|---|
@@ -83,16 +83,18 @@ Open, and weaknesses found:
   are estimates.
 - The reset pins are timed by a 1.0 ns maximum delay alone, with no port budget, which sign-off accepts.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 8f89fa2. One `make signoff SIGNOFF_ARGS=--release` from a clean checkout of it built the GDS and
-every hand-off view and gave **SIGNOFF PASS** with the release bars (29 checks, the record check included), and the
-project's scripts passed on the same build (`runs/2026-12-23-release-1.0.rst`, with the SHA-256 of each hand-off
-file). Its figures equal the closure run's in the table above. What is signed off is the block as above, at the
-specification's targets. What stays open is listed under Status: the two mutants (tests added after the release), the
-timing models' extra setup and hold on five inputs, and the estimates that rest on typical-only SRAM views.
+Release 1.1 is commit 85476ab, from which both grades pass sign-off. One `make signoff SIGNOFF_ARGS=--release` from a
+clean checkout of it built both grades' GDS and hand-off views and gave **SIGNOFF PASS** for `heron_dir` and for
+`heron_dir_1250`, and the project's scripts and `make check-views` passed on both builds
+(`runs/2026-12-23-release-1.1.rst`, with the SHA-256 of each grade's hand-off files). What is signed off is each grade
+at the specification's targets as in the table above. The 1.0 GHz grade's abstract, netlist, SPEF and SDC equal
+release 1.0's, and its timing models are new, written with each input pin of a gate timed on its own. What stays open
+is listed under Status: the thin hold margin of the 1.25 GHz grade, the waiting-line bound's assumption, and the
+estimates that rest on typical-only SRAM views.
 
-| Hand-off file | Made by |
+| Hand-off file, in `build/GRADE/views/` | Made by |
 |---|---|
 | `heron_dir.gds` | `make gds`: `scripts/gds_merge.py` merges the kit's cell layouts into the routed DEF |
 | `heron_dir.lef` | `make views`: abstract of the routed design, every used layer blocked |
@@ -100,8 +102,9 @@ timing models' extra setup and hold on five inputs, and the estimates that rest 
 | `heron_dir.v`, `heron_dir.spef`, `heron_dir.sdc` | `make views`: routed netlist, extracted parasitics, constraints without driving cells |
 | `scripts/make_kit.sh` | The script that removes `fakeram_256x128` from a copy of the kit |
 
-`doc/integration.rst` is the integrator's guide, and `make check-views` reads the views back and compares the models
-with the block.
+Release 1.0 was commit 8f89fa2, the 1.0 GHz grade alone (`runs/2026-12-23-release-1.0.rst`). Its timing models ask up
+to 17 ps more setup or hold than the block on 30 inputs into load-enabled registers, which release 1.1's models no
+longer do.
 
 ## Building and testing
 
