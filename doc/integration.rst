@@ -726,8 +726,8 @@ DDR5-8800. It is the same RTL with the same behaviour at every port in every cyc
 the same layers at the same places, the same supply pins and the same scan chains. Its views describe the cell
 ``heron_dir`` like the 1.0 GHz grade's, so you can place either abstract in the same spot and exchange them. Its
 sign-off compares its pins, their order along each edge and its outline with the 1.0 GHz grade's routed design, and
-``make check-views GRADE=heron_dir_1250`` compares its abstract pin by pin with the 1.0 GHz grade's. Both passed
-(``runs/2026-12-23-grade-1250-first-layout.rst``). The abstracts differ only in their obstructions, which in the faster
+``make check-views GRADE=heron_dir_1250`` compares its abstract pin by pin with the 1.0 GHz grade's. Both passed in
+the release 1.1 run (``runs/2026-12-23-release-1.1.rst``). The abstracts differ only in their obstructions, which in the faster
 grade also cover the SLVT implant layers.
 
 ``make views GRADE=heron_dir_1250`` writes the grade's views into ``build/heron_dir_1250/views/`` under the same file

@@ -1155,6 +1155,14 @@ The outline was sized at 53.32% utilization from the 1.0 GHz grade's 6,990 um\ :
 GHz grade may use up to 15% more synthesized cell area in the same core, which is 56.05% at the floorplan, and its
 routed utilization should stay near the 1.0 GHz grade's 59%. The floorplan check holds each grade to its own bound.
 
+The 1.25 GHz grade closed with the RTL as it stands. Synthesized at 0.8 ns, the paths that the 1.0 GHz netlist
+would have missed at that period (the return-stage valid to the tag-table row clock gates, the event counters, the CAM
+lookup to the snoop append) placed with 66 ps or more to spare, and the mesh port's skid-valid fan-out and the scan
+ports, which missed after placement, met after the repair that follows the clock tree. No chain end was moved and no
+clock skew was scheduled. *Runs*, record ``2026-12-23-grade-1250-first-layout.rst``, has the paths by class at each
+stage. The worst setup path at sign-off is still a tag-table row clock gate, at +41.9 ps, and the worst hold is a data
+macro's write data at FF, at +2.4 ps.
+
 The testbench derives the fabric period from the core period unless it is given, and would run ``clk_fab`` at 1.6 ns
 with a 0.8 ns core clock. Every run of the 1.25 GHz grade therefore sets the fabric period to 2.003 ns, 0.15% slower
 than the 2.0 ns target, so that the phase between the two clocks drifts through every crossing cycle as it does in the
