@@ -1154,12 +1154,14 @@ their order along each edge and its outline with the 1.0 GHz grade's routed desi
 The outline was sized at 53.32% utilization from the 1.0 GHz grade's 6,990 um\ :sup:`2` of synthesized cells. The 1.25
 GHz grade may use up to 15% more synthesized cell area in the same core, which is 56.05% at the floorplan, and its
 routed utilization should stay near the 1.0 GHz grade's 59%. The floorplan check holds each grade to its own bound.
+In the release 1.1 run the 1.25 GHz grade used 53.43% at the floorplan and, after routing and repair, 22,874
+um\ :sup:`2` of cells and macros, 59.5% of the core, against 22,831 um\ :sup:`2` (59.4%) for the 1.0 GHz grade.
 
 The 1.25 GHz grade closed with the RTL as it stands. Synthesized at 0.8 ns, the paths that the 1.0 GHz netlist
 would have missed at that period (the return-stage valid to the tag-table row clock gates, the event counters, the CAM
 lookup to the snoop append) placed with 66 ps or more to spare, and the mesh port's skid-valid fan-out and the scan
 ports, which missed after placement, met after the repair that follows the clock tree. No chain end was moved and no
-clock skew was scheduled. *Runs*, record ``2026-12-23-grade-1250-first-layout.rst``, has the paths by class at each
+clock skew was scheduled. The run record ``runs/2026-12-23-grade-1250-first-layout.rst`` has the paths by class at each
 stage. The worst setup path at sign-off is still a tag-table row clock gate, at +41.9 ps, and the worst hold is a data
 macro's write data at FF, at +2.4 ps.
 
