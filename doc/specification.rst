@@ -661,7 +661,9 @@ itself, which the channel's peak ensures only over a window long enough to smoot
 ``waiting_lines`` run of the testbench stalls the mesh for 100 cycles under returns at one per cycle, releases it, and
 measures each line's wait from its return to its response, the stall included. With returns at one per cycle and
 recycled tags the longest wait was 548 cycles, and with returns at four in every five cycles and then at a random 80% it
-was 286 cycles (seed 1). The run fails if any wait exceeds 5,110 cycles.
+was 286 cycles (seed 1). The run fails if any wait exceeds 5,110 cycles. The same run of the 1.25 GHz grade, at a
+0.8 ns core clock and a 2.003 ns fabric clock, measured 625 and 322 cycles. The cause of the difference from the 1.0
+GHz grade's figures was not traced.
 
 Buffer capacity
 ---------------
