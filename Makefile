@@ -8,15 +8,20 @@ SHELL := bash
 NUM_THREADS ?= 8
 FLOW_HOME ?= /opt/orfs/flow
 
-# Speed grades
-# heron_dir is the 1.0 GHz grade and heron_dir_1250 the 1.25 GHz grade of the same block. GRADE picks the one that a
-# stage target builds; make signoff and make ci take both unless GRADE is given.
+# Speed grades and their ECO levels
+# heron_dir is the 1.0 GHz grade and heron_dir_1250 the 1.25 GHz grade of the same block. Each grade has an ECO level,
+# heron_dir_eco1 and heron_dir_1250_eco1, which adds the uncorrectable-error log to that grade's routed database.
+# GRADE picks the level that a target builds; make signoff and make ci take all four unless GRADE is given.
 GRADES := heron_dir heron_dir_1250
+ECO_LEVELS := heron_dir_eco1 heron_dir_1250_eco1
+LEVELS := $(GRADES) $(ECO_LEVELS)
 GRADE ?= heron_dir
-ifeq ($(filter $(GRADE),$(GRADES)),)
-$(error GRADE must be one of $(GRADES))
+ifeq ($(filter $(GRADE),$(LEVELS)),)
+$(error GRADE must be one of $(LEVELS))
 endif
 SIGNOFF_CONFIG := signoff/$(GRADE).toml
+BASE_GRADE := $(patsubst %_eco1,%,$(GRADE))
+ECO_LEVEL := $(filter $(GRADE),$(ECO_LEVELS))
 
 # Build folders
 # Name build/ by its real path, because the equivalence checker refuses a path through a symbolic link.
@@ -26,35 +31,66 @@ LOGS := $(RESULTS)/logs
 KIT_DIR := $(BUILD)/kit/asap7
 export NUM_THREADS FLOW_HOME GRADE RESULTS KIT_DIR
 
+# The layout scripts and checks read the grade's constraints and cell rules from GRADE, so an ECO level hands them
+# its grade.
+TOOL_GRADE := GRADE=$(BASE_GRADE)
+
 include tools/tools.mk
+include tools/eco1.mk
 
 # Stage inputs
 RTL := $(sort $(wildcard rtl/*.sv))
-FUNC_SDC := constraints/$(GRADE).func.sdc
-STAGE_SCRIPTS := flow/floorplan.tcl flow/scan.tcl flow/place.tcl flow/cts.tcl flow/route.tcl flow/eco.tcl flow/views.tcl
+FUNC_SDC := constraints/$(BASE_GRADE).func.sdc
+STAGE_SCRIPTS := flow/floorplan.tcl flow/scan.tcl flow/place.tcl flow/cts.tcl flow/route.tcl flow/eco.tcl flow/eco1.tcl \
+	flow/views.tcl
 LAYOUT_COMMON := $(filter-out $(STAGE_SCRIPTS),$(sort $(wildcard flow/*.tcl))) $(FUNC_SDC) $(LAYOUT_INPUTS)
 
 # Pins of the 1.25 GHz grade
 # The grade takes every pin's shape and place from the 1.0 GHz grade's floorplan, so that the two abstracts can be
 # exchanged, and its sign-off compares them with the 1.0 GHz grade's routed design.
 REFERENCE := $(BUILD)/heron_dir
-ifeq ($(GRADE),heron_dir)
-PIN_SOURCE :=
-unexport PIN_SOURCE
-else
+ifeq ($(GRADE),heron_dir_1250)
 PIN_SOURCE := $(REFERENCE)/2_floorplan.def
 export PIN_SOURCE
+VIEWS_REFERENCE := $(REFERENCE)
 $(PIN_SOURCE): FORCE
 	$(MAKE) GRADE=heron_dir floorplan
 $(REFERENCE)/eco.done: FORCE
 	$(MAKE) GRADE=heron_dir eco
 $(REFERENCE)/views.done: FORCE
 	$(MAKE) GRADE=heron_dir views
+else
+PIN_SOURCE :=
+unexport PIN_SOURCE
+VIEWS_REFERENCE :=
+endif
+
+# Sources of the four-state reset check
+RESET_RTL := rtl
+RESET_CHECK_ENV :=
+ifneq ($(ECO_LEVEL),)
+RESET_RTL := rtl=$(BUILD)/eco1/src/rtl
+RESET_CHECK_ENV := DESIGN_JSON=designs/$(GRADE).json RESET_BENCH=$(BUILD)/eco1/src/tests/reset/reset_xcheck_tb.sv
+endif
+
+# Grade under an ECO level
+# An ECO level starts from its grade's routed database, and its abstract is compared pin by pin with the grade's.
+CORE_PERIOD_PS := $(if $(filter heron_dir_1250,$(BASE_GRADE)),800,1000)
+ifneq ($(ECO_LEVEL),)
+GRADE_BUILD := $(BUILD)/$(BASE_GRADE)
+VIEWS_REFERENCE := $(GRADE_BUILD)
+FINAL_DONE := $(RESULTS)/eco1.done
+$(GRADE_BUILD)/eco.done: FORCE
+	$(MAKE) GRADE=$(BASE_GRADE) eco
+$(GRADE_BUILD)/views.done: FORCE
+	$(MAKE) GRADE=$(BASE_GRADE) views
+else
+FINAL_DONE := $(RESULTS)/eco.done
 endif
 STAMP := scripts/stamp.sh
 
-.PHONY: all kit synth floorplan scan place cts route eco gds views equivalence check-floorplan check-views clock-report scan-shift \
-	reset-check vt-share path-classes picture model ci signoff signoff-grade signoff-scripts clean FORCE
+.PHONY: all kit synth floorplan scan place cts route eco eco1 eco1-source eco1-patch gds views equivalence check-floorplan check-views \
+	clock-report scan-shift reset-check vt-share path-classes picture model ci signoff signoff-grade signoff-scripts clean FORCE
 all: gds views
 
 # Run-time copy of the kit without the withdrawn macro
@@ -67,6 +103,27 @@ $(KIT_DIR)/.made: $(BUILD)/kit/kit.hash
 	scripts/make_kit.sh $(KIT_DIR)
 	cp $< $@
 
+# Patched copy of the sources for the ECO levels
+# The ECO leaves rtl/, tb/, model/ and tests/ as released. Its changes are patches that are applied to a copy, which
+# the ECO levels' synthesis, bench, mutants and own checks read.
+ECO_SOURCE := $(BUILD)/eco1/src
+ECO_PATCHES := eco/eco1/rtl.patch eco/eco1/bench.patch eco/eco1/reset_bench.patch
+eco1-source: $(BUILD)/eco1/source.done
+
+$(BUILD)/eco1/source.hash: FORCE
+	@$(STAMP) $@ $(ECO_PATCHES) rtl tb model tests
+
+$(BUILD)/eco1/source.done: $(BUILD)/eco1/source.hash
+	rm -rf $(BUILD)/eco1/src
+	mkdir -p $(BUILD)/eco1/src
+	cp -R rtl tb model tests $(BUILD)/eco1/src/
+	for patch in $(ECO_PATCHES); do \
+	    echo "eco1: applying $$patch"; \
+	    patch -d $(BUILD)/eco1/src -p1 --forward --no-backup-if-mismatch < $$patch; \
+	done
+	cp $< $@
+
+ifeq ($(ECO_LEVEL),)
 # Synthesis
 synth: $(RESULTS)/synth.done
 
@@ -158,10 +215,60 @@ $(RESULTS)/eco.done: $(RESULTS)/eco.hash
 	scripts/vt_share.sh $(RESULTS)/6_final.v | tee $(RESULTS)/reports/final_vt.txt
 	cp $< $@
 
+else
+# Synthesis of the patched RTL, which the ECO'd netlist is proved equal to
+synth: $(RESULTS)/synth.done
+
+$(RESULTS)/synth.hash: $(KIT_DIR)/.made $(BUILD)/eco1/source.done FORCE
+	@$(STAMP) $@ $(ECO_SOURCE)/rtl $(FUNC_SDC) $(SYNTHESIS_INPUTS) $(KIT_DIR)/.made
+
+$(RESULTS)/synth.done: $(RESULTS)/synth.hash
+	@mkdir -p $(LOGS)
+	rm -rf $(RESULTS)/synth_rtl
+	cp -R $(ECO_SOURCE)/rtl $(RESULTS)/synth_rtl
+	@echo "synth: synthesizing the patched RTL for $(GRADE) with $(NUM_THREADS) threads"
+	$(TOOL_GRADE) $(SYNTHESIZE) 2>&1 | tee $(LOGS)/1_synth.log
+	scripts/check_withdrawn.sh $(RESULTS)/1_synth.v
+	cp $< $@
+
+# Patch logic
+# The log, the requester's return stage and the merge into the read data are synthesized on their own, and the ECO
+# stage copies the cells into the grade's routed database.
+eco1-patch: $(RESULTS)/eco1_patch.done
+
+$(RESULTS)/eco1_patch.hash: $(KIT_DIR)/.made $(BUILD)/eco1/source.done FORCE
+	@$(STAMP) $@ eco/eco1/log_patch.sv $(ECO_SOURCE)/rtl/error_log.sv $(PATCH_SYNTHESIS_INPUTS) $(KIT_DIR)/.made
+
+$(RESULTS)/eco1_patch.done: $(RESULTS)/eco1_patch.hash
+	@mkdir -p $(LOGS)
+	$(TOOL_GRADE) PATCH_FILES="eco/eco1/log_patch.sv $(ECO_SOURCE)/rtl/error_log.sv" PATCH_PERIOD_PS=$(CORE_PERIOD_PS) \
+	    $(SYNTHESIZE_PATCH) 2>&1 | tee $(LOGS)/1_eco1_patch.log
+	cp $< $@
+
+# Functional ECO on the grade's routed database
+eco1: $(RESULTS)/eco1.done
+
+$(RESULTS)/eco1.hash: $(GRADE_BUILD)/eco.done $(RESULTS)/eco1_patch.done $(RESULTS)/synth.done FORCE
+	@$(STAMP) $@ flow/eco1.tcl $(LAYOUT_COMMON) $(GRADE_BUILD)/6_final.odb $(RESULTS)/eco1_patch.v $(RESULTS)/1_synth.v
+
+$(RESULTS)/eco1.done: $(RESULTS)/eco1.hash
+	@mkdir -p $(LOGS)
+	$(TOOL_GRADE) STAGE_IN=$(GRADE_BUILD)/6_final.odb STAGE_OUT=$(RESULTS)/6_final.odb ECO_PATCH=$(RESULTS)/eco1_patch.v \
+	    ECO_SYNTH=$(RESULTS)/1_synth.v $(LAYOUT) flow/eco1.tcl 2>&1 | tee $(LOGS)/6_eco1.log
+	scripts/check_withdrawn.sh $(RESULTS)/6_final.def $(RESULTS)/6_final.v
+	scripts/vt_share.sh $(RESULTS)/6_final.v | tee $(RESULTS)/reports/final_vt.txt
+	cp $< $@
+
+floorplan scan place cts route eco:
+	@echo "$(GRADE) is made by the functional ECO on $(BASE_GRADE): make eco1 GRADE=$(GRADE)"
+	@exit 1
+
+endif
+
 # Stream out
 gds: $(RESULTS)/gds.done
 
-$(RESULTS)/gds.hash: $(RESULTS)/eco.done FORCE
+$(RESULTS)/gds.hash: $(FINAL_DONE) FORCE
 	@$(STAMP) $@ scripts/gds_merge.py $(RESULTS)/6_final.def
 
 $(RESULTS)/gds.done: $(RESULTS)/gds.hash
@@ -175,12 +282,12 @@ $(RESULTS)/gds.done: $(RESULTS)/gds.hash
 # out 8 to 26 ps optimistic, so the output arcs are derated after writing.
 views: $(RESULTS)/views.done
 
-$(RESULTS)/views.hash: $(RESULTS)/eco.done FORCE
+$(RESULTS)/views.hash: $(FINAL_DONE) FORCE
 	@$(STAMP) $@ flow/views.tcl scripts/derate_model.py $(VIEWS_HOOK) $(LAYOUT_COMMON) $(RESULTS)/6_final.odb
 
 $(RESULTS)/views.done: $(RESULTS)/views.hash $(RESULTS)/gds.done
 	for corner in slow fast; do \
-	    CORNER=$$corner STAGE_IN=$(RESULTS)/6_final.odb STAGE_OUT=$(RESULTS)/views \
+	    $(TOOL_GRADE) CORNER=$$corner STAGE_IN=$(RESULTS)/6_final.odb STAGE_OUT=$(RESULTS)/views \
 	        $(LAYOUT) flow/views.tcl 2>&1 | tee $(LOGS)/7_views_$$corner.log; \
 	    python3 scripts/derate_model.py $(RESULTS)/views/heron_dir.$$corner.lib --early 0.95 --late 1.05; \
 	done
@@ -189,27 +296,36 @@ $(RESULTS)/views.done: $(RESULTS)/views.hash $(RESULTS)/gds.done
 
 # Read the views back and compare the timing models with the block
 # The 1.25 GHz grade's abstract is also compared pin by pin with the 1.0 GHz grade's.
-check-views: $(RESULTS)/views.done $(if $(PIN_SOURCE),$(REFERENCE)/views.done)
-	python3 scripts/check_views.py $(RESULTS)/views --kit $(KIT_DIR) --work $(BUILD)/checks/$(GRADE)/views \
-	    $(if $(PIN_SOURCE),--same-pins $(REFERENCE)/views) 2>&1 | tee $(LOGS)/check_views.log
+check-views: $(RESULTS)/views.done $(if $(VIEWS_REFERENCE),$(VIEWS_REFERENCE)/views.done)
+	$(TOOL_GRADE) python3 scripts/check_views.py $(RESULTS)/views --kit $(KIT_DIR) --work $(BUILD)/checks/$(GRADE)/views \
+	    $(if $(VIEWS_REFERENCE),--same-pins $(VIEWS_REFERENCE)/views) 2>&1 | tee $(LOGS)/check_views.log
 
 # Skew and insertion delay of the routed trees
-clock-report: $(RESULTS)/eco.done
-	STAGE_IN=$(RESULTS)/6_final.odb $(LAYOUT) scripts/clock_report.tcl 2>&1 | tee $(LOGS)/6_final_clocks.log
+clock-report: $(FINAL_DONE)
+	$(TOOL_GRADE) STAGE_IN=$(RESULTS)/6_final.odb $(LAYOUT) scripts/clock_report.tcl 2>&1 | tee $(LOGS)/6_final_clocks.log
 
 # Placed netlist against the RTL
+# An ECO level proves its ECO'd netlist against the patched RTL instead.
+ifeq ($(ECO_LEVEL),)
+PROVED_NETLIST := $(RESULTS)/4_place.v
+PROVED_DONE := $(RESULTS)/place.done
+else
+PROVED_NETLIST := $(RESULTS)/6_final.v
+PROVED_DONE := $(RESULTS)/eco1.done
+endif
 equivalence: $(RESULTS)/equivalence.done
 
-$(RESULTS)/equivalence.hash: $(RESULTS)/place.done FORCE
-	@$(STAMP) $@ $(RESULTS)/4_place.v $(RESULTS)/synth_rtl $(EQUIVALENCE_INPUTS) $(RESULTS)/synth.done
+$(RESULTS)/equivalence.hash: $(PROVED_DONE) FORCE
+	@$(STAMP) $@ $(PROVED_NETLIST) $(RESULTS)/synth_rtl $(EQUIVALENCE_INPUTS) $(RESULTS)/synth.done
 
 $(RESULTS)/equivalence.done: $(RESULTS)/equivalence.hash
-	$(EQUIVALENCE) $(RESULTS)/4_place.v $(RESULTS)/equivalence 2>&1 | tee $(LOGS)/equivalence.log
+	$(TOOL_GRADE) $(EQUIVALENCE) $(PROVED_NETLIST) $(RESULTS)/equivalence 2>&1 | tee $(LOGS)/equivalence.log
 	cp $< $@
 
 # Floorplan and scan targets on the placed design
-check-floorplan: $(RESULTS)/place.done
-	$(LAYOUT) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
+check-floorplan: $(PROVED_DONE)
+	$(TOOL_GRADE) $(if $(ECO_LEVEL),FLOORPLAN_DEF=$(GRADE_BUILD)/2_floorplan.def CHECK_PLACED=$(RESULTS)/6_final.odb) \
+	    $(LAYOUT) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
 
 # Setup paths by class at one stage (CLASS_STAGE = 4_place, 5_cts or 6_final)
 CLASS_STAGE ?= 4_place
@@ -217,29 +333,30 @@ path-classes:
 	STAGE_IN=$(RESULTS)/$(CLASS_STAGE).odb $(LAYOUT) scripts/path_classes.tcl 2>&1 | tee $(LOGS)/$(CLASS_STAGE)_classes.log
 
 # Own sign-off scripts on the routed netlist
-scan-shift: $(RESULTS)/eco.done
+scan-shift: $(FINAL_DONE)
 	scripts/scan_shift.sh $(RESULTS)/6_final.v 2>&1 | tee $(LOGS)/scan_shift.log
 
-reset-check: $(RESULTS)/eco.done
-	scripts/reset_xcheck.sh rtl $(RESULTS)/6_final.v 2>&1 | tee $(LOGS)/reset_xcheck.log
+reset-check: $(FINAL_DONE)
+	$(RESET_CHECK_ENV) scripts/reset_xcheck.sh $(RESET_RTL) $(RESULTS)/6_final.v 2>&1 | tee $(LOGS)/reset_xcheck.log
 
-vt-share: $(RESULTS)/eco.done
+vt-share: $(FINAL_DONE)
 	scripts/vt_share.sh $(RESULTS)/6_final.v
 
-signoff-scripts: scan-shift reset-check vt-share clock-report
-	CHECK_PLACED=$(RESULTS)/6_final.odb $(LAYOUT) scripts/check_floorplan.tcl \
+signoff-scripts: scan-shift reset-check vt-share clock-report $(if $(ECO_LEVEL),equivalence)
+	$(TOOL_GRADE) FLOORPLAN_DEF=$(BUILD)/$(BASE_GRADE)/2_floorplan.def CHECK_PLACED=$(RESULTS)/6_final.odb \
+	    $(LAYOUT) scripts/check_floorplan.tcl \
 	    2>&1 | tee $(LOGS)/check_final.log
 	scripts/check_withdrawn.sh $(RESULTS)/1_synth.v $(RESULTS)/6_final.v $(RESULTS)/6_final.def $(RESULTS)/6_final.gds
 
 # Whole sign-off from a clean checkout: every group in both modes, then the own scripts
-# Both grades are signed off, the 1.0 GHz grade first because the 1.25 GHz grade's pins are compared with its layout.
-# A failing grade does not stop the other, but fails the target. SIGNOFF_ARGS=--record writes the run's figures to
-# runs/signoff.csv.
+# The four levels are signed off in turn: the 1.0 GHz grade first, because the 1.25 GHz grade's pins are compared with
+# its layout, and each ECO level after its grade, whose routed database is its start. A failing level does not stop
+# the others, but fails the target. SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
 ifeq ($(origin GRADE),command line)
 RUN_GRADES := $(GRADE)
 else
-RUN_GRADES := $(GRADES)
+RUN_GRADES := $(LEVELS)
 endif
 
 signoff:
@@ -262,13 +379,17 @@ model:
 	model/murphi/run.sh
 
 # Continuous integration: lock, design, bench, coverage and mutants, then each grade's flow through placement
-# The 1.25 GHz grade runs the same RTL, so its bench runs at its clocks while coverage and mutants run once.
-ci: kit
+# The 1.25 GHz grade runs the same RTL, so its bench runs at its clocks while coverage and mutants run once. The ECO
+# levels run their lock, design and bench on the patched copy.
+ci: kit eco1-source
 	signoff run signoff/heron_dir.toml --only lock,design,bench,coverage,mutants -j $(NUM_THREADS) \
 	    --out $(BUILD)/signoff/ci_function
 	signoff run signoff/heron_dir_1250.toml --only lock,design,bench -j $(NUM_THREADS) \
 	    --out $(BUILD)/signoff/ci_function_1250
-	for grade in $(RUN_GRADES); do \
+	for level in $(ECO_LEVELS); do \
+	    signoff run signoff/$$level.toml --only lock,design,bench -j $(NUM_THREADS) --out $(BUILD)/signoff/ci_function_$$level; \
+	done
+	for grade in $(filter $(GRADES),$(RUN_GRADES)); do \
 	    $(MAKE) GRADE=$$grade synth place check-floorplan equivalence; \
 	    signoff run signoff/$$grade.toml --early $(BUILD)/$$grade/4_place.def -j $(NUM_THREADS); \
 	done

@@ -8,6 +8,9 @@ if {[info exists ::env(CHECK_PLACED)]} {
   set placed $::env(CHECK_PLACED)
 }
 set floorplan_def $results/2_floorplan.def
+if {[info exists ::env(FLOORPLAN_DEF)]} {
+  set floorplan_def $::env(FLOORPLAN_DEF)
+}
 set settings $repo/flow/settings.tcl
 set failures 0
 

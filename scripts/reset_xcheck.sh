@@ -15,6 +15,8 @@ cd "$root"
 targets=("$@")
 [ ${#targets[@]} -gt 0 ] || targets=(rtl)
 work=build/checks/reset
+design=${DESIGN_JSON:-design.json}
+bench=${RESET_BENCH:-tests/reset/reset_xcheck_tb.sv}
 mkdir -p "$work"
 
 # Check one design
@@ -30,8 +32,8 @@ run() {
             list=$work/$name.f
             ls tb/cells/*.v tb/sram/*.v > "$list"
             python3 -c 'import json, os, sys
-for path in json.load(open("design.json"))["files"]:
-    print(os.path.join(sys.argv[1], os.path.basename(path)))' "$folder" >> "$list" || return 1
+for path in json.load(open(sys.argv[2]))["files"]:
+    print(os.path.join(sys.argv[1], os.path.basename(path)))' "$folder" "$design" >> "$list" || return 1
             ;;
         *)
             name=netlist_$(basename "$target" .v)
@@ -41,7 +43,7 @@ for path in json.load(open("design.json"))["files"]:
             { echo "$work/asap7_cells.v"; ls tb/sram/*.v; echo "$target"; } > "$list"
             ;;
     esac
-    echo tests/reset/reset_xcheck_tb.sv >> "$list"
+    echo "$bench" >> "$list"
     while read -r file; do
         if [ ! -s "$file" ]; then
             echo "xcheck: FAIL $target, $file is missing or empty"

@@ -1,0 +1,92 @@
+include = "signoff/heron_dir_eco1.limits.toml"
+design = "designs/heron_dir_eco1.json"
+
+# Build folder and the layout under judgement
+[vars]
+results = "build/heron_dir_eco1"
+stage = "6_final"
+
+# Built files
+# files.synth is the synthesized patched RTL, which the ECO'd netlist must equal.
+[files]
+synth = "$results/1_synth.v"
+def = "$results/$stage.def"
+gds = "$results/$stage.gds"
+
+# Start of the ECO
+# The ECO starts from the grade's routed database as make rebuilds it. Fill cells are not start cells: the frozen
+# check was seen to pass with the fill taken out of the final layout and with new fill placed in it.
+[frozen]
+start = "build/heron_dir/6_final.def"
+keep = ["placement", "pins", "pin_order", "outline"]
+
+# ECO targets: no start cell moved or removed, and at most 600 cells added (1% of the placed cells)
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 600
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/heron_dir.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/heron_dir.shift.sdc"]
+
+# Macros, from the run-time kit copy without the withdrawn shape
+[[macro]]
+name = "fakeram_256x64"
+lef = "build/kit/asap7/lef/fakeram_256x64.lef"
+lib = "build/kit/asap7/lib/NLDM/fakeram_256x64.lib"
+model = ["tb/sram/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+lef = "build/kit/asap7/lef/fakeram7_256x32.lef"
+lib = "build/kit/asap7/lib/NLDM/fakeram7_256x32.lib"
+model = ["tb/sram/fakeram7_256x32.v"]
+
+[[macro]]
+name = "fakeram7_128x64"
+lef = "build/kit/asap7/lef/fakeram7_128x64.lef"
+lib = "build/kit/asap7/lib/NLDM/fakeram7_128x64.lib"
+model = ["tb/sram/fakeram7_128x64.v"]
+
+# Scan added in layout
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and chained by placement"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_fab_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, released through reset_sync in each domain that they clear"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_regs.request_toggle", "u_ahb_regs.u_control.acknowledge_toggle"]
+reason = "request and acknowledge toggles of the AHB handshake, each through sync_2ff"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_regs.request_offset", "u_ahb_regs.request_write", "u_ahb_regs.request_wdata", "u_ahb_regs.u_control.read_data"]
+reason = "held stable from the request toggle until the acknowledge returns"
+
+# Bus fields the slave does not decode
+[[allow]]
+what = "unread_input"
+names = ["ahb_hsize", "ahb_htrans[0]", "ahb_haddr[0]", "ahb_haddr[1]", "ahb_hwdata"]
+reason = "every access is taken as a word, SEQ and NONSEQ alike, and only CONTROL bit 0 stores write data"
