@@ -91,8 +91,10 @@ def main():
     if layout.top_cells() != [top]:
         names = [cell.name for cell in layout.top_cells() if cell.cell_index() != top.cell_index()]
         print(f"gds: dropping {len(names)} cells that the design does not use")
+    # Leave the date fields at zero, so that the same DEF always gives the same bytes.
     writer = db.SaveLayoutOptions()
     writer.format = "GDS2"
+    writer.gds2_write_timestamps = False
     writer.select_cell(top.cell_index())
     args.out.parent.mkdir(parents=True, exist_ok=True)
     layout.write(str(args.out), writer)
