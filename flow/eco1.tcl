@@ -309,7 +309,7 @@ proc tap {net label} {
   set block [ord::get_db_block]
   regsub -all {\W+} $label _ label
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "eco1_tap_[string trim $label _]"]
-  set output [odb::dbNet_create $block "eco1_tap_[string trim $label _]"]
+  set output [odb::dbNet_create $block "eco1_tap_[string trim $label _]_out"]
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $output
   lappend ::new_cells $buffer
@@ -648,8 +648,10 @@ while {[llength $waiting]} {
 
 # Insert each chain's share after its entry flop
 # The share is walked from the entry flop to its nearest remaining flop each time. The link's old net feeds the first
-# new flop through a buffer beside the entry flop, so that the entry flop's QN gets no long wire.
-set entry_buffers {}
+# new flop through a buffer beside the entry flop, and the last new flop drives the way back through a buffer of its
+# own, so that neither flop's QN carries the long wire. Unbuffered, the way back reached 324 ps of slew at a scan input
+# in sign-off, over the 320 ps limit.
+set scan_buffers {}
 for {set chain 0} {$chain < 16} {incr chain} {
   set share [lindex $assigned $chain]
   if {![llength $share]} {
@@ -667,22 +669,29 @@ for {set chain 0} {$chain < 16} {incr chain} {
   }
   set link [[$after findITerm SI] getNet]
   [$after findITerm SI] disconnect
-  set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] "eco1_scan_entry_$chain"]
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_L] "eco1_scan_entry_$chain"]
   [$buffer findITerm A] connect $link
-  set link [odb::dbNet_create $block "eco1_scan_entry_$chain"]
+  set link [odb::dbNet_create $block "eco1_scan_entry_${chain}_out"]
   [$buffer findITerm Y] connect $link
   $buffer setLocation {*}[$entry getLocation]
   $buffer setPlacementStatus PLACED
-  lappend entry_buffers $buffer
+  lappend scan_buffers $buffer
   foreach inst $order {
     [$inst findITerm SI] connect $link
     set link [[$inst findITerm QN] getNet]
   }
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_L] "eco1_scan_exit_$chain"]
+  [$buffer findITerm A] connect $link
+  set link [odb::dbNet_create $block "eco1_scan_exit_${chain}_out"]
+  [$buffer findITerm Y] connect $link
+  $buffer setLocation {*}[[lindex $order end] getLocation]
+  $buffer setPlacementStatus PLACED
+  lappend scan_buffers $buffer
   [$after findITerm SI] connect $link
   puts "ECO1: chain $chain takes [llength $order] flops after [$entry getName], now [expr {[llength $flops] + [llength $order]}] flops"
 }
 
-legalize $entry_buffers
+legalize $scan_buffers
 
 # Route the edit
 set edit_changed [reroute_changed $start_nets edit]
@@ -695,7 +704,8 @@ report_side edit
 # Repair slew, setup and hold on the extracted wires
 # Only buffers and the new cells may change: every start cell is marked do-not-touch, so no start cell is resized,
 # swapped or removed. The hold margin is the repair stage's, which covers the step from this extraction to
-# sign-off's.
+# sign-off's. The case analysis on scan_en is lifted for the slew and hold repairs, because sign-off times the new
+# scan links too, and a link left out missed hold at FF by 3.3 ps on the first run.
 set repair_nets [snapshot_nets]
 set cells_before_repair [dict create]
 foreach inst [$block getInsts] {
@@ -707,9 +717,13 @@ foreach inst [$block getInsts] {
   }
 }
 global_route -start_incremental
-repair_design
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 5
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 30 -skip_last_gasp
+unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 6 -hold_missed_only -max_buffer_percent 10 -max_utilization 80
+set_case_analysis 0 [get_ports scan_en]
 foreach inst [$block getInsts] {
   $inst setDoNotTouch 0
 }
