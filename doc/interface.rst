@@ -854,3 +854,49 @@ A write of any value clears a counter. An event in the clearing cycle leaves the
 stays at 0xFFFFFFFF until it is cleared. Writes to ID and STATUS are ignored. Every other offset reads 0, ignores writes
 and answers OKAY. The registers are in the core domain, so a core reset returns them to their reset values and a fabric
 reset leaves them as they are.
+
+Registers of the ECO levels
+---------------------------
+
+The ECO levels ``heron_dir_eco1`` and ``heron_dir_1250_eco1`` are the two grades with an uncorrectable-error log added.
+Every port and every other register behaves as described above. Their register map differs in three words.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 20 14 38
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ID
+     - read only
+     - 0x48445232
+     - [31:0] block ID, "HDR2" in ASCII. Software tells from it that the log is present.
+   * - 0x01C
+     - ERROR_ADDRESS
+     - read, write clears the log
+     - 0x00000000
+     - [31:0] ``rr_addr`` of the logged return
+   * - 0x020
+     - ERROR_INFO
+     - read, write clears the log
+     - 0x00000000
+     - [0] valid. [1] more, a further double error was seen while valid was set. [15:8] read tag of the logged return.
+       [17:16] requesting socket, as held in the tag table for that tag. Other bits read 0.
+
+The log holds the first double error since it was last cleared. It is loaded by the event that counts one in
+UNCORRECTABLE, at the same ``clk_core`` edge, with the address, tag and requester of the return that the event counts.
+A return presented in cycle 0 with a double error in its field counts in cycle 3, and the returns of cycles 1 and
+later never change the fields that it logs.
+
+While valid is set, only more can change, and a further double error sets it. A write of any value to ERROR_ADDRESS or
+ERROR_INFO clears every field of the log. A double error whose event falls in the clearing cycle is logged as the first,
+with more at 0, in the same way as an event in a counter's clearing cycle leaves the counter at 1. The log is in the
+core domain: a core reset clears it, and a fabric reset alone leaves it as it is.
+
+Read ERROR_INFO first, and ERROR_ADDRESS only when valid is set, since the fields are stable only while valid is set.
+A clear also drops a more that was set between your read and the clear, while UNCORRECTABLE still shows how many
+errors there were.

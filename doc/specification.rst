@@ -1173,6 +1173,109 @@ than the 2.0 ns target, so that the phase between the two clocks drifts through 
 1.0 GHz grade's runs. The AHB and crossing runs of that grade see a clock ratio of about 2.5.
 
 
+Functional ECO eco1
+===================
+
+A double error in a directory field is counted in UNCORRECTABLE, but the count does not tell software which line was
+hit, so the line can be neither scrubbed nor retired. Both grades therefore gain a log of the first double error since
+the log was last cleared, with the line's address, the read tag and the requesting socket. The change is made as a
+functional ECO on each grade's routed database, so that nothing that has closed moves. The ECO'd grades are the
+levels ``heron_dir_eco1`` and ``heron_dir_1250_eco1``. *Heron-DIR interface*, section Registers of the ECO levels,
+gives the registers and their rules, and the ID changes to 0x48445232 so that software can tell that the log is
+present.
+
+Logic
+-----
+
+The log lives in the module ``error_log`` inside ``control_regs``. It is loaded by ``uncorrectable_event``, the event
+that counts one in UNCORRECTABLE, at the same edge. A return presented in cycle 0 has its double error registered in
+cycle 2, and the intake raises the event in cycle 3, while the intake's return registers hold that return only in
+cycle 2. The return's address, tag and requester are therefore staged for one cycle, so that they line up with the
+event. The requester is not registered anywhere in cycle 2, so the intake's return stage gains ``return2_requester``,
+loaded from the tag-table read that the directory check uses in cycle 1.
+
+The ECO adds 88 flops: 2 for the requester's return stage, 42 staging flops (32 address, 8 tag, 2 requester) and 44
+log flops (32 address, 8 tag, 2 requester, valid and more). Every one is a scan flop with a synchronous reset from the
+core reset. The two new words of the read multiplexer and the new ID are merged in after the released multiplexer of
+``read_data``: the released multiplexer gives 0 at offsets 0x01C and 0x020, so the new words are ORed in, and ID's two
+low bits are inverted when ID is read.
+
+How the ECO is made
+-------------------
+
+The released RTL, testbench, reference model and scripts stay as they are, so that make rebuilds each grade's routed
+database exactly. ``eco/eco1/`` holds the change:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Contents
+   * - ``rtl.patch``
+     - The RTL change: ``error_log.sv``, the requester's return stage in ``intake.sv``, the ID and read multiplexer in
+       ``control_regs.sv``, and the wiring in ``ahb_regs.sv`` and ``heron_dir.sv``
+   * - ``bench.patch``
+     - The matching change of the testbench and the reference model
+   * - ``reset_bench.patch``
+     - The new ID in the four-state reset bench
+   * - ``log_patch.sv``
+     - The patch logic that the ECO stage adds to the routed database
+
+``make eco1-source`` applies the three patches to a copy of ``rtl/``, ``tb/``, ``model/`` and ``tests/`` under
+``build/eco1/src``. The ECO levels' design descriptions, ``designs/heron_dir_eco1.json`` and
+``designs/heron_dir_1250_eco1.json``, name that copy, so their bench, coverage and mutant checks run on the patched
+sources. The copy is synthesized for each level with the grade's constraints into ``build/LEVEL/1_synth.v``, and
+sign-off proves the ECO'd netlist equal to it.
+
+The patch logic ``log_patch`` holds ``error_log``, the requester's return stage and the merge into ``read_data``. Its
+inputs are existing nets of the routed database, most of them the QN outputs of named registers, so they arrive
+inverted, and it rebuilds the core reset and the handshake reset from the reset synchronizers' outputs and the reset
+and ``scan_mode`` pins. It is synthesized on its own with the grade's cells and period.
+
+The ECO stage, ``flow/eco1.tcl``, runs on the grade's ``6_final.odb`` as make rebuilds it, in this order:
+
+#. The routed design is extracted and timed, and the fillers are taken out. Every remaining cell is a start cell,
+   whose master and place are noted.
+#. Each input of the patch is found by query: a register by its RTL name, a pin behind its input buffer, and the
+   tag-table read of the requester as the first net that every row's ``requester_q`` bit reaches, whose cone holds no
+   other register. The sense of the timing arcs from a row's QN tells whether that net carries the requester or its
+   complement. Every register output and pin is tapped through a buffer placed beside its driver, so that a released
+   path sees only one more buffer input, and the reset synchronizer's output in particular keeps its load.
+#. The patch's cells and nets are made, each flop as its scan twin under the name that the patched RTL's synthesis
+   gives it, and ``read_data``'s D pins are moved to the patched next state.
+#. The requester's return stage is placed at the tag-table read, in the west band, and the rest beside the core-side
+   control registers in the south-east corner, so that the hop from the intake's return registers to the staging
+   flops is one register-to-register path. The new cells are legalized on free sites with every start cell locked.
+#. Each new flop is clocked from the nearest free leaf of the ``clk_core`` tree, at most four to a leaf, and takes
+   its scan enable from the same neighbour. Leaves behind clock gates and on ``clk_fab`` are passed over.
+#. The new flops are shared out over the 16 core chains so that the chains stay within one flop of each other. Each
+   chain takes its share at the link nearest the log, never after its last flop, through a buffer beside the entry
+   flop and back through a buffer beside its last new flop, so that no released flop drives the long wire.
+#. The nets whose pins changed lose their wires, and the edit is routed incrementally, globally and in detail.
+#. The edit is extracted. Slew, setup and hold are repaired with every start cell marked do-not-touch, so only
+   buffers and new cells change. The new repair cells are legalized with every other cell locked, routed
+   incrementally, and the rows are filled again.
+
+The stage checks that no start cell has moved, changed master or gone, and stops otherwise. Sign-off's ``frozen``
+check then compares the final layout with the grade's routed DEF, with placement, pins, pin order and outline kept.
+Fill cells are not start cells for that check: it passed both with the fill taken out of the final layout and with
+new fill placed in it.
+
+Budgets
+-------
+
+Every target of the grade stands for its ECO level, since each ECO level's locked limits include its grade's. The
+ECO's own targets are that no start cell moves and none is removed, and that at most 600 cells are added, 1% of the
+placed cells. The chains must stay within one flop of each other, so the core chains hold 788 flops, one of them 789,
+against 782 and 783 before.
+
+In the ECO run recorded in ``runs/2026-12-24-eco1.rst`` the stage added 397 cells to the 1.0 GHz grade and 393 to the
+1.25 GHz grade, and moved, resized or removed no start cell. Sign-off timed the 1.0 GHz level at +66.1 ps of setup and
++5.0 ps of hold at FF, and the 1.25 GHz level at +42.3 ps and +2.4 ps, the grades' released figures within 0.4 ps.
+The worst paths of both levels are the released ones.
+
+
 Floorplan
 =========
 

@@ -1,0 +1,146 @@
+Functional ECO eco1 on both grades
+==================================
+
+The uncorrectable-error log was added to each grade's routed database by the ECO stage ``flow/eco1.tcl``
+(``make eco1 GRADE=heron_dir_eco1`` and ``GRADE=heron_dir_1250_eco1``, seven threads). The grades were rebuilt from
+a clean build folder first, and their repair stages gave the released figures (setup +58.7 and +36.2 ps, hold +6.1 ps
+at FF in the layout tool's extraction). Three runs of the stage were made on each grade before the one kept at
+commit 5e76552. The figures below are from that run, the layout tool's extraction and sign-off's partial runs on it
+(every layout, logic and timing check, without the function checks, power and static drop, which wait for the
+patched bench).
+
+Cells
+-----
+
+The patch logic synthesized to 277 cells for the 1.0 GHz grade and 267 for the 1.25 GHz grade, 88 of them flops.
+The stage then added a tap buffer for each of the 59 register outputs and pins that the patch reads, two buffers for
+each of the 16 chain entries, and the repair's buffers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Cells added, by kind
+     - ``heron_dir_eco1``
+     - ``heron_dir_1250_eco1``
+   * - Scan flops (SDFHx1)
+     - 88
+     - 88
+   * - Patch logic gates
+     - 189
+     - 179
+   * - Tap buffers (BUFx2)
+     - 59
+     - 59
+   * - Scan entry and exit buffers (BUFx4)
+     - 32
+     - 32
+   * - Repair buffers, slew and setup
+     - 19
+     - 21
+   * - Repair buffers, hold
+     - 10
+     - 14
+   * - Total, against at most 600
+     - 397
+     - 393
+   * - Start cells moved, resized or removed
+     - 0
+     - 0
+   * - Nets rerouted (sign-off ``frozen``)
+     - 801
+     - 654
+   * - Wire length (um), against the grade's
+     - 670,530 against 651,620 (+2.9%)
+     - 692,569 against 673,710 (+2.8%)
+
+The 1.25 GHz grade's patch is smaller because its synthesis at 0.8 ns mapped the log's load enables differently. Its
+repair resized 8 of the new cells, 8 of the added cells are SLVT, and the level's SLVT share stays at 2.9%. The
+1.0 GHz level adds no SLVT cell.
+
+Timing
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - Released
+     - After the edit, before repair
+     - After the ECO
+   * - ``heron_dir_eco1`` setup at SS, layout tool
+     - +58.7 ps
+     - +35.2 ps
+     - +58.7 ps
+   * - ``heron_dir_eco1`` hold at FF and SS, layout tool
+     - +6.1 and +12.1 ps
+     - +0.9 and +11.8 ps
+     - +6.1 and +11.8 ps
+   * - ``heron_dir_eco1`` setup and hold at sign-off
+     - +66.1 and +5.0 ps
+     - not run
+     - +66.1 and +5.0 ps
+   * - ``heron_dir_1250_eco1`` setup at SS, layout tool
+     - +36.2 ps
+     - -54.2 ps
+     - +32.4 ps
+   * - ``heron_dir_1250_eco1`` hold at FF and SS, layout tool
+     - +6.1 and +16.6 ps
+     - -6.4 and +17.2 ps
+     - +6.1 and +17.2 ps
+   * - ``heron_dir_1250_eco1`` setup and hold at sign-off
+     - +41.9 and +2.4 ps
+     - not run
+     - +42.3 and +2.4 ps
+
+The worst setup and hold paths of both grades are the released ones, and no new path is within 300 ps of the 1.25 GHz
+grade's worst setup path. The long hop from the intake's return registers in the west band to the staging flops in the
+south-east corner took repair buffers, and met.
+
+Scan chains and clocks
+----------------------
+
+The 88 new flops went to the 16 core chains, 5 to 7 each, at the link of each chain nearest the log. Chains 0 to 3
+pass the south-east corner and took theirs beside the event counters. The others took theirs at their strips' nearest
+point and reach the log through the entry and exit buffers. The core chains hold 788 flops, chain 0 holds 789, and the
+fabric chain keeps 51. The floorplan and scan check and the scan shift simulation passed on both levels.
+
+Each new flop was clocked from the nearest free leaf of the ``clk_core`` tree, at most four to a leaf: 23 leaves in
+the 1.0 GHz grade and 24 in the 1.25 GHz grade. Midway between early and late, the new flops' clock arrives at 243.8
+to 267.7 ps at SS and 151.9 to 165.7 ps at FF in the 1.0 GHz grade, against 238.3 to 264.2 ps and 145.3 to 161.9 ps at
+the first 2,000 flops of the free leaves. In the 1.25 GHz grade the new flops' arrivals are 232.0 to 250.7 ps at SS
+and 142.2 to 157.3 ps at FF.
+The clock report of the 1.25 GHz level gives the register skew as 30.9 ps at SS and every port register within 17.6 ps
+of the mean, as released.
+
+What failed on the way
+----------------------
+
+- The first run stopped while tracing the chains: a flop's QN also feeds its logic through buffers, and the trace
+  followed a functional buffer. The trace now searches each link breadth first for the next scan input, as the
+  floorplan check does.
+- The nearest free leaf took 61 of the 88 flops in that run. The stage now puts at most four on a leaf.
+- The second run tapped the reset synchronizer's output and the register outputs directly. In the 1.25 GHz grade every
+  core reset path lost about 30 ps, and the entry flop of chain 8, whose QN now drove a wire to the south-east corner,
+  had 232 ps of slew on it. The repair could not help, since it may not touch the start cells that drive these nets,
+  and the level ended at -21.2 ps. Each tapped net now feeds a buffer beside its driver, and each chain's share is
+  entered and left through buffers.
+- Sign-off's partial run of that level then found a hold miss of 3.3 ps at FF on a new scan link, which the layout
+  tool's repair had not seen under the case analysis on ``scan_en``, 324 ps of slew at a scan input against the
+  320 ps limit, and nets that carried the names of instances, which stopped its netlist reader. The slew and hold
+  repairs now run with ``scan_en`` free, with a 5% slew margin, and every new net has a name of its own.
+
+Frozen check without the fill
+-----------------------------
+
+The specification allows the ECO's start to be the released database with its fill taken out, if the frozen check
+counts fill cells as start cells. It does not: against the 1.0 GHz grade's routed DEF, the check passed with no change
+both for the DEF with its fill taken out and, from that fill-less DEF as start, for the DEF with fill. Each ECO level's
+``[frozen]`` start is therefore the grade's routed DEF as make rebuilds it.
+
+GDS bytes
+---------
+
+The GDS merge now writes its date fields as zero. Two streams of the 1.0 GHz ECO level's DEF gave the same file,
+SHA-256 5e5a15e9fac69175e9dab7c288490fb6b096d10a2bedfe2bce90e5f4c2060655.
