@@ -504,12 +504,44 @@ foreach inst $new_cells {
 legalize $new_cells
 
 # Clock each new flop from the nearest free leaf of the core tree
-# A leaf behind a clock gate or on the fabric clock is passed over. The scan enable is taken from the same neighbour.
+# A leaf behind a clock gate or on the fabric clock is passed over, and so is a leaf that clocks a port register,
+# because the new sinks delay the leaf's edge: on a first run they moved sn_ready and wr_valid 12 ps later at SS in
+# the timing model. The scan enable is taken from the same neighbour.
+set port_registers [dict create]
+foreach port [all_inputs -no_clocks] {
+  if {![regexp {^(rst_|scan_)} [get_full_name $port]]} {
+    foreach pin [get_fanout -from $port -endpoints_only] {
+      if {![get_property $pin is_port]} {
+        dict set port_registers [get_full_name [$pin instance]] 1
+      }
+    }
+  }
+}
+foreach port [all_outputs] {
+  if {![regexp {^scan_} [get_full_name $port]]} {
+    foreach pin [get_fanin -to $port -startpoints_only] {
+      if {![get_property $pin is_port]} {
+        dict set port_registers [get_full_name [$pin instance]] 1
+      }
+    }
+  }
+}
+set port_leaves [dict create]
+foreach inst [$block getInsts] {
+  if {[dict exists $port_registers [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
+    set clock [[$inst findITerm CLK] getNet]
+    if {$clock ne "NULL"} {
+      dict set port_leaves [$clock getName] 1
+    }
+  }
+}
+puts "ECO1: [dict size $port_registers] port registers on [dict size $port_leaves] clock nets, which take no new flop"
 set leaf_flops {}
 foreach inst [$block getInsts] {
   if {[dict exists $start_cells [$inst getName]] && [string match SDFH* [[$inst getMaster] getName]]} {
     set clock [[$inst findITerm CLK] getNet]
-    if {$clock ne "NULL" && [string match clknet_leaf_*_clk_core [$clock getName]]} {
+    if {$clock ne "NULL" && [string match clknet_leaf_*_clk_core [$clock getName]] && \
+        ![dict exists $port_leaves [$clock getName]]} {
       lappend leaf_flops $inst
     }
   }
