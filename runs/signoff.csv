@@ -55,3 +55,21 @@ heron_dir_1250_eco1,setup_slack_ns,0.042233
 heron_dir_1250_eco1,synth_cells,46005
 heron_dir_1250_eco1,timed_endpoints,56751
 heron_dir_1250_eco1,wire_length_um,692573
+heron_dir_eco1,bench_credit_to_write_cycles,4
+heron_dir_eco1,bench_lines_per_kcycle,1000
+heron_dir_eco1,bench_return_to_response_cycles,4
+heron_dir_eco1,bench_waiting_line_wait_full_rate_cycles,548
+heron_dir_eco1,bench_waiting_line_wait_peak_rate_cycles,286
+heron_dir_eco1,cell_area_um2,9391.4
+heron_dir_eco1,core_area_um2,38430.1
+heron_dir_eco1,die_area_um2,39508.8
+heron_dir_eco1,excepted_endpoints,992
+heron_dir_eco1,exceptions,15
+heron_dir_eco1,hold_slack_ns,0.005048
+heron_dir_eco1,max_delays_ns,1
+heron_dir_eco1,period_ns,1
+heron_dir_eco1,power_mw,115.204
+heron_dir_eco1,setup_slack_ns,0.066025
+heron_dir_eco1,synth_cells,45824
+heron_dir_eco1,timed_endpoints,56752
+heron_dir_eco1,wire_length_um,670647
