@@ -163,12 +163,12 @@ the cell area after layout in parentheses. The record of each run is in the file
      - 0
      - 39,509 (9,332 and 9,374)
      - ``2026-12-23-release-1.1.rst``
-   * - Functional ECO eco1 on both grades, commit 5e76552, three runs before it
-     - ECO stage and sign-off without the function checks, power and drop, PASS
-     - +66.1 and +42.3
+   * - Functional ECO eco1 on both grades, commit da98dc3, four runs before it
+     - ECO stage and whole sign-off of both ECO levels, PASS
+     - +66.0 and +42.2
      - 0
      - +5.0 and +2.4
-     - 3 tracks on 2 and on 3 gcell edges, all with free tracks, in the incremental global route
+     - 4 tracks on 4 gcell edges, all with free tracks, and none, in the incremental global routes
      - 0
      - 39,509 (9,391 and 9,435)
      - ``2026-12-24-eco1.rst``
