@@ -327,3 +327,68 @@ grade's release timing rescaled to 0.8 ns.
      - No change. The bench counts lines per cycle at the signed-off clocks, and the goal gives 80 GB/s.
    * - The port skew bound falls to 40 ps at 0.8 ns.
      - No clock skew was scheduled. The clock report gives port registers within 17.8 ps of the mean at SS.
+
+
+Functional ECO eco1
+===================
+
+The ECO's plan was reviewed in the same way, hunting faults at limits, on errors and at mode changes, against the built
+RTL, the repair stage, the floorplan and scan check and the sign-off command's help.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E1
+     - The event and the return's fields are a cycle apart. A return A with a double error in cycle 0 and a clean
+       return B in cycle 1: ``uncorrectable_event`` is high in cycle 3, when the intake's return registers hold B, so a
+       log loaded with the event records B. Loading a cycle earlier breaks the clearing-cycle rule instead.
+     - serious
+     - The address, tag and requester are staged one cycle to meet the event, and the requester gets a return-stage
+       register of its own, since nothing holds it in cycle 2.
+     - The ``dir_errors`` run of each ECO level: four double errors with clean returns in the cycles before and after
+       each, checked for address, tag and requester, and a double error one cycle before, in and 1 to 4 cycles after a
+       clear by each offset. A seeded fault that loads the log from the return stage without staging failed it at
+       both clock ratios.
+   * - E2
+     - The floorplan and scan check fails when the core chains differ by more than one flop. Only chains 0 and 1 reach
+       the south-east corner, and all new flops on them give chains of about 804 against 782.
+     - serious
+     - The new flops are shared out over all 16 core chains, each entered at its link nearest the log and never after
+       its last flop.
+     - The floorplan and scan check and the scan shift simulation of each ECO level: core chains of 788 and 789 flops
+       (``runs/2026-12-24-eco1.rst``).
+   * - E3
+     - Routing before repair from a filled database leaves no free site, so the buffers of the long address hop and the
+       hold fixes of the new scan links would be written unrouted.
+     - serious
+     - The ECO stage takes the fillers out first, routes the edit, repairs on its extracted wires with the start cells
+       untouched, legalizes the new cells on free sites, routes them and fills again.
+     - Each ECO level's routing, DRC, LVS and frozen checks (``runs/2026-12-24-eco1.rst``).
+   * - E4
+     - The four-state reset bench expects ID 0x48445231 and fails on the ECO'd netlist.
+     - serious
+     - The reset bench's new ID is one of the ECO's patches.
+     - The four-state reset check on each ECO level's RTL and routed netlist (``runs/2026-12-24-eco1.rst``).
+   * - E5
+     - Sign-off's lock check wants each configuration to include the locked limits file of its own name, and none
+       existed for the ECO levels.
+     - serious
+     - ``signoff/heron_dir_eco1.limits.toml`` and ``signoff/heron_dir_1250_eco1.limits.toml`` are locked, each
+       including its grade's limits, and the ECO's own targets stand in the project's configurations.
+     - The lock check of each ECO level, in CI and in sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Lesser finding
+     - Outcome, and what covers it
+   * - A clear drops a ``more`` that was set between software's read and the clear.
+     - No change. The log clears on a write like the counters, and UNCORRECTABLE still counts every error. *Heron-DIR
+       interface* says so.

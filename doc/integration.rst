@@ -789,6 +789,63 @@ at the clock pin, the hold of ``rr_tag[3]`` is 90.3 ps at FF, and ``rsp_data[5]`
 SS. Plan your side of each budget from the grade's own model, not from the 1.0 GHz grade's figures.
 
 
+ECO levels heron_dir_eco1 and heron_dir_1250_eco1
+==================================================
+
+Each grade has an ECO level that adds an uncorrectable-error log, made as a functional ECO on that grade's routed
+database: ``heron_dir_eco1`` for the 1.0 GHz grade and ``heron_dir_1250_eco1`` for the 1.25 GHz grade. No cell of the
+grade moved, changed or went, and 396 and 395 cells were added. ``make views GRADE=heron_dir_eco1`` (or
+``GRADE=heron_dir_1250_eco1``) writes the level's views into ``build/LEVEL/views/`` under the same file names as the
+grade's.
+
+What software sees
+------------------
+
+ID reads 0x48445232 ("HDR2") in place of 0x48445231, so that software can tell that the log is present. ERROR_ADDRESS
+(0x01C) and ERROR_INFO (0x020) hold the first double error since the log was last cleared, with its line address, read
+tag and requesting socket. A write to either clears the log. *Heron-DIR interface*, section Registers of the ECO levels,
+gives the fields and rules. Every other register and every port behaves as in the grade.
+
+What you see
+------------
+
+The abstract of each ECO level equals its grade's pin by pin, with the same outline, pins, layers and supply pins, so
+you can place it in the grade's spot. ``make check-views GRADE=LEVEL`` compares it with the grade's abstract and checks
+its timing models against the ECO'd block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - ``heron_dir_eco1``
+     - ``heron_dir_1250_eco1``
+   * - Cells added, start cells moved or removed
+     - 396, none
+     - 395, none
+   * - ``clk_core`` insertion delay at SS (grade's)
+     - 246.0 ps (245.9 ps)
+     - 238.4 ps (235.7 ps)
+   * - Port registers from the mean arrival at SS (bound)
+     - 17.8 ps (50 ps)
+     - 16.5 ps (40 ps)
+   * - Largest change of a sample port's model against the grade's
+     - +9.0 ps, setup of ``rsp_ready`` at SS
+     - +4.0 ps, setup of ``rr_data[386]`` at SS
+   * - Power in the workload run at TT (an estimate)
+     - 115.2 mW
+     - 143.3 mW
+   * - Static drop from the block's pins, VDD and VSS (an estimate)
+     - 0.95% and 0.97%
+     - 1.00% and 1.13%
+
+The new flops hang on clock leaves that clock no port register, so no port register's leaf carries more load than
+in the grade. The largest model change found, on ``rsp_ready``, comes from a wire that the router rebuilt beside the
+edit. Plan your side of each budget
+from the level's own model when you place the ECO'd views. The figures come from the ECO levels' sign-off runs in
+``runs/2026-12-24-eco1.rst``.
+
+
 Open items and estimates
 ========================
 

@@ -1248,7 +1248,8 @@ The ECO stage, ``flow/eco1.tcl``, runs on the grade's ``6_final.odb`` as make re
    control registers in the south-east corner, so that the hop from the intake's return registers to the staging
    flops is one register-to-register path. The new cells are legalized on free sites with every start cell locked.
 #. Each new flop is clocked from the nearest free leaf of the ``clk_core`` tree, at most four to a leaf, and takes
-   its scan enable from the same neighbour. Leaves behind clock gates and on ``clk_fab`` are passed over.
+   its scan enable from the same neighbour. Leaves behind clock gates, on ``clk_fab`` and clocking a port register are
+   passed over.
 #. The new flops are shared out over the 16 core chains so that the chains stay within one flop of each other. Each
    chain takes its share at the link nearest the log, never after its last flop, through a buffer beside the entry
    flop and back through a buffer beside its last new flop, so that no released flop drives the long wire.
@@ -1270,10 +1271,15 @@ ECO's own targets are that no start cell moves and none is removed, and that at 
 placed cells. The chains must stay within one flop of each other, so the core chains hold 788 flops, one of them 789,
 against 782 and 783 before.
 
-In the ECO run recorded in ``runs/2026-12-24-eco1.rst`` the stage added 397 cells to the 1.0 GHz grade and 393 to the
-1.25 GHz grade, and moved, resized or removed no start cell. Sign-off timed the 1.0 GHz level at +66.1 ps of setup and
-+5.0 ps of hold at FF, and the 1.25 GHz level at +42.3 ps and +2.4 ps, the grades' released figures within 0.4 ps.
-The worst paths of both levels are the released ones.
+In the ECO run recorded in ``runs/2026-12-24-eco1.rst`` the stage added 396 cells to the 1.0 GHz grade and 395 to the
+1.25 GHz grade, and moved, resized or removed no start cell. Sign-off timed the 1.0 GHz level at +66.0 ps of setup and
++5.0 ps of hold at FF, and the 1.25 GHz level at +42.2 ps and +2.4 ps, the grades' released figures within 0.3 ps.
+The worst paths of both levels are the released ones. Power in the workload rose by 0.3 mW in each grade, and the
+static drop is unchanged to 0.01 points.
+
+The new flops are clocked from free leaves only. A leaf that clocks a port register takes none, because the new sinks
+delay the leaf's edge and would move that port's timing. The level's timing models therefore differ from the grade's
+by at most 9.0 ps at the sample ports of the view check.
 
 
 Floorplan
