@@ -7,7 +7,8 @@ line to the mesh and, if the field changed, holds the line until the channel sch
 Home-agent snoops to a line whose rewrite is pending wait in linked lists until that write is granted. The block
 takes one line per cycle on ASAP7, flat, with 20 SRAM macros and about 46,000 synthesized cells. It comes in two speed
 grades of the same RTL, outline and pins: `heron_dir` at 1.0 GHz (64 GB/s) and `heron_dir_1250` at 1.25 GHz (80
-GB/s, for DDR5-8800 channels).
+GB/s, for DDR5-8800 channels). Each grade has an ECO level, `heron_dir_eco1` and `heron_dir_1250_eco1`, which adds a
+log of the first uncorrectable directory error as a functional ECO on the grade's routed database.
 
 ![Routed layout](doc/images/layout.png)
 
@@ -50,6 +51,32 @@ the SRAM macros, power and IR drop rest on the macros' typical-only timing and p
 | Timing exceptions | each with a written reason | 15, covering 810 endpoints | the same | 15, covering 808 endpoints |
 | Testbench | bench, coverage, mutants, gate-level runs | pass, 12 runs | the same bench at 0.8 ns and a 2.003 ns fabric clock | pass, 12 runs |
 
+## ECO levels
+
+The figures come from the ECO run recorded in `runs/2026-12-24-eco1.rst`: the ECO stage at commit da98dc3 on each
+grade's routed database as make rebuilds it, and a whole sign-off of each ECO level, which gave **SIGNOFF PASS** for
+both (29 checks passed in each, without the release bars) and wrote their rows of `runs/signoff.csv`. Every target of
+the grade stands for its ECO level, and the ECO adds its own. Paths through the SRAM macros, power and IR drop are
+estimates, as for the grades.
+
+| Target | `heron_dir_eco1` | `heron_dir_1250_eco1` |
+|---|---|---|
+| Start cells moved or removed (ECO target: none) | none, and none resized | none, and none resized |
+| Cells added (ECO target: at most 600) | 396, 88 of them scan flops | 395, 88 of them scan flops |
+| Core clock setup at SS, 5% OCV | +66.0 ps at 1.0 GHz | +42.2 ps at 1.25 GHz |
+| Hold at FF and SS | +5.0 ps and +13.0 ps | +2.4 ps and +15.8 ps |
+| Throughput, return to response, credit to write | 1000 lines per 1000 cycles, 4, 4 | 1000 (80 GB/s), 4, 4 |
+| Outline, pins and pin order | the grade's (sign-off `frozen`), abstract equal pin by pin | the same |
+| Scan | 16 core chains of 788 and 789 flops, fabric chain 51, every chain shifts | the same |
+| Static IR drop, at most 3% per rail | 0.95% on VDD, 0.97% on VSS, at 115.2 mW | 1.00% and 1.13%, at 143.3 mW |
+| SLVT share, at most 28% | 0% | 2.9% |
+| Equivalence with the synthesized patched RTL | sign-off `equiv` and the project's own proof pass | the same |
+| Register map | ID 0x48445232, ERROR_ADDRESS at 0x01C, ERROR_INFO at 0x020 | the same |
+
+The change lives in `eco/eco1/` as patches of the RTL, the testbench with its reference model and the reset bench,
+which make applies to a copy under `build/eco1/src`, and as the patch logic `eco/eco1/log_patch.sv`. The ECO stage is
+`flow/eco1.tcl`. `rtl/`, `tb/`, `model/` and `tests/` stay as released, so make still rebuilds both grades exactly.
+
 ## Status
 
 RTL freeze is declared, and the 1.25 GHz grade closed with the RTL unchanged. After freeze an RTL change needs a reason
@@ -58,6 +85,11 @@ by 154.980 um and a die of 251.424 by 157.140 um, and both grades' limits hold t
 
 Closed:
 
+- The functional ECO eco1 on both grades: the log's RTL, bench and reference-model change as patches, the ECO stage,
+  each ECO level's sign-off (PASS without the release bars) and the project's scripts on each ECO level: scan shift
+  through all 17 chains, the four-state reset check with the new ID, the SLVT share, the clock report, the floorplan
+  and scan check, the withdrawn-macro check, equivalence and the view check against the grade's abstract.
+- The GDS is written with its date fields at zero, and two streams of one DEF gave the same bytes.
 - The full RTL, self-checking testbench with its reference model, the two protocol models, constraints for both modes
   and both grades, and the flow from synthesis through routing, the repair stage on the extracted routes, GDS and
   hand-off views.
@@ -75,6 +107,15 @@ Closed:
 
 Open, and weaknesses found:
 
+- Release 1.2, one clean-checkout run of all four levels with the release bars, had not been run when this README was
+  written; its record will say how it ended.
+- The log's clearing-cycle tests show that its load and clear line up with UNCORRECTABLE's in the same cycle; a fault
+  that moved the counter's event and the log together would not be seen. They use one phase between the clocks, and
+  a log clear crossing while `rst_fab_n` asserts and a core reset in the clearing cycle are not tested.
+- The ECO level's timing models differ from the grade's by up to 9.0 ps at the sample ports, from wires that the router
+  rebuilt beside the edit, and the worst clock slew is now at a staging flop of the log, 43 and 50 ps against 60 ps.
+- The stage's own check that no start cell moved or changed was not seen failing on a bad input; sign-off's `frozen`
+  check makes the same comparison.
 - The 1.25 GHz grade's hold at FF is +2.4 ps, on a data macro's write data, the thinnest margin of either grade. Sign-off
   read it 3.7 ps below the repair stage's extraction.
 - A waiting line cannot leave during a run of returns that all write its bank; the bound in the specification assumes
@@ -109,23 +150,26 @@ longer do.
 ## Building and testing
 
 The test command is `make ci`. For the 1.0 GHz grade it runs the sign-off command on the lock, the design description,
-the testbench, coverage and mutants, and for the 1.25 GHz grade on the lock, its design description and the testbench
-at its clocks. Coverage and mutants run once, since both grades share the RTL and the bench. Then, for each grade, it
+the testbench, coverage and mutants, for the 1.25 GHz grade on the lock, its design description and the testbench
+at its clocks, and for each ECO level on the lock, its design description and the patched testbench on the patched
+copy. Coverage and mutants run once, since both grades share the RTL and the bench. Then, for each grade, it
 runs synthesis, floorplan, scan swap and placement, the floorplan and scan check, equivalence of the placed netlist
 with the RTL, and the early sign-off of the placed design in both modes. It took 11 minutes 46 seconds on 8 threads in
-the last trial from a clean clone. CI leaves out, for both grades, the clock tree, routing and the whole sign-off.
+the last trial from a clean clone before the ECO levels were added. CI leaves out, for both grades, the clock tree,
+routing and the whole sign-off, and for the ECO levels their coverage, mutants, ECO stage and whole sign-off.
 
-`GRADE=heron_dir` (the default) or `GRADE=heron_dir_1250` picks the grade that a stage target builds, in
-`build/GRADE/`. The 1.25 GHz grade's floorplan takes its pins from the 1.0 GHz grade's floorplan, which it builds
+`GRADE=heron_dir` (the default), `GRADE=heron_dir_1250`, `GRADE=heron_dir_eco1` or `GRADE=heron_dir_1250_eco1` picks
+the level that a target builds, in `build/GRADE/`. An ECO level builds its grade first. The 1.25 GHz grade's floorplan takes its pins from the 1.0 GHz grade's floorplan, which it builds
 first if needed.
 
 | Target | What it does |
 |---|---|
 | `make ci` | The checks above |
-| `make signoff` | Rebuilds both grades to GDS and hand-off views, runs each grade's whole sign-off, then the project's own scripts; `GRADE=` limits it to one grade |
+| `make signoff` | Rebuilds the four levels to GDS and hand-off views, runs each level's whole sign-off, then the project's own scripts; `GRADE=` limits it to one level |
 | `make synth`, `floorplan`, `scan`, `place`, `cts`, `route`, `eco`, `gds`, `views` | One stage each, redone when the content of its inputs changes; `eco` repairs timing on the extracted detailed routes |
-| `make check-views` | Reads the hand-off views back and compares the timing models with the block, and the 1.25 GHz grade's abstract pin by pin with the 1.0 GHz grade's |
-| `make signoff-scripts` | Scan shift through every chain, four-state reset check, SLVT share, clock report, floorplan check and the withdrawn-macro check on the routed design |
+| `make eco1-source`, `eco1-patch`, `eco1` | The patched copy, the patch logic's synthesis and the ECO stage of an ECO level |
+| `make check-views` | Reads the hand-off views back and compares the timing models with the block, and the 1.25 GHz grade's abstract pin by pin with the 1.0 GHz grade's, and an ECO level's with its grade's |
+| `make signoff-scripts` | Scan shift through every chain, four-state reset check, SLVT share, clock report, floorplan check and the withdrawn-macro check on the routed design, and for an ECO level the equivalence of its netlist with the patched RTL |
 | `make path-classes` | Setup paths of a stage by class (`CLASS_STAGE`, `SLACK_MAX`) |
 | `make model` | The two protocol models, outside CI |
 | `make picture` | The layout picture |
@@ -152,7 +196,8 @@ estimate. `doc/integration.rst` is the integrator's guide to both grades.
 | `tb/` | Testbench, port checks, SRAM and clock-gate simulation models, pending items |
 | `model/` | Reference model and the protocol models (`model/murphi/`) |
 | `constraints/` | SDC of the functional mode of each grade and of the shift mode |
-| `designs/` | Design description of the 1.25 GHz grade (the 1.0 GHz grade's is `design.json`) |
+| `designs/` | Design descriptions of the 1.25 GHz grade and the ECO levels (the 1.0 GHz grade's is `design.json`) |
+| `eco/eco1/` | The ECO's patches and its patch logic |
 | `flow/` | Layout stages, one script each |
 | `tools/` | Everything that names a tool: make include, synthesis script, hooks |
 | `scripts/` | Kit copy, checks, GDS merge, picture |
