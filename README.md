@@ -150,17 +150,17 @@ longer do.
 ## Building and testing
 
 The test command is `make ci`. For the 1.0 GHz grade it runs the sign-off command on the lock, the design description,
-the testbench, coverage and mutants, for the 1.25 GHz grade on the lock, its design description and the testbench
-at its clocks, and for each ECO level on the lock, its design description and the patched testbench on the patched
-copy. Coverage and mutants run once, since both grades share the RTL and the bench. Then, for each grade, it
-runs synthesis, floorplan, scan swap and placement, the floorplan and scan check, equivalence of the placed netlist
-with the RTL, and the early sign-off of the placed design in both modes. It took 14 minutes 53 seconds on 8 threads in
-the last trial from a clean clone, with `.ci/run` and an empty `HOME` at commit c217af0. CI leaves out, for both grades, the clock tree,
+the testbench, coverage and mutants, for the 1.25 GHz grade on the lock, its design description and the testbench at its
+clocks, and for each ECO level on the lock, its design description and the patched testbench on the patched copy.
+Coverage and mutants run once, since both grades share the RTL and the bench. Then, for each grade, it runs synthesis,
+floorplan, scan swap and placement, the floorplan and scan check, equivalence of the placed netlist with the RTL, and
+the early sign-off of the placed design in both modes. It took 14 minutes 53 seconds on 8 threads in the last trial from
+a clean clone, with `.ci/run` and an empty `HOME` at commit c217af0. CI leaves out, for both grades, the clock tree,
 routing and the whole sign-off, and for the ECO levels their coverage, mutants, ECO stage and whole sign-off.
 
-`GRADE=heron_dir` (the default), `GRADE=heron_dir_1250`, `GRADE=heron_dir_eco1` or `GRADE=heron_dir_1250_eco1` picks
-the level that a target builds, in `build/GRADE/`. An ECO level builds its grade first. The 1.25 GHz grade's floorplan takes its pins from the 1.0 GHz grade's floorplan, which it builds
-first if needed.
+`GRADE=heron_dir` (the default), `GRADE=heron_dir_1250`, `GRADE=heron_dir_eco1` or `GRADE=heron_dir_1250_eco1` picks the
+level that a target builds, in `build/GRADE/`. An ECO level builds its grade first. The 1.25 GHz grade's floorplan takes
+its pins from the 1.0 GHz grade's floorplan, which it builds first if needed.
 
 | Target | What it does |
 |---|---|
