@@ -54,6 +54,10 @@ each of the 16 chain entries, and the repair's buffers.
      - 670,650 against 651,620 (+2.9%)
      - 692,573 against 673,710 (+2.8%)
 
+By master, the 1.0 GHz level added 88 SDFHx1, 84 BUFx2, 2 BUFx3, 32 BUFx4 and 1 BUFx5, 49 INVx1 and 1 INVx2, 46
+NOR2x1, 42 OAI22x1, 21 AO21x1, 13 AO221, 8 AND gates, 3 XOR2x2 and 6 other gates. The stage log
+``build/LEVEL/logs/6_eco1.log`` lists each level's cells by master.
+
 The 1.25 GHz grade's patch is smaller because its synthesis at 0.8 ns mapped the log's load enables differently. Its
 repair resized some of the new cells, 9 of the added cells are SLVT, and the level's SLVT share stays at 2.9%. The
 1.0 GHz level adds no SLVT cell.
@@ -77,10 +81,10 @@ Timing
      - +6.1 and +12.1 ps
      - +1.0 and +11.9 ps
      - +6.1 and +11.9 ps
-   * - ``heron_dir_eco1`` setup and hold at sign-off
-     - +66.1 and +5.0 ps
+   * - ``heron_dir_eco1`` setup, hold at FF and hold at SS, sign-off
+     - +66.1, +5.0 and +12.6 ps
      - not run
-     - +66.0 and +5.0 ps
+     - +66.0, +5.0 and +13.0 ps
    * - ``heron_dir_1250_eco1`` setup at SS, layout tool
      - +36.2 ps
      - -50.5 ps
@@ -89,10 +93,10 @@ Timing
      - +6.1 and +16.6 ps
      - -8.2 and +14.1 ps
      - +6.1 and +17.2 ps
-   * - ``heron_dir_1250_eco1`` setup and hold at sign-off
-     - +41.9 and +2.4 ps
+   * - ``heron_dir_1250_eco1`` setup, hold at FF and hold at SS, sign-off
+     - +41.9, +2.4 and +15.6 ps
      - not run
-     - +42.2 and +2.4 ps
+     - +42.2, +2.4 and +15.8 ps
    * - Power in the workload at TT, 1.0 and 1.25 GHz (an estimate)
      - 114.9 and 143.0 mW
      - not run
