@@ -172,3 +172,12 @@ the cell area after layout in parentheses. The record of each run is in the file
      - 0
      - 39,509 (9,391 and 9,435)
      - ``2026-12-24-eco1.rst``
+   * - Release 1.2, commit 5f55e26, all four levels with the release bars
+     - sign-off, PASS for all four levels, every own script and the view check
+     - +66.1, +41.9, +66.0 and +42.2
+     - 0
+     - +5.0, +2.4, +5.0 and +2.4
+     - 77 and 132 in the grades' routes, and the ECO run's
+     - 0
+     - 39,509 (9,332, 9,374, 9,391 and 9,435)
+     - ``2026-12-24-release-1.2.rst``

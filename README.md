@@ -55,7 +55,9 @@ the SRAM macros, power and IR drop rest on the macros' typical-only timing and p
 
 The figures come from the ECO run recorded in `runs/2026-12-24-eco1.rst`: the ECO stage at commit da98dc3 on each
 grade's routed database as make rebuilds it, and a whole sign-off of each ECO level, which gave **SIGNOFF PASS** for
-both (29 checks passed in each, without the release bars) and wrote their rows of `runs/signoff.csv`. Every target of
+both and wrote their rows of `runs/signoff.csv`. The release 1.2 run (`runs/2026-12-24-release-1.2.rst`) rebuilt
+both levels from a clean checkout of commit 5f55e26 to the same DEF and GDS bytes and gave **SIGNOFF PASS** for each
+with the release bars (30 checks passed in each). Every target of
 the grade stands for its ECO level, and the ECO adds its own. Paths through the SRAM macros, power and IR drop are
 estimates, as for the grades.
 
@@ -107,8 +109,6 @@ Closed:
 
 Open, and weaknesses found:
 
-- Release 1.2, one clean-checkout run of all four levels with the release bars, had not been run when this README was
-  written; its record will say how it ended.
 - The log's clearing-cycle tests show that its load and clear line up with UNCORRECTABLE's in the same cycle; a fault
   that moved the counter's event and the log together would not be seen. They use one phase between the clocks, and
   a log clear crossing while `rst_fab_n` asserts and a core reset in the clearing cycle are not tested.
@@ -123,6 +123,17 @@ Open, and weaknesses found:
 - The SRAM macros have typical-only timing and power views, so every figure on a macro path, the power and the IR drop
   are estimates.
 - The reset pins are timed by a 1.0 ns maximum delay alone, with no port budget, which sign-off accepts.
+
+## Release 1.2
+
+Release 1.2 is commit 5f55e26, from which all four levels pass sign-off. One `make signoff SIGNOFF_ARGS=--release`
+from a clean checkout of it built both grades and both ECO levels to GDS and hand-off views and gave **SIGNOFF PASS**
+for `heron_dir`, `heron_dir_1250`, `heron_dir_eco1` and `heron_dir_1250_eco1`, and the project's scripts and
+`make check-views` passed on all four builds (`runs/2026-12-24-release-1.2.rst`, with the SHA-256 of each level's
+hand-off files). The grades' figures and every hand-off file but the GDS equal release 1.1's. The GDS is now written
+with its date fields at zero, so it rebuilds to the same bytes. Each ECO level's abstract equals its grade's byte for
+byte, and its timing models differ from the grade's by up to 9.0 ps at the sample ports. What stays open is listed
+under Status.
 
 ## Release 1.1
 
@@ -182,11 +193,11 @@ from which `scripts/make_kit.sh` removes the withdrawn `fakeram_256x128`.
 
 ## Hand-off
 
-`make views` writes to `build/GRADE/views/`: the GDS, an abstract LEF, Liberty timing models at the slow and fast
-corners (one corner a session), the netlist, SPEF and SDC. Both grades' views describe the cell `heron_dir` with the
-same outline and pins, so either abstract can stand in the chip. The script that trims the kit is
+`make views` writes to `build/LEVEL/views/`: the GDS, an abstract LEF, Liberty timing models at the slow and fast
+corners (one corner a session), the netlist, SPEF and SDC. The views of all four levels describe the cell `heron_dir`
+with the same outline and pins, so any of the abstracts can stand in the chip. The script that trims the kit is
 `scripts/make_kit.sh`. The SRAM timing views are typical only, so every figure on a path through a macro is an
-estimate. `doc/integration.rst` is the integrator's guide to both grades.
+estimate. `doc/integration.rst` is the integrator's guide to both grades and their ECO levels.
 
 ## Layout of the repository
 
