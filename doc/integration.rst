@@ -851,6 +851,8 @@ Open items and estimates
 
 * Paths through the SRAM macros, the power, the static drop and the drop left for your grid rest on the macros'
   typical-only views and are estimates.
+* The ECO levels' timing models differ from their grades' by up to 9.0 ps at the sample ports, and their worst clock
+  slew, 43.4 and 50.2 ps at TT against 60 ps, is at a staging flop of the log.
 * A line that waits for the mesh cannot leave during a run of returns that all write its bank. *Heron-DIR
   specification*, section Waiting lines, bounds the wait for returns that reach both banks and for the channel's
   average of 0.8 lines per cycle.

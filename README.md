@@ -24,7 +24,8 @@ SIGNOFF_ARGS=--release` from a clean checkout of commit 85476ab, which built bot
 each with the release bars (30 checks passed in each grade), then passed every project script and the view check on
 both builds with no step by hand. Its figures equal those of the 1.0 GHz grade's closure run
 (`runs/2026-12-23-closure.rst`) and of the 1.25 GHz grade's first layout
-(`runs/2026-12-23-grade-1250-first-layout.rst`), and the record check held them to `runs/signoff.csv`. Paths through
+(`runs/2026-12-23-grade-1250-first-layout.rst`), and the record check held them to `runs/signoff.csv`. The release
+1.2 run of commit 5f55e26 gave the same figures for both grades. Paths through
 the SRAM macros, power and IR drop rest on the macros' typical-only timing and power views and are estimates.
 
 | Target (specification) | `heron_dir` bound | `heron_dir` result | `heron_dir_1250` bound | `heron_dir_1250` result |
