@@ -2,4 +2,4 @@
 
 # Synthesis of the patch logic alone
 SYNTHESIZE_PATCH = gatesyn tools/synth_patch.tcl
-PATCH_SYNTHESIS_INPUTS = tools/synth_patch.tcl tools/eco1.mk
+PATCH_SYNTHESIS_INPUTS = tools/synth_patch.tcl tools/cells.tcl tools/eco1.mk

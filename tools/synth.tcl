@@ -1,20 +1,6 @@
 # Heron-DIR synthesis
 
-set kit $::env(KIT_DIR)
-set results $::env(RESULTS)
-set reports $results/reports
-file mkdir $reports
-set_thread_count $::env(NUM_THREADS)
-
-# Standard cells, LVT at SS
-# The first library sets the units (ps, fF), so the macros, in ns and pF, come last.
-set lib_dir $kit/lib/NLDM
-read_liberty [list \
-    $lib_dir/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz \
-    $lib_dir/asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz \
-    $lib_dir/asap7sc7p5t_AO_LVT_SS_nldm_211120.lib.gz \
-    $lib_dir/asap7sc7p5t_OA_LVT_SS_nldm_211120.lib.gz \
-    $lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib]
+source [file join [file dirname [info script]] cells.tcl]
 
 # SRAM macros
 read_liberty [list \
@@ -30,16 +16,6 @@ read_lef [list \
     $kit/lef/fakeram7_256x32.lef \
     $kit/lef/fakeram7_128x64.lef]
 flow_source $kit/setRC.tcl
-
-# Bar the cells the platform bars, and DFFHQx4, which has no scan twin for the flop swap after the floorplan.
-# The clock gates that the RTL instantiates stay, although ICG* is barred for new logic.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
-
-# Keep every register under its RTL name and polarity, so the register-level RTL check can pair them.
-set_register_policy keep
-set_keep_registers
-set_design_rules -same_polarity
-set_reset_inputs {rst_core_n rst_fab_n}
 
 # Read the copy of rtl/ that the build took for this run, so that the equivalence reference comes from the same text.
 set rtl_files [lsort [glob $results/synth_rtl/*.sv]]

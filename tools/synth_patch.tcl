@@ -1,31 +1,10 @@
 # Heron-DIR eco1 patch synthesis
 
-set kit $::env(KIT_DIR)
-set results $::env(RESULTS)
-set reports $results/reports
-file mkdir $reports
-set_thread_count $::env(NUM_THREADS)
+source [file join [file dirname [info script]] cells.tcl]
 
-# Standard cells, LVT at SS, as the grade was synthesized
-set lib_dir $kit/lib/NLDM
-read_liberty [list \
-    $lib_dir/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz \
-    $lib_dir/asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz \
-    $lib_dir/asap7sc7p5t_AO_LVT_SS_nldm_211120.lib.gz \
-    $lib_dir/asap7sc7p5t_OA_LVT_SS_nldm_211120.lib.gz \
-    $lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib]
+# Physical views for the wire estimate
 read_lef [list $kit/lef/asap7_tech_1x_201209.lef $kit/lef/asap7sc7p5t_28_L_1x_220121a.lef]
 flow_source $kit/setRC.tcl
-
-# Bar the same cells as the grade's synthesis
-# The ECO stage swaps each flop for its scan twin, as the scan stage did for the grade.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
-
-# Keep the registers under their names and polarity, so the ECO stage can name them as the patched RTL does.
-set_register_policy keep
-set_keep_registers
-set_design_rules -same_polarity
-set_reset_inputs {rst_core_n rst_fab_n}
 
 # Write nets between ports as assignments, since the ECO stage connects ports to existing nets.
 set_port_buffer -none

@@ -2,7 +2,7 @@
 
 # Synthesis
 SYNTHESIZE = gatesyn tools/synth.tcl
-SYNTHESIS_INPUTS = tools/synth.tcl tools/tools.mk
+SYNTHESIS_INPUTS = tools/synth.tcl tools/cells.tcl tools/tools.mk
 
 # Layout stages, one script each, stopping at the end of the script
 LAYOUT = laypnr -no_init -threads $(NUM_THREADS) -exit
