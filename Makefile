@@ -42,8 +42,8 @@ include tools/eco1.mk
 RTL := $(sort $(wildcard rtl/*.sv))
 FUNC_SDC := constraints/$(BASE_GRADE).func.sdc
 STAGE_SCRIPTS := flow/floorplan.tcl flow/scan.tcl flow/place.tcl flow/cts.tcl flow/route.tcl flow/eco.tcl flow/eco1.tcl \
-	flow/views.tcl
-LAYOUT_COMMON := $(filter-out $(STAGE_SCRIPTS),$(sort $(wildcard flow/*.tcl))) $(FUNC_SDC) $(LAYOUT_INPUTS)
+	flow/views.tcl flow/edits.tcl
+LAYOUT_COMMON := $(filter-out $(STAGE_SCRIPTS),$(sort $(wildcard flow/*.tcl))) scripts/spares.py $(FUNC_SDC) $(LAYOUT_INPUTS)
 
 # Pins of the 1.25 GHz grade
 # The grade takes every pin's shape and place from the 1.0 GHz grade's floorplan, so that the two abstracts can be
@@ -90,7 +90,7 @@ endif
 STAMP := scripts/stamp.sh
 
 .PHONY: all kit synth floorplan scan place cts route eco eco1 eco1-source eco1-patch gds views equivalence check-floorplan check-views \
-	clock-report scan-shift reset-check vt-share path-classes picture model ci signoff signoff-grade signoff-scripts clean FORCE
+	clock-report scan-shift reset-check vt-share spare-check start-check fault-edit path-classes picture model ci signoff signoff-grade signoff-scripts clean FORCE
 all: gds views
 
 # Run-time copy of the kit without the withdrawn macro
@@ -206,7 +206,7 @@ $(RESULTS)/route.done: $(RESULTS)/route.hash
 eco: $(RESULTS)/eco.done
 
 $(RESULTS)/eco.hash: $(RESULTS)/route.done FORCE
-	@$(STAMP) $@ flow/eco.tcl $(LAYOUT_COMMON) $(RESULTS)/6_route.odb
+	@$(STAMP) $@ flow/eco.tcl flow/edits.tcl $(LAYOUT_COMMON) $(RESULTS)/6_route.odb
 
 $(RESULTS)/eco.done: $(RESULTS)/eco.hash
 	STAGE_IN=$(RESULTS)/6_route.odb STAGE_OUT=$(RESULTS)/6_final.odb \
@@ -249,7 +249,7 @@ $(RESULTS)/eco1_patch.done: $(RESULTS)/eco1_patch.hash
 eco1: $(RESULTS)/eco1.done
 
 $(RESULTS)/eco1.hash: $(GRADE_BUILD)/eco.done $(RESULTS)/eco1_patch.done $(RESULTS)/synth.done FORCE
-	@$(STAMP) $@ flow/eco1.tcl $(LAYOUT_COMMON) $(GRADE_BUILD)/6_final.odb $(RESULTS)/eco1_patch.v $(RESULTS)/1_synth.v
+	@$(STAMP) $@ flow/eco1.tcl flow/edits.tcl $(LAYOUT_COMMON) $(GRADE_BUILD)/6_final.odb $(RESULTS)/eco1_patch.v $(RESULTS)/1_synth.v
 
 $(RESULTS)/eco1.done: $(RESULTS)/eco1.hash
 	@mkdir -p $(LOGS)
@@ -342,7 +342,25 @@ reset-check: $(FINAL_DONE)
 vt-share: $(FINAL_DONE)
 	scripts/vt_share.sh $(RESULTS)/6_final.v
 
-signoff-scripts: scan-shift reset-check vt-share clock-report $(if $(ECO_LEVEL),equivalence)
+# Spares of the final database against the list that the place stage wrote
+# The target builds nothing, so that a planted fault can be checked on a copy of the build.
+SPARE_REFERENCE := $(if $(ECO_LEVEL),$(GRADE_BUILD),$(RESULTS))/4_place.spares.csv
+spare-check:
+	$(TOOL_GRADE) STAGE_IN=$(RESULTS)/6_final.odb SPARE_REFERENCE=$(SPARE_REFERENCE) $(LAYOUT) scripts/spare_check.tcl \
+	    2>&1 | tee $(LOGS)/spare_check.log
+
+# Start cells of an ECO level against the list that its ECO stage wrote
+start-check:
+	test -n "$(ECO_LEVEL)"
+	$(TOOL_GRADE) STAGE_IN=$(RESULTS)/6_final.odb START_CELLS=$(RESULTS)/eco1_start_cells.txt $(LAYOUT) \
+	    scripts/start_check.tcl 2>&1 | tee $(LOGS)/start_check.log
+
+# Edit the final database for a planted fault (FAULT_EDIT names a script in tests/faults)
+fault-edit:
+	test -n "$(FAULT_EDIT)"
+	$(TOOL_GRADE) STAGE_IN=$(RESULTS)/6_final.odb STAGE_OUT=$(RESULTS)/6_final.odb $(LAYOUT) $(FAULT_EDIT)
+
+signoff-scripts: scan-shift reset-check vt-share clock-report $(if $(ECO_LEVEL),equivalence start-check) spare-check
 	$(TOOL_GRADE) FLOORPLAN_DEF=$(BUILD)/$(BASE_GRADE)/2_floorplan.def CHECK_PLACED=$(RESULTS)/6_final.odb \
 	    $(LAYOUT) scripts/check_floorplan.tcl \
 	    2>&1 | tee $(LOGS)/check_final.log

@@ -2,6 +2,7 @@
 
 set corners {slow fast}
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] spares.tcl]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -196,6 +197,9 @@ report_checks -path_delay min -scenes fast -group_path_count 10 -sort_by_slack -
 report_checks -path_delay max -scenes slow -group_path_count 3 -sort_by_slack -digits 1
 report_checks -path_delay min -scenes fast -group_path_count 3 -sort_by_slack -digits 1
 puts "Timing: report in $timing_report"
+
+# Check the spares
+check_spares "clock tree" [file dirname $::env(STAGE_IN)]/4_place.spares.csv
 
 # Write the design with its trees
 # The netlist serves the count of cells by threshold voltage.

@@ -2,6 +2,8 @@
 
 set corners {slow fast}
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] spares.tcl]
+source [file join [file dirname [info script]] edits.tcl]
 set block [ord::get_db_block]
 set results $::env(RESULTS)
 
@@ -110,22 +112,14 @@ repair_timing -setup -setup_margin 30 -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin -hold_missed_only -max_buffer_percent 10 -max_utilization 80
 
 # Legalize the new and resized cells only
-set locked {}
+set movable {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $cells_before $name]} {
-    lassign [dict get $cells_before $name] master location status
-    if {$status eq "PLACED" && $master eq [[$inst getMaster] getName]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
+  if {![dict exists $cells_before $name] || [lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
+    lappend movable $inst
   }
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+legalize_only $movable
 
 # Drop the wires of nets whose pins changed or whose cells moved or changed size
 set changed 0
@@ -170,10 +164,11 @@ filler_placement $fillers
 global_connect
 check_placement -verbose
 
+# Check the spares
+check_spares repair [file dirname $::env(STAGE_IN)]/4_place.spares.csv
+
 # Write the repaired design
-write_db $::env(STAGE_OUT)
-write_def $results/6_final.def
-write_verilog -remove_cells [concat [list $tap_master] $fillers] $results/6_final.v
+write_routed $::env(STAGE_OUT) $results
 
 # Report the repaired design
 extract_routes $results/6_eco_after.spef
@@ -181,10 +176,6 @@ report_eco after $after_drc
 set timing_report $results/6_final_timing.rpt
 report_checks -path_delay min -scenes fast -slack_max 30 -group_path_count 100000 -format end -digits 2 \
   > $results/6_eco_hold_after.rpt
-report_checks -path_delay max -scenes slow -group_path_count 10 -sort_by_slack -fields {fanout cap slew} -digits 1 \
-  > $timing_report
-report_checks -path_delay min -scenes fast -group_path_count 10 -sort_by_slack -fields {fanout cap slew} -digits 1 \
-  >> $timing_report
-report_check_types -max_slew -max_capacitance -violators
+report_routed $timing_report
 report_design_area
 puts "Timing: report in $timing_report"

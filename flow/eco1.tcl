@@ -2,6 +2,8 @@
 
 set corners {slow fast}
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] spares.tcl]
+source [file join [file dirname [info script]] edits.tcl]
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -99,41 +101,23 @@ report_side before
 
 # Note every start cell
 # Every cell of the grade keeps its master and place, so each is locked for every legalization and kept from the
-# repairs. Fill cells are taken out first and are no start cells.
+# repairs. Fill cells are taken out first and are no start cells. The spares are start cells too.
 remove_fillers
 set start_cells [dict create]
 foreach inst [$block getInsts] {
-  dict set start_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+  dict set start_cells [$inst getName] 1
 }
+write_cell_list $results/eco1_start_cells.txt
 puts "ECO1: [dict size $start_cells] start cells"
 set start_nets [snapshot_nets]
 global_route -start_incremental
 
-# Legalize some cells with every other cell locked
-proc legalize {movable} {
-  set free [dict create]
-  foreach inst $movable {
-    dict set free [$inst getName] 1
-  }
-  set locked {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $free [$inst getName]]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
-}
-
 # Index the registers by their RTL names
 # Synthesis names a register after its RTL signal with a suffix for its kind, and the layout escapes the brackets.
+# Spare flops have no RTL name and are passed over.
 set registers [dict create]
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isSequential]} {
+  if {[[$inst getMaster] isSequential] && ![is_spare $inst]} {
     set plain [string map {\\ ""} [$inst getName]]
     regsub {\$.*$} $plain "" plain
     dict set registers $plain $inst
@@ -501,7 +485,7 @@ foreach inst $new_cells {
   $inst setLocation {*}$target
   $inst setPlacementStatus PLACED
 }
-legalize $new_cells
+legalize_only $new_cells
 
 # Clock each new flop from the nearest free leaf of the core tree
 # A leaf behind a clock gate or on the fabric clock is passed over, and so is a leaf that clocks a port register,
@@ -536,9 +520,11 @@ foreach inst [$block getInsts] {
   }
 }
 puts "ECO1: [dict size $port_registers] port registers on [dict size $port_leaves] clock nets, which take no new flop"
+# Spare flops are on no clock net and must stay unused, so they are passed over.
 set leaf_flops {}
 foreach inst [$block getInsts] {
-  if {[dict exists $start_cells [$inst getName]] && [string match SDFH* [[$inst getMaster] getName]]} {
+  if {[dict exists $start_cells [$inst getName]] && [string match SDFH* [[$inst getMaster] getName]] && \
+      ![is_spare $inst]} {
     set clock [[$inst findITerm CLK] getNet]
     if {$clock ne "NULL" && [string match clknet_leaf_*_clk_core [$clock getName]] && \
         ![dict exists $port_leaves [$clock getName]]} {
@@ -723,7 +709,7 @@ for {set chain 0} {$chain < 16} {incr chain} {
   puts "ECO1: chain $chain takes [llength $order] flops after [$entry getName], now [expr {[llength $flops] + [llength $order]}] flops"
 }
 
-legalize $scan_buffers
+legalize_only $scan_buffers
 
 # Route the edit
 set edit_changed [reroute_changed $start_nets edit]
@@ -743,9 +729,12 @@ set cells_before_repair [dict create]
 foreach inst [$block getInsts] {
   dict set cells_before_repair [$inst getName] [$inst getLocation]
 }
+# Do-not-touch is cleared afterwards only on the cells that are marked here, so the spares keep theirs.
+set marked {}
 foreach inst [$block getInsts] {
-  if {[dict exists $start_cells [$inst getName]]} {
+  if {[dict exists $start_cells [$inst getName]] && ![$inst isDoNotTouch]} {
     $inst setDoNotTouch 1
+    lappend marked $inst
   }
 }
 global_route -start_incremental
@@ -756,7 +745,7 @@ repair_timing -setup -setup_margin 30 -skip_last_gasp
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 6 -hold_missed_only -max_buffer_percent 10 -max_utilization 80
 set_case_analysis 0 [get_ports scan_en]
-foreach inst [$block getInsts] {
+foreach inst $marked {
   $inst setDoNotTouch 0
 }
 
@@ -768,33 +757,14 @@ foreach inst [$block getInsts] {
   }
 }
 puts "ECO1: [llength $repair_cells] cells added by the repair"
-legalize $repair_cells
+legalize_only $repair_cells
 
 # Route the repair
 set repair_changed [reroute_changed $repair_nets repair]
 
-# Check that every start cell kept its master and place
-set moved 0
-set resized 0
-set missing 0
-foreach name [dict keys $start_cells] {
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} {
-    incr missing
-    continue
-  }
-  lassign [dict get $start_cells $name] master location
-  if {$location ne [$inst getLocation]} {
-    incr moved
-  }
-  if {$master ne [[$inst getMaster] getName]} {
-    incr resized
-  }
-}
-puts "ECO1: start cells moved $moved, resized $resized, removed $missing"
-if {$moved || $resized || $missing} {
-  error "ECO1: start cells changed"
-}
+# Check that every start cell kept its master, place and status, and every spare its ties and protection
+check_start_cells $results/eco1_start_cells.txt
+check_spares eco1 [file dirname $::env(STAGE_IN)]/4_place.spares.csv
 
 # Fill the rows again
 filler_placement $fillers
@@ -802,19 +772,12 @@ global_connect
 check_placement -verbose
 
 # Write the ECO'd design
-write_db $::env(STAGE_OUT)
-write_def $results/6_final.def
-write_verilog -remove_cells [concat [list $tap_master] $fillers] $results/6_final.v
+write_routed $::env(STAGE_OUT) $results
 
 # Report the ECO'd design
 load_extraction $results/6_eco1_after.spef
 report_side after
-set timing_report $results/6_final_timing.rpt
-report_checks -path_delay max -scenes slow -group_path_count 10 -sort_by_slack -fields {fanout cap slew} -digits 1 \
-  > $timing_report
-report_checks -path_delay min -scenes fast -group_path_count 10 -sort_by_slack -fields {fanout cap slew} -digits 1 \
-  >> $timing_report
-report_check_types -max_slew -max_capacitance -violators
+report_routed $results/6_final_timing.rpt
 
 # Count the added cells by master
 set added [dict create]

@@ -1,6 +1,7 @@
 # Heron-DIR placement and scan stitching
 
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] spares.tcl]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -53,8 +54,9 @@ proc clock_port {iterm} {
 # Sort the scan flops by clock
 set domain_flops [dict create clk_core {} clk_fab {}]
 set domain_of [dict create]
+# Spare flops are passed over, because they are on no chain until an ECO uses them.
 foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} {
+  if {![string match SDFH* [[$inst getMaster] getName]] || [is_spare $inst]} {
     continue
   }
   set clock [clock_port [$inst findITerm CLK]]
@@ -183,6 +185,19 @@ for {set chain 0} {$chain < 17} {incr chain} {
   puts "Scan: chain $chain has [llength $flops] flops, ends on [[lindex $flops end] getName]"
 }
 
+# Add the spare groups
+# The groups are placed by a cover of the rows, so that every row site lies within 20 um of a whole group. The cover
+# reaches each row point within 16.5 um of a group's centre, which leaves 1.3 um for the group's own size, 0.5 um for
+# the spacing of the points and 1.7 um for legalization.
+set spare_work $::env(RESULTS)/spares_work
+file mkdir $spare_work
+write_spare_rows $spare_work/rows.txt
+exec python3 $spare_script cover --rows $spare_work/rows.txt --radius 16.5 --out $spare_work/centres.txt >@ stdout
+set input [open $spare_work/centres.txt]
+set centres [split [string trim [read $input]] \n]
+close $input
+puts "Spares: [create_spare_groups $centres] groups created"
+
 # Buffer the ports and repair slew and load
 # The case analysis on scan_en is lifted for the repair, because a net held constant keeps all its loads otherwise, and
 # scan_en reaches every scan flop and clock gate.
@@ -195,6 +210,11 @@ set_case_analysis 0 [get_ports scan_en]
 # Legalize
 detailed_placement
 check_placement -verbose
+
+# Fix the spares and list them
+fix_spares
+write_spare_list $::env(RESULTS)/4_place.spares.csv
+check_spares place ""
 
 # Report timing at the slow corner
 estimate_parasitics -placement

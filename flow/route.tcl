@@ -2,6 +2,7 @@
 
 set corners {slow fast}
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] spares.tcl]
 set block [ord::get_db_block]
 
 # Read the constraints with the tree in place
@@ -109,6 +110,9 @@ if {[file exists $drc_report]} {
 set antenna_count [check_antennas -report_file $::env(RESULTS)/6_antenna.rpt]
 puts "Route: $drc_count router DRC violations, $antenna_count antenna violations"
 report_wire_length -summary -detailed_route
+
+# Check the spares
+check_spares route [file dirname $::env(STAGE_IN)]/4_place.spares.csv
 
 # Write the routed design
 # Timing on the extracted wires is reported by the repair stage that follows.

@@ -6,6 +6,7 @@
 set corner $::env(CORNER)
 set corners [list $corner]
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] spares.tcl]
 set views $::env(STAGE_OUT)
 file mkdir $views
 puts "Views: $corner corner of $::env(STAGE_IN) into $views"
@@ -58,5 +59,6 @@ if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/heron_dir.lef
   write_verilog -remove_cells [list $tap_master FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L] $views/heron_dir.v
   write_sdc $views/heron_dir.sdc
+  write_spare_list $views/heron_dir.spares.csv
 }
 puts "Views: $corner written"

@@ -80,11 +80,20 @@ if {$grade eq "heron_dir"} {
     $utilization $floorplan_area $core_area [expr {$utilization - $released}] $released $budget]
 }
 set placed_area 0.0
+set spare_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  set placed_area [expr {$placed_area + [$master getWidth] * [$master getHeight] / $dbu / $dbu}]
+  if {[string match FILLER* [$master getName]]} {
+    continue
+  }
+  set area [expr {[$master getWidth] * [$master getHeight] / $dbu / $dbu}]
+  set placed_area [expr {$placed_area + $area}]
+  if {[regexp {^spare_g\d+_} [$inst getName]]} {
+    set spare_area [expr {$spare_area + $area}]
+  }
 }
-puts [format "INFO utilization after placement: %.2f%%" [expr {100.0 * $placed_area / $core_area}]]
+puts [format "INFO utilization after placement: %.2f%%, %.2f%% without the spares (%.1f um2)" \
+  [expr {100.0 * $placed_area / $core_area}] [expr {100.0 * ($placed_area - $spare_area) / $core_area}] $spare_area]
 
 # Check the aspect ratio
 set die_ratio [expr {double([$die dx]) / [$die dy]}]
@@ -284,12 +293,18 @@ item $layer_ok routing-layers \
   [expr {$layer_ok ? "signals M$signal_low-M$signal_high and clocks M$clock_low-M$clock_high in the settings, signal pins on [dict keys $signal_layers_used]" : "a signal layer or pin lies outside M1 to M7"}]
 
 # Check that every flop is a scan flop
+# Spare flops are passed over by name, because they are on no chain until an ECO uses them.
 set scan_flops {}
 set plain {}
 set wrong {}
+set spare_flops 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {![[$inst getMaster] isSequential] || [string match ICG* $master] || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  if {[regexp {^spare_g\d+_flop_\d+$} [$inst getName]]} {
+    incr spare_flops
     continue
   }
   if {[string match SDFH* $master]} {
@@ -301,7 +316,7 @@ foreach inst [$block getInsts] {
   }
 }
 item [expr {[llength $wrong] == 0}] scan-flops \
-  [expr {[llength $wrong] ? "[llength $wrong] plain flops, first [lrange $wrong 0 2]" : "[llength $scan_flops] scan flops; [llength $plain] reset synchronizer flops kept: [join $plain {, }]"}]
+  [expr {[llength $wrong] ? "[llength $wrong] plain flops, first [lrange $wrong 0 2]" : "[llength $scan_flops] scan flops, $spare_flops spare flops passed over; [llength $plain] reset synchronizer flops kept: [join $plain {, }]"}]
 
 # Find the clock port behind a clock pin
 proc clock_port {iterm} {

@@ -496,7 +496,7 @@ def main():
     os.makedirs(work, exist_ok=True)
     failures = []
     for name in ("heron_dir.lef", "heron_dir.slow.lib", "heron_dir.fast.lib", "heron_dir.v", "heron_dir.spef",
-                 "heron_dir.sdc"):
+                 "heron_dir.sdc", "heron_dir.spares.csv"):
         if not os.path.isfile(os.path.join(views, name)) or os.path.getsize(os.path.join(views, name)) == 0:
             sys.exit(f"views: FAIL {name} is missing or empty in {views}")
     say(f"reading {views}")

@@ -61,8 +61,12 @@ for match in instance.finditer(body):
     for pin, net in pins.items():
         if pin in outputs and net:
             driver[net] = (name, pin)
-scan_flops = {name for name, cell in cell_of.items() if cell.startswith("SDFH")}
-print(f"scan: {len(cell_of)} cells, {len(scan_flops)} scan flops, "
+
+# Pass over the spare flops, which are on no chain until an ECO uses them
+spare = re.compile(r"^spare_g\d+_flop_\d+$")
+spare_flops = {name for name, cell in cell_of.items() if cell.startswith("SDFH") and spare.match(name)}
+scan_flops = {name for name, cell in cell_of.items() if cell.startswith("SDFH")} - spare_flops
+print(f"scan: {len(cell_of)} cells, {len(scan_flops)} scan flops, {len(spare_flops)} spare flops passed over, "
       f"{widths['scan_in']} scan inputs, {widths['scan_out']} scan outputs")
 
 # Follow each chain to its input
