@@ -89,3 +89,27 @@ fails = "bench:run/test=model_cases*"
 [[fault]]
 patch = "tests/faults/skid_sn_ready_falls_one_entry_early.patch"
 fails = "bench:run/test=model_cases*"
+
+# Spare gate moved
+[[fault]]
+name = "spare_moved"
+build = "make fault-edit GRADE=heron_dir FAULT_EDIT=tests/faults/spare_moved.tcl"
+command = "make spare-check GRADE=heron_dir"
+says = "spare_g10_xor moved from"
+needs = ["build/heron_dir/6_final.odb"]
+
+# Spare input on a functional net
+[[fault]]
+name = "spare_input_connected"
+build = "make fault-edit GRADE=heron_dir FAULT_EDIT=tests/faults/spare_input_connected.tcl"
+command = "make spare-check GRADE=heron_dir"
+says = "spare_g20_nand_0/A is on rst_core_n"
+needs = ["build/heron_dir/6_final.odb"]
+
+# Functional flop off its chain, with the spare flops passed over
+[[fault]]
+name = "flop_off_chain"
+build = "make fault-edit GRADE=heron_dir FAULT_EDIT=tests/faults/flop_off_chain.tcl"
+command = "scripts/scan_shift.sh build/heron_dir/6_final.v build/checks/heron_dir/fault_scan"
+says = "scan flops are on no chain"
+needs = ["build/heron_dir/6_final.odb", "build/heron_dir/6_final.v"]

@@ -77,3 +77,27 @@ reason = "held stable from the request toggle until the acknowledge returns"
 what = "unread_input"
 names = ["ahb_hsize", "ahb_htrans[0]", "ahb_haddr[0]", "ahb_haddr[1]", "ahb_hwdata"]
 reason = "every access is taken as a word, SEQ and NONSEQ alike, and only CONTROL bit 0 stores write data"
+
+# Spare gate moved
+[[fault]]
+name = "spare_moved"
+build = "make fault-edit GRADE=heron_dir_1250 FAULT_EDIT=tests/faults/spare_moved.tcl"
+command = "make spare-check GRADE=heron_dir_1250"
+says = "spare_g10_xor moved from"
+needs = ["build/heron_dir_1250/6_final.odb"]
+
+# Spare input on a functional net
+[[fault]]
+name = "spare_input_connected"
+build = "make fault-edit GRADE=heron_dir_1250 FAULT_EDIT=tests/faults/spare_input_connected.tcl"
+command = "make spare-check GRADE=heron_dir_1250"
+says = "spare_g20_nand_0/A is on rst_core_n"
+needs = ["build/heron_dir_1250/6_final.odb"]
+
+# Functional flop off its chain, with the spare flops passed over
+[[fault]]
+name = "flop_off_chain"
+build = "make fault-edit GRADE=heron_dir_1250 FAULT_EDIT=tests/faults/flop_off_chain.tcl"
+command = "scripts/scan_shift.sh build/heron_dir_1250/6_final.v build/checks/heron_dir_1250/fault_scan"
+says = "scan flops are on no chain"
+needs = ["build/heron_dir_1250/6_final.odb", "build/heron_dir_1250/6_final.v"]

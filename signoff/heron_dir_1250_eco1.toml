@@ -91,3 +91,27 @@ reason = "held stable from the request toggle until the acknowledge returns"
 what = "unread_input"
 names = ["ahb_hsize", "ahb_htrans[0]", "ahb_haddr[0]", "ahb_haddr[1]", "ahb_hwdata"]
 reason = "every access is taken as a word, SEQ and NONSEQ alike, and only CONTROL bit 0 stores write data"
+
+# Start cell moved by the ECO
+[[fault]]
+name = "start_cell_moved"
+build = "make fault-edit GRADE=heron_dir_1250_eco1 FAULT_EDIT=tests/faults/start_cell_moved.tcl"
+command = "make start-check GRADE=heron_dir_1250_eco1"
+says = "Start cells changed"
+needs = ["build/heron_dir_1250_eco1/6_final.odb", "build/heron_dir_1250_eco1/eco1_start_cells.txt"]
+
+# Spare gate moved
+[[fault]]
+name = "spare_moved"
+build = "make fault-edit GRADE=heron_dir_1250_eco1 FAULT_EDIT=tests/faults/spare_moved.tcl"
+command = "make spare-check GRADE=heron_dir_1250_eco1"
+says = "spare_g10_xor moved from"
+needs = ["build/heron_dir_1250_eco1/6_final.odb"]
+
+# Spare input on a functional net
+[[fault]]
+name = "spare_input_connected"
+build = "make fault-edit GRADE=heron_dir_1250_eco1 FAULT_EDIT=tests/faults/spare_input_connected.tcl"
+command = "make spare-check GRADE=heron_dir_1250_eco1"
+says = "spare_g20_nand_0/A is on rst_core_n"
+needs = ["build/heron_dir_1250_eco1/6_final.odb"]
