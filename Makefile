@@ -283,7 +283,7 @@ $(RESULTS)/gds.done: $(RESULTS)/gds.hash
 views: $(RESULTS)/views.done
 
 $(RESULTS)/views.hash: $(FINAL_DONE) FORCE
-	@$(STAMP) $@ flow/views.tcl scripts/derate_model.py $(VIEWS_HOOK) $(LAYOUT_COMMON) $(RESULTS)/6_final.odb
+	@$(STAMP) $@ flow/views.tcl flow/edits.tcl scripts/derate_model.py $(VIEWS_HOOK) $(LAYOUT_COMMON) $(RESULTS)/6_final.odb
 
 $(RESULTS)/views.done: $(RESULTS)/views.hash $(RESULTS)/gds.done
 	for corner in slow fast; do \

@@ -9,15 +9,6 @@ set results $::env(RESULTS)
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# Extract the detailed routes into both corners
-proc extract_routes {spef} {
-  extract_parasitics -ext_model_file $::kit/rcx_patterns.rules
-  write_spef $spef
-  foreach corner $::corners {
-    read_spef -corner $corner $spef
-  }
-}
-
 # Find the worst slack of one corner
 proc worst_slack {delay corner} {
   set worst 1e9
@@ -104,10 +95,9 @@ foreach net [$block getNets] {
 }
 
 # Repair setup at SS and hold at FF and SS
-# The hold margin covers the step from this extraction to sign-off's, up to 1.5 ps on the 20 worst hold endpoints at
-# FF, and keeps 3 ps beyond it.
+# The extraction equals sign-off's, so the hold margin keeps 3 ps at sign-off for the wires of the repairs alone.
 global_route -start_incremental
-set hold_margin 6
+set hold_margin 3
 repair_timing -setup -setup_margin 30 -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin -hold_missed_only -max_buffer_percent 10 -max_utilization 80
 

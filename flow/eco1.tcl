@@ -12,15 +12,6 @@ file mkdir $results/reports
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# Load extracted wires into both corners
-proc load_extraction {spef} {
-  extract_parasitics -ext_model_file $::kit/rcx_patterns.rules
-  write_spef $spef
-  foreach corner $::corners {
-    read_spef -corner $corner $spef
-  }
-}
-
 # Give the worst slack of a check at one corner
 proc slack_at {delay corner} {
   set paths [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1 -sort_by_slack]
@@ -93,7 +84,7 @@ proc reroute_changed {before label} {
 # Time the grade's routed design as it came
 # The constraints are read after the extraction, as in the repair stage, so that each port budget counts from the
 # register that sign-off picks.
-load_extraction $results/6_eco1_before.spef
+extract_routes $results/6_eco1_before.spef
 set ::clock_tree_built 1
 read_sdc $func_sdc
 set_propagated_clock [all_clocks]
@@ -716,13 +707,12 @@ set edit_changed [reroute_changed $start_nets edit]
 write_db $results/6_eco1_edit.odb
 
 # Time the edit on its extracted wires
-load_extraction $results/6_eco1_edit.spef
+extract_routes $results/6_eco1_edit.spef
 report_side edit
 
 # Repair slew, setup and hold on the extracted wires
 # Only buffers and the new cells may change: every start cell is marked do-not-touch, so no start cell is resized,
-# swapped or removed. The hold margin is the repair stage's, which covers the step from this extraction to
-# sign-off's. The case analysis on scan_en is lifted for the slew and hold repairs, because sign-off times the new
+# swapped or removed. The hold margin is the repair stage's. The case analysis on scan_en is lifted for the slew and hold repairs, because sign-off times the new
 # scan links too, and a link left out missed hold at FF by 3.3 ps on the first run.
 set repair_nets [snapshot_nets]
 set cells_before_repair [dict create]
@@ -743,7 +733,7 @@ repair_design -slew_margin 5
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 30 -skip_last_gasp
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 6 -hold_missed_only -max_buffer_percent 10 -max_utilization 80
+repair_timing -hold -hold_margin 3 -hold_missed_only -max_buffer_percent 10 -max_utilization 80
 set_case_analysis 0 [get_ports scan_en]
 foreach inst $marked {
   $inst setDoNotTouch 0
@@ -775,7 +765,7 @@ check_placement -verbose
 write_routed $::env(STAGE_OUT) $results
 
 # Report the ECO'd design
-load_extraction $results/6_eco1_after.spef
+extract_routes $results/6_eco1_after.spef
 report_side after
 report_routed $results/6_final_timing.rpt
 

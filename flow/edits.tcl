@@ -1,5 +1,23 @@
 # Heron-DIR routed-design edits
 
+# Extract the routed wires into every loaded corner
+# The routes go out as DEF to the open extractor, because the layout tool's own extraction read about 8% more
+# capacitance than sign-off's on the same rules, which hid up to 5 ps of hold on single endpoints at FF. With the open
+# extractor the repair's hold figures matched sign-off's within 0.1 ps.
+proc extract_routes {spef {def ""}} {
+  set ::env(EXTRACT_DEF) [expr {$def eq "" ? "[file rootname $spef].def" : $def}]
+  set ::env(EXTRACT_SPEF) $spef
+  write_def $::env(EXTRACT_DEF)
+  exec openroad -no_splash -no_init -threads 1 -exit [file join $::repo flow extract.tcl] >@ stdout 2>@ stderr
+  foreach corner $::corners {
+    if {[llength $::corners] > 1} {
+      read_spef -corner $corner $spef
+    } else {
+      read_spef $spef
+    }
+  }
+}
+
 # Legalize some cells with every other placed cell locked
 # FIRM and FIXED cells, the spares among them, stay where they are anyway.
 proc legalize_only {movable} {

@@ -7,6 +7,7 @@ set corner $::env(CORNER)
 set corners [list $corner]
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] spares.tcl]
+source [file join [file dirname [info script]] edits.tcl]
 set views $::env(STAGE_OUT)
 file mkdir $views
 puts "Views: $corner corner of $::env(STAGE_IN) into $views"
@@ -32,13 +33,12 @@ read_sdc $view_sdc
 set_propagated_clock [all_clocks]
 
 # Extract the routed wires
-# The kit has one set of extraction rules for every corner, so one SPEF is written, from the slow session.
+# The kit has one set of extraction rules for every corner, so one SPEF is written, by the open extractor as in the
+# repair stage, in the slow session, and the fast session reads it.
 if {$corner eq "slow"} {
-  extract_parasitics -ext_model_file $kit/rcx_patterns.rules
-  write_spef $views/heron_dir.spef
-  read_spef $views/heron_dir.spef
+  extract_routes $views/heron_dir.spef $::env(RESULTS)/views_extract.def
 } else {
-  extract_parasitics -ext_model_file $kit/rcx_patterns.rules -for_timing
+  read_spef $views/heron_dir.spef
 }
 
 # Apply the layout tool's own model settings

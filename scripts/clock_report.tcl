@@ -63,7 +63,8 @@ proc arrival {pin clock corner} {
 }
 
 # Sort the clock pins of each clock
-# Clock gates are no sinks of the tree and are left out; macros are listed apart from the registers.
+# Clock gates are no sinks of the tree and are left out; macros are listed apart from the registers. Spare flops are
+# passed over by name, because their clock pins are tied and belong to no tree.
 set register_pins [dict create]
 set macro_pins [dict create]
 foreach name $clock_names {
@@ -72,6 +73,9 @@ foreach name $clock_names {
   foreach pin [all_registers -rise_clock $name -edge_triggered -clock_pins] {
     set inst [sta::sta_to_db_inst [$pin instance]]
     set master [$inst getMaster]
+    if {[regexp {^spare_g\d+_} [$inst getName]]} {
+      continue
+    }
     if {[$master isBlock]} {
       dict lappend macro_pins $name $pin
     } elseif {![string match ICG* [$master getName]]} {
