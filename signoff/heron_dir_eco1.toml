@@ -114,3 +114,28 @@ build = "make fault-edit GRADE=heron_dir_eco1 FAULT_EDIT=tests/faults/spare_inpu
 command = "make spare-check GRADE=heron_dir_eco1"
 says = "spare_g20_nand_0/A is on rst_core_n"
 needs = ["build/heron_dir_eco1/6_final.odb"]
+
+# Faults of the error log, planted in eco/eco1/rtl.patch since rtl/ is locked
+# Log loaded from the return stage without the one-cycle staging (finding E1)
+[[fault]]
+patch = "tests/faults/eco1_log_unstaged.patch"
+build = "make eco1-source"
+fails = "bench:run/test=dir_errors*"
+
+# Clear that loses an event arriving in the clearing cycle
+[[fault]]
+patch = "tests/faults/eco1_clear_misses_event.patch"
+build = "make eco1-source"
+fails = "bench:run/test=dir_errors*"
+
+# Count and load a cycle late together, seen only from the return's absolute cycle
+[[fault]]
+patch = "tests/faults/eco1_event_late_with_counter.patch"
+build = "make eco1-source"
+fails = "bench:run/test=dir_errors*"
+
+# Log clear abandoned by a fabric reset and replayed after it
+[[fault]]
+patch = "tests/faults/eco1_clear_replayed_after_fab_reset.patch"
+build = "make eco1-source"
+fails = "bench:run/test=resets*"
