@@ -42,25 +42,6 @@ proc net_driver {net} {
 
 # Route the nets whose pins changed
 # The nets whose pins changed lose their wires, and the router joins the new cells to the existing wiring.
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getName]
-  }
-  return [lsort $pins]
-}
-proc snapshot_nets {} {
-  set pins [dict create]
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ni {POWER GROUND}} {
-      dict set pins [$net getName] [net_pins $net]
-    }
-  }
-  return $pins
-}
 proc reroute_changed {before label} {
   set changed 0
   foreach net [[ord::get_db_block] getNets] {

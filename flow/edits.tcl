@@ -18,6 +18,27 @@ proc extract_routes {spef {def ""}} {
   }
 }
 
+# Note the pins on each signal net
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+proc snapshot_nets {} {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      dict set pins [$net getName] [net_pins $net]
+    }
+  }
+  return $pins
+}
+
 # Legalize some cells with every other placed cell locked
 # FIRM and FIXED cells, the spares among them, stay where they are anyway.
 proc legalize_only {movable} {
