@@ -181,3 +181,21 @@ the cell area after layout in parentheses. The record of each run is in the file
      - 0
      - 39,509 (9,332, 9,374, 9,391 and 9,435)
      - ``2026-12-24-release-1.2.rst``
+   * - Repair-stage hold against sign-off, release 1.2 databases timed again
+     - timing only, no layout
+     - not run
+     - not run
+     - +2.4 in sign-off, 6.1 in the stage; every endpoint within 0.06 ps of sign-off with its SPEF
+     - not routed
+     - not routed
+     - no layout
+     - ``2026-12-24-spares.rst``
+   * - Spare cells in both grades and the eco1 levels made again, commit 97e5de2
+     - whole sign-off of all four levels, PASS, recorded
+     - +57.9, +49.3, +58.0 and +49.3
+     - 0
+     - +3.6, +4.6, +3.2 and +3.4
+     - 80 and 134 in the grades' routes
+     - 0
+     - 39,509 (9,528, 9,599, 9,587 and 9,658)
+     - ``2026-12-24-spares.rst``
