@@ -90,7 +90,7 @@ endif
 STAMP := scripts/stamp.sh
 
 .PHONY: all kit synth floorplan scan place cts route eco eco1 eco1-source eco1-patch gds views equivalence check-floorplan check-views \
-	clock-report scan-shift reset-check vt-share spare-check start-check fault-edit path-classes picture model ci signoff signoff-grade signoff-scripts clean FORCE
+	clock-report scan-shift reset-check vt-share spare-check start-check fault-edit path-classes picture spare-map model ci signoff signoff-grade signoff-scripts clean FORCE
 all: gds views
 
 # Run-time copy of the kit without the withdrawn macro
@@ -391,6 +391,11 @@ signoff-grade: gds views $(if $(PIN_SOURCE),$(REFERENCE)/eco.done)
 # Layout picture for the README
 picture: $(RESULTS)/place.done
 	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit scripts/picture.tcl 2>&1 | tee $(LOGS)/picture.log
+
+# Map of the spare groups for the specification
+spare-map: $(RESULTS)/views.done
+	python3 scripts/spare_map.py --def $(RESULTS)/6_final.def --spares $(RESULTS)/views/heron_dir.spares.csv \
+	    --lef $(KIT_DIR)/lef --out doc/images/spares.svg
 
 # Protocol models, outside CI
 model:

@@ -392,3 +392,70 @@ RTL, the repair stage, the floorplan and scan check and the sign-off command's h
    * - A clear drops a ``more`` that was set between software's read and the clear.
      - No change. The log clears on a write like the counters, and UNCORRECTABLE still counts every error. *Heron-DIR
        interface* says so.
+
+
+Spare cells
+===========
+
+The plan's spare cells were reviewed in the same way, working the normal build through stage by stage with the spares
+present, against the released flow scripts, the project's own checks and the sign-off command's help, and working the
+spread out on the floorplan's bands and channels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - S1
+     - A grid of 48 groups over the whole core puts 29 points on a macro or its halo and none in the data channels or
+       the street between the banks, so west-band, south-east and street sites lie 21.7 to 31 um from a group.
+     - serious
+     - The groups are placed by a cover of the rows, 111 of them for a bound of 20 um with 3.5 um kept for the
+       group's size, the spacing of the points and legalization.
+     - The spare check's distance figure at the end of every stage and on every level's final database, and the map
+       in *Heron-DIR specification*, section Spare cells.
+   * - S2
+     - The place stage's flop sort takes every SDFH and stops on a spare flop, whose clock pin is tied and has no
+       clock root.
+     - serious
+     - The groups are created after stitching and before the design repair, and the flop sort passes over the spares
+       by name.
+     - The place stage of both grades, and the spare check after it.
+   * - S3
+     - The scan shift simulation fails on every SDFH that is on no chain, so the 222 spare flops would fail it on all
+       four levels.
+     - serious
+     - The scan shift simulation passes over the spares by name and still fails on a functional flop off a chain.
+     - The scan shift simulation on all four levels, and the ``flop_off_chain`` fault of each grade, which takes a
+       functional flop off its chain and must fail it.
+   * - S4
+     - The eco1 stage cleared do-not-touch on every cell after its repair, so the eco1 levels, the bases of the next
+       metal-only fix, would lose the spares' protection without any check seeing it.
+     - serious
+     - The stage clears do-not-touch only on the cells that it marked, and the spare check fails on a spare gate or
+       tie without it.
+     - The spare check at the end of the eco1 stage and on each eco1 level's final database.
+   * - S5
+     - Nothing held a spare in place after placement, and the clock tree, routing and repair stages legalize every
+       PLACED cell, so spares beside their new buffers would move.
+     - serious
+     - Every spare is FIRM once the place stage has legalized it, and the later stages move only PLACED cells.
+     - The spare check at the end of the clock tree, route, repair and eco1 stages, and the ``spare_moved`` fault of
+       every level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Lesser finding
+     - Outcome, and what covers it
+   * - The group table added up to 14 cells while the text said 15.
+     - A second BUFx4 makes 15, which also gives twice the buffers for long nets in a metal-only fix.
+   * - The SLVT share counts the spares among all cells, so it falls rather than staying put.
+     - The threshold voltage report gives the share with and without the spares.
+   * - The eco1 change needed 135 buffers for 88 flops, more than the spares near the log could give.
+     - No change. A metal-only fix is a small one, and eco1 was an all-layer change.

@@ -10,8 +10,8 @@ sits at the south edge and the fabric reaches its registers over AHB-Lite at the
 
 This guide is for you if you place the block in the chip. Every port, handshake and register is specified in
 *Heron-DIR interface*, and the working of the block in *Heron-DIR specification*. Figures quoted here come from the
-release 1.1 run of commit 85476ab, which signed off both grades and wrote the views you receive. The 1.0 GHz grade's
-figures equal those of its closure run of commit 529be2e and its release 1.0 run of commit 8f89fa2.
+sign-off runs of the four levels with spare cells in their base (``runs/2026-12-24-spares.rst``), which the release
+1.3 run rebuilt and signed off again, unless a section names an earlier run.
 
 
 Hand-off views
@@ -46,10 +46,15 @@ Hand-off views
      - The routed netlist without its tap and filler cells, which have no logic
    * - ``heron_dir.spef``
      - Parasitics
-     - Extracted from the routed wires with the kit's extraction rules, in the slow session
+     - Extracted from the routed DEF by the open extractor with the kit's extraction rules and via resistances, as
+       sign-off extracts, in the slow session
    * - ``heron_dir.sdc``
      - Constraints
      - The functional constraints as the slow session holds them, written out again
+   * - ``heron_dir.spares.csv``
+     - Spare cells
+     - Every spare cell's instance, master, location (um, lower left) and orientation, written from the final database
+       in the slow session
 
 The kit has no layout for the SRAM macros, so the GDS keeps ``fakeram_256x64``, ``fakeram7_256x32`` and
 ``fakeram7_128x64`` as empty cells under those names. You merge their layouts from your SRAM release at chip level.
@@ -75,6 +80,21 @@ arrival described under Clocks. The file therefore applies to the netlist with i
 The kit gives the SRAM macros a typical timing and power view only. Both corners read that view, and the constraints
 derate the macros' delays by 10% early and late. Every figure on a path through a macro, the block's power and its
 static drop are therefore estimates, and so is the drop that your grid may spend (see Power).
+
+
+Spare cells
+===========
+
+The base of every level holds 111 groups of 15 spare cells, all LVT, spread so that every row site lies within 20 um
+of a complete group, for a fix in the metal layers alone. Each group has two SDFHx1 scan flops, two NAND2x1, two
+NOR2x1, an AOI22x1, an OAI22x1, an XOR2x1, two INVx2, two BUFx4, a TIELOx1 and a TIEHIx1, named ``spare_gN_KIND``.
+Every input is tied to the group's TIELO and every output is open, so the spares are no clock sinks, toggle never and
+are on no scan chain. They appear in the netlist, the GDS and the abstract like any cell, and ``heron_dir.spares.csv``
+lists them. *Heron-DIR specification*, section Spare cells, gives the cover and the checks.
+
+The spare gates and ties are do-not-touch and every spare is FIRM in the database. If you run a repair or an ECO of
+your own on the block, keep them so, and give a used spare flop a clock from a leaf and a place on a chain as the eco1
+stage does for its new flops.
 
 
 Placing the block
@@ -755,35 +775,35 @@ names. What differs from the 1.0 GHz grade:
    * - ``ahb_`` budget, on ``clk_fab`` at 500 MHz
      - 1.0 ns
      - 1.0 ns
-   * - ``clk_core`` insertion delay at SS and FF
-     - 245.9 ps and 152.1 ps
-     - 235.7 ps and 142.6 ps
-   * - ``clk_fab`` insertion delay at SS and FF
-     - 51.6 ps and 31.3 ps
-     - 51.3 ps and 31.2 ps
+   * - ``clk_core`` mean arrival at the registers at SS and FF
+     - 251.4 ps and 149.1 ps
+     - 245.8 ps and 147.8 ps
+   * - ``clk_fab`` mean arrival at the registers at SS and FF
+     - 51.1 ps and 31.0 ps
+     - 51.1 ps and 31.0 ps
    * - Port registers from the mean arrival at SS (bound)
-     - 18.0 ps (50 ps)
-     - 17.8 ps (40 ps)
+     - 15.2 ps (50 ps)
+     - 12.8 ps (40 ps)
    * - Power in the workload run at TT (an estimate)
-     - 114.9 mW
-     - 143.0 mW
+     - 115.2 mW
+     - 143.4 mW
    * - Static drop from the block's pins, VDD and VSS (an estimate)
-     - 0.95% and 0.97%
-     - 1.00% and 1.13%
+     - 1.04% and 0.94%
+     - 1.03% and 1.27%
    * - Drop left for your grid
-     - 2.03%
-     - 1.87%, about 13.1 mV of 0.7 V
+     - 1.96%
+     - 1.73%, about 12.1 mV of 0.7 V
    * - Macro power assumed for the drop
      - 1.5 mW per 256x64, 1.0 mW per other
      - 1.875 mW and 1.25 mW
    * - SLVT share of the cells
      - 0%
-     - 2.9%
+     - 2.7% (2.75% without the spares)
 
 The mesh stop and the channel scheduler run on the same core clock, so each interface keeps its share of the shorter
 cycle. Balance your tree to the faster grade's insertion delays when you place its views. The models of both grades are
 written the same way, one corner a session with the output arcs derated, and the faster grade's models match its block
-within 0.6 ps at the 33 sample ports (``make check-views GRADE=heron_dir_1250``). In the faster grade's slow model, for example, the setup
+within 0.6 ps at the 33 sample ports (``make check-views GRADE=heron_dir_1250``). In the faster grade's release 1.1 slow model, for example, the setup
 of ``rr_data[5]`` is -41.0 ps and of ``sn_addr[0]`` -21.4 ps, so data may reach these pins that long after the edge
 at the clock pin, the hold of ``rr_tag[3]`` is 90.3 ps at FF, and ``rsp_data[5]`` leaves 459.3 ps after the edge at
 SS. Plan your side of each budget from the grade's own model, not from the 1.0 GHz grade's figures.
@@ -794,7 +814,7 @@ ECO levels heron_dir_eco1 and heron_dir_1250_eco1
 
 Each grade has an ECO level that adds an uncorrectable-error log, made as a functional ECO on that grade's routed
 database: ``heron_dir_eco1`` for the 1.0 GHz grade and ``heron_dir_1250_eco1`` for the 1.25 GHz grade. No cell of the
-grade moved, changed or went, and 396 and 395 cells were added. ``make views GRADE=heron_dir_eco1`` (or
+grade moved, changed or went, the spares included, and 388 and 374 cells were added. ``make views GRADE=heron_dir_eco1`` (or
 ``GRADE=heron_dir_1250_eco1``) writes the level's views into ``build/LEVEL/views/`` under the same file names as the
 grade's.
 
@@ -821,29 +841,29 @@ its timing models against the ECO'd block.
      - ``heron_dir_eco1``
      - ``heron_dir_1250_eco1``
    * - Cells added, start cells moved or removed
-     - 396, none
-     - 395, none
-   * - ``clk_core`` insertion delay at SS (grade's)
-     - 246.0 ps (245.9 ps)
-     - 238.4 ps (235.7 ps)
+     - 388, none
+     - 374, none
+   * - ``clk_core`` mean arrival at the registers at SS (grade's)
+     - 251.7 ps (251.4 ps)
+     - 246.1 ps (245.8 ps)
    * - Port registers from the mean arrival at SS (bound)
-     - 17.8 ps (50 ps)
-     - 16.5 ps (40 ps)
+     - 15.3 ps (50 ps)
+     - 12.5 ps (40 ps)
    * - Largest change of a sample port's model against the grade's
-     - +9.0 ps, setup of ``rsp_ready`` at SS
-     - +4.0 ps, setup of ``rr_data[386]`` at SS
+     - -12.0 ps, setup of ``rr_data[386]`` at SS (hold +11.8 ps)
+     - +1.9 ps, setup of ``rsp_ready`` at SS
    * - Power in the workload run at TT (an estimate)
-     - 115.2 mW
-     - 143.3 mW
+     - 115.5 mW
+     - 143.8 mW
    * - Static drop from the block's pins, VDD and VSS (an estimate)
-     - 0.95% and 0.97%
-     - 1.00% and 1.13%
+     - 1.04% and 0.94%
+     - 1.03% and 1.27%
 
 The new flops hang on clock leaves that clock no port register, so no port register's leaf carries more load than
-in the grade. The largest model change found, on ``rsp_ready``, comes from a wire that the router rebuilt beside the
-edit. Plan your side of each budget
-from the level's own model when you place the ECO'd views. The figures come from the ECO levels' sign-off runs in
-``runs/2026-12-24-eco1.rst``.
+in the grade. The largest model change found, on ``rr_data[386]`` in the 1.0 GHz level, was not traced to its wire;
+the input pin presents 14 fF, and the router rebuilt wires beside the edit. Plan your side of each budget from the
+level's own model when you place the ECO'd views. The figures come from the ECO levels' sign-off runs in
+``runs/2026-12-24-spares.rst`` and the view checks of that build.
 
 
 Open items and estimates
@@ -851,13 +871,14 @@ Open items and estimates
 
 * Paths through the SRAM macros, the power, the static drop and the drop left for your grid rest on the macros'
   typical-only views and are estimates.
-* The ECO levels' timing models differ from their grades' by up to 9.0 ps at the sample ports, and their worst clock
-  slew, 43.4 and 50.2 ps at TT against 60 ps, is at a staging flop of the log.
+* The ECO levels' timing models differ from their grades' by up to 12.0 ps at the sample ports, and their worst clock
+  slew, 42.8 and 35.6 ps at TT against 60 ps, is at a staging flop of the log.
 * A line that waits for the mesh cannot leave during a run of returns that all write its bank. *Heron-DIR
   specification*, section Waiting lines, bounds the wait for returns that reach both banks and for the channel's
   average of 0.8 lines per cycle.
-* Hold keeps +5.0 ps at FF after sign-off's extraction in the 1.0 GHz grade and +2.4 ps in the 1.25 GHz grade, on a
-  data macro's write data. Flat timing at your level may read a few picoseconds less.
+* Hold keeps +3.6 ps at FF after sign-off's extraction in the 1.0 GHz grade, +4.6 ps in the 1.25 GHz grade, and +3.2
+  and +3.4 ps in the ECO levels. The repair keeps 3 ps on an extraction equal to sign-off's. Flat timing at your level
+  may read a few picoseconds less.
 * Two mutants survived the testbench in the closure and release runs, within the sign-off bar: a bit of bank 1's
   waiting-tag mask and an index bit of the rewrite pick. Tests that catch them were added after the release.
 * The release 1.0 timing models ask up to 7.5 ps more setup or hold than the block on five sample inputs, and up to

@@ -1235,8 +1235,9 @@ and ``scan_mode`` pins. It is synthesized on its own with the grade's cells and 
 
 The ECO stage, ``flow/eco1.tcl``, runs on the grade's ``6_final.odb`` as make rebuilds it, in this order:
 
-#. The routed design is extracted and timed, and the fillers are taken out. Every remaining cell is a start cell,
-   whose master and place are noted.
+#. The routed design is extracted and timed, and the fillers are taken out. Every remaining cell, the spares
+   included, is a start cell, whose master, place, orientation and status are written to
+   ``build/LEVEL/eco1_start_cells.txt``.
 #. Each input of the patch is found by query: a register by its RTL name, a pin behind its input buffer, and the
    tag-table read of the requester as the first net that every row's ``requester_q`` bit reaches, whose cone holds no
    other register. The sense of the timing arcs from a row's QN tells whether that net carries the requester or its
@@ -1249,16 +1250,19 @@ The ECO stage, ``flow/eco1.tcl``, runs on the grade's ``6_final.odb`` as make re
    flops is one register-to-register path. The new cells are legalized on free sites with every start cell locked.
 #. Each new flop is clocked from the nearest free leaf of the ``clk_core`` tree, at most four to a leaf, and takes
    its scan enable from the same neighbour. Leaves behind clock gates, on ``clk_fab`` and clocking a port register are
-   passed over.
+   passed over, and so are the spare flops, which are on no leaf and are never used by this ECO.
 #. The new flops are shared out over the 16 core chains so that the chains stay within one flop of each other. Each
    chain takes its share at the link nearest the log, never after its last flop, through a buffer beside the entry
    flop and back through a buffer beside its last new flop, so that no released flop drives the long wire.
 #. The nets whose pins changed lose their wires, and the edit is routed incrementally, globally and in detail.
 #. The edit is extracted. Slew, setup and hold are repaired with every start cell marked do-not-touch, so only
-   buffers and new cells change. The new repair cells are legalized with every other cell locked, routed
+   buffers and new cells change. The mark is cleared afterwards only on the cells that the stage marked, so the
+   spare gates and ties keep their own. The new repair cells are legalized with every other cell locked, routed
    incrementally, and the rows are filled again.
 
-The stage checks that no start cell has moved, changed master or gone, and stops otherwise. Sign-off's ``frozen``
+The stage checks the start cells against its list and stops if one has moved, changed master or status, or gone, and
+runs the spare check against the grade's spare list. ``make start-check`` runs the same check on the level's final
+database, and sign-off plants a moved start cell as a fault of each ECO level. Sign-off's ``frozen``
 check then compares the final layout with the grade's routed DEF, with placement, pins, pin order and outline kept.
 Fill cells are not start cells for that check: it passed both with the fill taken out of the final layout and with
 new fill placed in it.
@@ -1271,15 +1275,137 @@ ECO's own targets are that no start cell moves and none is removed, and that at 
 placed cells. The chains must stay within one flop of each other, so the core chains hold 788 flops, one of them 789,
 against 782 and 783 before.
 
-In the ECO run recorded in ``runs/2026-12-24-eco1.rst`` the stage added 396 cells to the 1.0 GHz grade and 395 to the
-1.25 GHz grade, and moved, resized or removed no start cell. Sign-off timed the 1.0 GHz level at +66.0 ps of setup and
-+5.0 ps of hold at FF, and the 1.25 GHz level at +42.2 ps and +2.4 ps, the grades' released figures within 0.3 ps.
-The worst paths of both levels are the released ones. Power in the workload rose by 0.3 mW in each grade, and the
-static drop is unchanged to 0.01 points.
+On the bases with spare cells (``runs/2026-12-24-spares.rst``) the stage added 388 cells to the 1.0 GHz grade and
+374 to the 1.25 GHz grade, and moved, resized or removed no start cell, spares included. Sign-off timed the 1.0 GHz
+level at +58.0 ps of setup and +3.2 ps of hold at FF, and the 1.25 GHz level at +49.3 ps and +3.4 ps, the grades'
+figures within 0.5 ps of setup and 1.2 ps of hold. Power in the workload rose by 0.3 and 0.4 mW, and the static drop
+is unchanged to 0.01 points. The first ECO run, on the bases without spares, is recorded in
+``runs/2026-12-24-eco1.rst``.
 
 The new flops are clocked from free leaves only. A leaf that clocks a port register takes none, because the new sinks
 delay the leaf's edge and would move that port's timing. The level's timing models therefore differ from the grade's
 by at most 9.0 ps at the sample ports of the view check.
+
+
+Spare cells
+===========
+
+A change found after the base layers are made can only be made in the metal layers, with gates that are already in
+the layout. Both grades therefore hold groups of spare cells in their base, and the ECO levels are made on those
+bases, so that a metal-only ECO can start from any of the four levels.
+
+Groups
+------
+
+Every group holds the same 15 cells, all LVT, so that a fix finds each kind of gate near any point:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 28 40
+
+   * - Cell
+     - Count
+     - Names (``spare_gN_``)
+     - Use in a fix
+   * - SDFHx1
+     - 2
+     - ``flop_0``, ``flop_1``
+     - A register bit or a delay stage, able to join a chain in metal
+   * - NAND2x1, NOR2x1
+     - 2 each
+     - ``nand_0``, ``nand_1``, ``nor_0``, ``nor_1``
+     - Decode and gating
+   * - AOI22x1, OAI22x1
+     - 1 each
+     - ``and_or_invert``, ``or_and_invert``
+     - A load enable or a 2-to-1 select
+   * - XOR2x1
+     - 1
+     - ``xor``
+     - A compare or parity bit
+   * - INVx2
+     - 2
+     - ``inverter_0``, ``inverter_1``
+     - Senses
+   * - BUFx4
+     - 2
+     - ``buffer_0``, ``buffer_1``
+     - A long or heavily loaded net
+   * - TIELOx1, TIEHIx1
+     - 1 each
+     - ``tie_low``, ``tie_high``
+     - The group's ties, from which a fix reconnects an input
+
+Every input of a group, the flops' D, SI, SE and CLK included, is tied to the group's TIELO on the net
+``spare_gN_low``, so that a spare flop is no clock sink, never toggles and loads no tree. Outputs are left
+unconnected. A spare flop is on no scan chain until a fix uses it, so the chains keep their length and balance. One
+group covers 1.95 um2 of rows. The electrical checks pass with one TIELO driving the 30 inputs of its group.
+
+Count and spread
+----------------
+
+No row site may lie more than 20 um (Manhattan) from the nearest complete group, where the distance to a group is the
+largest distance from the site to any of its cells, so that every kind of gate in that group is within the bound. The
+rows are split by the macros into the west band, the north and south bands, the column channels, the metadata
+channel, the 16-row street between the banks and the south-east corner, so a grid over the core would put most of its
+points on macros and leave the channels and the street out. The groups are placed by a cover of the rows instead.
+
+``scripts/spares.py cover`` samples every row at 1.08 um and takes candidate centres on every fourth row at 2.16 um,
+at least 1.5 um from a row's end. It picks centres greedily, the candidate that reaches most of the points still
+open first, until every point lies within 16.5 um of a centre, and then drops centres whose points all lie within
+reach of others. The 16.5 um leave 1.3 um for the group's own size about its centre, 0.5 um for the spacing of the
+points and 1.7 um for legalization. A cover to exactly 20 um would need 76 groups. On the floorplan of both grades,
+whose rows are equal, the cover gives 111 groups:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Value
+   * - Groups
+     - 111
+   * - Cells
+     - 1,665
+   * - Area
+     - 216.9 um2, 0.56% of the core
+   * - Share of the placed cells
+     - 2.7%
+
+.. figure:: images/spares.svg
+
+   Spare groups (red) of the 1.0 GHz grade over the macros (dark), with the 20 um reach of each group's centre.
+   ``make spare-map`` draws it with ``scripts/spare_map.py`` from the level's final DEF and spare list.
+
+How they are placed
+-------------------
+
+The place stage creates the groups after global placement and scan stitching and before the design repair, at the
+cover's centres in three rows, and they are legalized with the rest. The spare gates, the ties and the tie nets are
+set do-not-touch, so that the repair can neither size, buffer nor remove them. The spare flops are left free, because
+a do-not-touch flop stops the clock tree builder. Once legalized, every spare is FIRM, so the clock tree, routing and
+repair stages, which legalize only PLACED cells, place their buffers around them. The place stage writes the spare
+list ``build/LEVEL/4_place.spares.csv``, and each level's views carry it as ``heron_dir.spares.csv`` (instance,
+master, location and orientation), written from the signed-off database for the next fix.
+
+Every script that collects scan flops, clock sinks or leaves passes over the spares by name, because they are on no
+chain and no tree: the place stage's flop sort, the floorplan and scan check, the scan shift simulation, the clock
+report and the ECO stage. Each still fails on a functional flop off a chain. The outline is fixed, so the floorplan
+utilization is still computed from the synthesized netlist, and the spares show only in the placed and routed
+utilization and in the cell counts. The SLVT share counts them among all cells and is also given without them.
+
+Checks
+------
+
+The spare check, in ``flow/spares.tcl``, runs at the end of the place, clock tree, route, repair and eco1 stages and
+on every level's final database in ``make signoff-scripts``. It counts the spares by group and master, compares each
+with the place stage's list, and fails on a spare that is missing, moved, resized, connected to anything but its
+group's tie, or no longer FIRM and, for gates and ties, do-not-touch. ``scripts/spares.py distance`` then measures
+every row site against the complete groups and fails on a site beyond 20 um. Sign-off plants a moved spare and a
+spare input on a functional net as faults of every level, and the check must fail on each.
+
+Equivalence, structure and the other sign-off checks were run with the spares in place and raised no objection to the
+dangling gates or the unclocked flops, so the configurations carry no entry for them.
 
 
 Floorplan
