@@ -199,3 +199,12 @@ the cell area after layout in parentheses. The record of each run is in the file
      - 0
      - 39,509 (9,528, 9,599, 9,587 and 9,658)
      - ``2026-12-24-spares.rst``
+   * - Release 1.3, commit ab3ad37, all four levels with spare cells and the release bars
+     - sign-off, PASS for all four levels, every own script and the view check
+     - +57.9, +49.3, +58.0 and +49.3
+     - 0
+     - +3.6, +4.6, +3.2 and +3.4
+     - 80 and 134 in the grades' routes
+     - 0
+     - 39,509 (9,528, 9,599, 9,587 and 9,658)
+     - ``2026-12-24-release-1.3.rst``

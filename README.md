@@ -8,71 +8,71 @@ Home-agent snoops to a line whose rewrite is pending wait in linked lists until 
 takes one line per cycle on ASAP7, flat, with 20 SRAM macros and about 46,000 synthesized cells. It comes in two speed
 grades of the same RTL, outline and pins: `heron_dir` at 1.0 GHz (64 GB/s) and `heron_dir_1250` at 1.25 GHz (80
 GB/s, for DDR5-8800 channels). Each grade has an ECO level, `heron_dir_eco1` and `heron_dir_1250_eco1`, which adds a
-log of the first uncorrectable directory error as a functional ECO on the grade's routed database.
+log of the first uncorrectable directory error as a functional ECO on the grade's routed database. The base of every
+level holds 111 groups of spare cells, so that a later fix can be made in the metal layers alone.
 
 ![Routed layout](doc/images/layout.png)
 
-The picture is the routed layout of the 1.0 GHz grade's closure run with wires hidden, drawn by `make picture` from
-the final DEF (`PICTURE_DEF`, `PICTURE_RESOLUTION=0.2`): the metadata column and eight data slices of the line buffer
+The picture is the routed layout of the 1.0 GHz grade in the release 1.3 run with wires hidden, drawn by `make picture`
+from the final DEF (`PICTURE_DEF`, `PICTURE_RESOLUTION=0.2`): the metadata column and eight data slices of the line buffer
 across the middle, the read-context macro north-west and the snoop-queue macro north-east. The 1.25 GHz grade places
 the macros and pins the same way.
 
 ## Targets and results
 
-All figures come from the release 1.1 run (`runs/2026-12-23-release-1.1.rst`): one `make signoff
-SIGNOFF_ARGS=--release` from a clean checkout of commit 85476ab, which built both grades and gave **SIGNOFF PASS** for
-each with the release bars (30 checks passed in each grade), then passed every project script and the view check on
-both builds with no step by hand. Its figures equal those of the 1.0 GHz grade's closure run
-(`runs/2026-12-23-closure.rst`) and of the 1.25 GHz grade's first layout
-(`runs/2026-12-23-grade-1250-first-layout.rst`), and the record check held them to `runs/signoff.csv`. The release
-1.2 run of commit 5f55e26 gave the same figures for both grades. Paths through
-the SRAM macros, power and IR drop rest on the macros' typical-only timing and power views and are estimates.
+All figures come from the release 1.3 run (`runs/2026-12-24-release-1.3.rst`): one `make signoff
+SIGNOFF_ARGS=--release` from a clean checkout of commit ab3ad37, which built all four levels and gave **SIGNOFF PASS**
+for each with the release bars, then passed every project script and the view check on each build with no step by
+hand. Its figures equal those of the spare-cell runs (`runs/2026-12-24-spares.rst`), which the record check held
+them to. Releases 1.0 to 1.2 are rebuilt from their own commits (8f89fa2, 85476ab and 5f55e26), whose records give
+their figures. Paths through the SRAM macros, power and IR drop rest on the macros' typical-only timing and power
+views and are estimates.
 
 | Target (specification) | `heron_dir` bound | `heron_dir` result | `heron_dir_1250` bound | `heron_dir_1250` result |
 |---|---|---|---|---|
-| Core clock at SS, 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | 1.0 GHz, slack at least 0 | +66.1 ps | 1.25 GHz, slack at least 0 | +41.9 ps |
-| Hold at SS and FF, 10 ps uncertainty | slack at least 0 | +5.0 ps at FF, +12.6 ps at SS | slack at least 0 | +2.4 ps at FF, +15.6 ps at SS |
+| Core clock at SS, 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | 1.0 GHz, slack at least 0 | +57.9 ps | 1.25 GHz, slack at least 0 | +49.3 ps |
+| Hold at SS and FF, 10 ps uncertainty | slack at least 0 | +3.6 ps at FF, +16.3 ps at SS | slack at least 0 | +4.6 ps at FF, +14.6 ps at SS |
 | Fabric clock 500 MHz, 60 ps setup uncertainty | met in every corner | met | the same | met |
-| Scan shift 100 MHz | setup and hold in shift mode | +458 ps setup at SS, +5.0 ps hold at FF | the same | +487 ps setup at SS, +2.4 ps hold at FF |
-| Port budgets from the mean clock arrival | west 450, north 400, south 650 ps, AHB 1.0 ns | met, port registers within 18 ps of the mean (limit 50) | west 360, north 320, south 520 ps, AHB 1.0 ns | met, port registers within 17 ps of the mean (limit 40) |
-| Clock tree | clock slew at most 60 ps | 24 ps; `clk_core` insertion 246 ps and skew 31 ps at SS | the same | 24 ps; insertion 236 ps and skew 31 ps at SS, 143 ps and 25 ps at FF |
+| Scan shift 100 MHz | setup and hold in shift mode | +458 ps setup at SS, +3.6 ps hold at FF | the same | +498 ps setup at SS, +4.6 ps hold at FF |
+| Port budgets from the mean clock arrival | west 450, north 400, south 650 ps, AHB 1.0 ns | met, port registers within 15 ps of the mean (limit 50) | west 360, north 320, south 520 ps, AHB 1.0 ns | met, port registers within 13 ps of the mean (limit 40) |
+| Clock tree | clock slew at most 60 ps | 24 ps; `clk_core` mean arrival 251 ps and skew 34 ps at SS | the same | 23 ps; mean arrival 246 ps and skew 27 ps at SS, 148 ps at FF |
 | Throughput | at least 1000 lines per 1000 cycles | 1000 (64 GB/s) | the same, at least 70.4 GB/s | 1000 (80 GB/s) |
 | Read return to mesh response | at most 5 cycles | 4 | the same | 4 |
 | Write credit to write data | at most 5 cycles | 4 | the same | 4 |
 | Waiting line after a mesh stall | bounded in cycles (specification, Waiting lines) | 548 cycles at one return per cycle, 286 at 0.8 | the same | 625 and 322 cycles |
-| Size | at most 100,000 synthesized cells | 45,538 synthesized, 60,682 after layout | the same, and at most 15% more cell area | 45,797 synthesized (+0.6% cell area), 60,646 after layout |
-| SLVT share | at most 28% of cells | 0% | at most 28%, after every stage | 9.0% placed, 5.2% after the tree, 2.9% routed |
-| Outline | 1.6:1, 53% starting utilization, die 39,508 to 39,509 um2 | die 251.424 x 157.140 um, 53.32% at the floorplan | the released outline and pins | the same outline, pins and pin order (sign-off `frozen`), 53.43% at the floorplan |
-| Routing layers | signals M1 to M7, M8 and M9 for power | met, 0 router violations | the same | met, 0 router violations, 673,710 um of wire |
-| Static IR drop | at most 3% per rail at 1.5 and 1.0 mW per macro | 0.95% on VDD, 0.97% on VSS, at 114.9 mW | at most 3% at 1.875 and 1.25 mW | 1.00% on VDD, 1.13% on VSS, at 143.0 mW |
+| Size | at most 100,000 synthesized cells | 45,538 synthesized, 62,060 after layout with 1,665 spare cells | the same, and at most 15% more cell area | 45,797 synthesized (+0.6% cell area), 62,304 after layout with 1,665 spare cells |
+| SLVT share | at most 28% of cells | 0% | at most 28%, after every stage | 8.7% placed, 4.9% after the tree, 2.7% routed (2.75% without the spares) |
+| Outline | 1.6:1, 53% starting utilization, die 39,508 to 39,509 um2 | die 251.424 x 157.140 um, 53.32% at the floorplan, 59.9% routed (59.4% without the spares) | the released outline and pins | the same outline, pins and pin order (sign-off `frozen`), 53.43% at the floorplan, 60.1% routed (59.5% without the spares) |
+| Routing layers | signals M1 to M7, M8 and M9 for power | met, 0 router violations, 652,254 um of wire | the same | met, 0 router violations, 679,530 um of wire |
+| Static IR drop | at most 3% per rail at 1.5 and 1.0 mW per macro | 1.04% on VDD, 0.94% on VSS, at 115.2 mW | at most 3% at 1.875 and 1.25 mW | 1.03% on VDD, 1.27% on VSS, at 143.4 mW |
 | DRC and LVS | no class of error beyond a stock block's | pass | the same | pass |
 | Withdrawn `fakeram_256x128` | none in netlist or GDS | none | the same | none |
 | Scan | 16 balanced core chains and one fabric chain | 782 to 783 flops a core chain, 51 on the fabric chain, every chain shifts | the same | the same |
 | Reset | no control output unknown after reset | passes on RTL and routed netlist | the same | passes |
 | Timing exceptions | each with a written reason | 15, covering 810 endpoints | the same | 15, covering 808 endpoints |
 | Testbench | bench, coverage, mutants, gate-level runs | pass, 12 runs | the same bench at 0.8 ns and a 2.003 ns fabric clock | pass, 12 runs |
+| Spare cells | every row site within 20 um of a complete group, every spare tied, fixed and protected | 111 groups of 15, largest distance 18.28 um, spare check passes after every stage | the same | 111 groups, 18.17 um, passes |
 
 ## ECO levels
 
-The figures come from the ECO run recorded in `runs/2026-12-24-eco1.rst`: the ECO stage at commit da98dc3 on each
-grade's routed database as make rebuilds it, and a whole sign-off of each ECO level, which gave **SIGNOFF PASS** for
-both and wrote their rows of `runs/signoff.csv`. The release 1.2 run (`runs/2026-12-24-release-1.2.rst`) rebuilt
-both levels from a clean checkout of commit 5f55e26 to the same DEF and GDS bytes and gave **SIGNOFF PASS** for each
-with the release bars (30 checks passed in each). Every target of
-the grade stands for its ECO level, and the ECO adds its own. Paths through the SRAM macros, power and IR drop are
-estimates, as for the grades.
+The figures come from the release 1.3 run, which made both ECO levels again on the grades' bases with spare cells and
+gave **SIGNOFF PASS** for each with the release bars. They equal the ECO levels' spare-cell runs
+(`runs/2026-12-24-spares.rst`). The first ECO run, on the bases without spares, is `runs/2026-12-24-eco1.rst`. Every
+target of the grade stands for its ECO level, and the ECO adds its own. Paths through the SRAM macros, power and IR
+drop are estimates, as for the grades.
 
 | Target | `heron_dir_eco1` | `heron_dir_1250_eco1` |
 |---|---|---|
-| Start cells moved or removed (ECO target: none) | none, and none resized | none, and none resized |
-| Cells added (ECO target: at most 600) | 396, 88 of them scan flops | 395, 88 of them scan flops |
-| Core clock setup at SS, 5% OCV | +66.0 ps at 1.0 GHz | +42.2 ps at 1.25 GHz |
-| Hold at FF and SS | +5.0 ps and +13.0 ps | +2.4 ps and +15.8 ps |
+| Start cells moved or removed (ECO target: none) | none, and none resized, the 1,665 spares included | the same |
+| Cells added (ECO target: at most 600) | 388, 88 of them scan flops | 374, 88 of them scan flops |
+| Core clock setup at SS, 5% OCV | +58.0 ps at 1.0 GHz | +49.3 ps at 1.25 GHz |
+| Hold at FF and SS | +3.2 ps and +16.3 ps | +3.4 ps and +14.4 ps |
 | Throughput, return to response, credit to write | 1000 lines per 1000 cycles, 4, 4 | 1000 (80 GB/s), 4, 4 |
 | Outline, pins and pin order | the grade's (sign-off `frozen`), abstract equal pin by pin | the same |
 | Scan | 16 core chains of 788 and 789 flops, fabric chain 51, every chain shifts | the same |
-| Static IR drop, at most 3% per rail | 0.95% on VDD, 0.97% on VSS, at 115.2 mW | 1.00% and 1.13%, at 143.3 mW |
-| SLVT share, at most 28% | 0% | 2.9% |
+| Static IR drop, at most 3% per rail | 1.04% on VDD, 0.94% on VSS, at 115.5 mW | 1.03% and 1.27%, at 143.8 mW |
+| SLVT share, at most 28% | 0% | 2.7% |
+| Spare cells | unused, tied, FIRM and do-not-touch (spare check) | the same |
 | Equivalence with the synthesized patched RTL | sign-off `equiv` and the project's own proof pass | the same |
 | Register map | ID 0x48445232, ERROR_ADDRESS at 0x01C, ERROR_INFO at 0x020 | the same |
 
@@ -88,6 +88,21 @@ by 154.980 um and a die of 251.424 by 157.140 um, and both grades' limits hold t
 
 Closed:
 
+- Spare cells in the base of both grades: 111 groups of 15 LVT cells placed by a cover of the rows, every row site
+  within 18.3 um of a complete group, tied, FIRM and protected, checked at the end of every stage and on every level's
+  final database by the spare check, which sign-off's faults check sees failing on a moved spare and on a spare input
+  on a functional net. The scan shift simulation, the floorplan and scan check, the clock report and the eco1 stage
+  pass over the spares by name, and the scan shift still fails on a functional flop off its chain (a planted fault).
+  Each level's views carry the spare list (`heron_dir.spares.csv`).
+- The eco1 levels made again on the bases with spares: spares are start cells, none moved or used, and the stage
+  clears do-not-touch only on the cells that it marked. Its start-cell check fails on a moved start cell, and the
+  log's functional faults (the load without staging, a clear that loses an event, the count and load late together,
+  a clear replayed after a fabric reset) are planted by sign-off and caught by the bench.
+- The log's bench now checks the load at its absolute cycle from the return, a core reset in the clearing cycle and a
+  fabric reset swept over a log clear, at both clock ratios and at 10 different starting phases of the fabric clock.
+- The repair stage's hold at FF now predicts sign-off's within 0.6 ps. The gap of release 1.2 came from the layout
+  tool's own extraction, which read 7.8% more capacitance than sign-off's; the repair, eco1 and views stages now
+  extract as sign-off does, and the hold margin is 3 ps (`runs/2026-12-24-spares.rst`).
 - The functional ECO eco1 on both grades: the log's RTL, bench and reference-model change as patches, the ECO stage,
   each ECO level's sign-off (PASS without the release bars) and the project's scripts on each ECO level: scan shift
   through all 17 chains, the four-state reset check with the new ID, the SLVT share, the clock report, the floorplan
@@ -110,20 +125,31 @@ Closed:
 
 Open, and weaknesses found:
 
-- The log's clearing-cycle tests show that its load and clear line up with UNCORRECTABLE's in the same cycle; a fault
-  that moved the counter's event and the log together would not be seen. They use one phase between the clocks, and
-  a log clear crossing while `rst_fab_n` asserts and a core reset in the clearing cycle are not tested.
-- The ECO level's timing models differ from the grade's by up to 9.0 ps at the sample ports, from wires that the router
-  rebuilt beside the edit, and the worst clock slew is now at a staging flop of the log, 43 and 50 ps against 60 ps.
-- The stage's own check that no start cell moved or changed was not seen failing on a bad input; sign-off's `frozen`
-  check makes the same comparison.
-- The 1.25 GHz grade's hold at FF is +2.4 ps, on a data macro's write data, the thinnest margin of either grade. Sign-off
-  read it 3.7 ps below the repair stage's extraction.
+- The ECO levels' timing models differ from the grades' by up to 12.0 ps at the sample ports (setup of
+  `rr_data[386]` at SS in the 1.0 GHz level), which was not traced to its wire. The worst clock slew of each ECO level
+  is at a staging flop of the log, 43 and 36 ps against 60 ps.
+- Hold at FF is the thinnest margin: +3.6, +4.6, +3.2 and +3.4 ps in the four levels, set by the repair's 3 ps.
+- The floorplan and scan check was seen failing on a functional flop off its chain by hand only; it is not planted,
+  because its make target rebuilds the placed design first.
+- The log's bench derives the absolute cycle from the documented handshake latency, since no port shows the load
+  directly, and its mutant draw with another seed left a survivor on the ECO's path (`uncorrectable_event` losing its
+  reset), which no bench can see while every consumer is held in reset for 16 cycles.
+- The repair stage's setup figure reads up to 10 ps below sign-off's at 1.25 GHz, because it picks another register
+  for the port budgets' mean arrival; it errs on the safe side.
 - A waiting line cannot leave during a run of returns that all write its bank; the bound in the specification assumes
   returns that reach both banks, or the channel's average of 0.8 lines per cycle over the wait.
 - The SRAM macros have typical-only timing and power views, so every figure on a macro path, the power and the IR drop
   are estimates.
 - The reset pins are timed by a 1.0 ns maximum delay alone, with no port budget, which sign-off accepts.
+
+## Release 1.3
+
+Release 1.3 is commit ab3ad37, from which all four levels pass sign-off with spare cells in their base. One `make
+signoff SIGNOFF_ARGS=--release` from a clean checkout of it built both grades and both ECO levels to GDS and hand-off
+views and gave **SIGNOFF PASS** for `heron_dir`, `heron_dir_1250`, `heron_dir_eco1` and `heron_dir_1250_eco1`, and the
+project's scripts and `make check-views` passed on all four builds (`runs/2026-12-24-release-1.3.rst`, with the
+SHA-256 of each level's hand-off files). Every figure and checksum differs from release 1.2's, whose record stays as
+the record of commit 5f55e26.
 
 ## Release 1.2
 
@@ -153,6 +179,7 @@ estimates that rest on typical-only SRAM views.
 | `heron_dir.lef` | `make views`: abstract of the routed design, every used layer blocked |
 | `heron_dir.slow.lib`, `heron_dir.fast.lib` | `make views`: timing model, one corner a session, output arcs derated by `scripts/derate_model.py` |
 | `heron_dir.v`, `heron_dir.spef`, `heron_dir.sdc` | `make views`: routed netlist, extracted parasitics, constraints without driving cells |
+| `heron_dir.spares.csv` | `make views`: every spare cell's instance, master, location and orientation (from release 1.3) |
 | `scripts/make_kit.sh` | The script that removes `fakeram_256x128` from a copy of the kit |
 
 Release 1.0 was commit 8f89fa2, the 1.0 GHz grade alone (`runs/2026-12-23-release-1.0.rst`). Its timing models ask up
@@ -166,8 +193,8 @@ the testbench, coverage and mutants, for the 1.25 GHz grade on the lock, its des
 clocks, and for each ECO level on the lock, its design description and the patched testbench on the patched copy.
 Coverage and mutants run once, since both grades share the RTL and the bench. Then, for each grade, it runs synthesis,
 floorplan, scan swap and placement, the floorplan and scan check, equivalence of the placed netlist with the RTL, and
-the early sign-off of the placed design in both modes. It took 14 minutes 53 seconds on 8 threads in the last trial from
-a clean clone, with `.ci/run` and an empty `HOME` at commit c217af0. CI leaves out, for both grades, the clock tree,
+the early sign-off of the placed design in both modes. It took 17 minutes 37 seconds on 8 threads in the last trial from
+a clean clone, with `.ci/run` and an empty `HOME` at commit ab3ad37, while the release run shared the machine. CI leaves out, for both grades, the clock tree,
 routing and the whole sign-off, and for the ECO levels their coverage, mutants, ECO stage and whole sign-off.
 
 `GRADE=heron_dir` (the default), `GRADE=heron_dir_1250`, `GRADE=heron_dir_eco1` or `GRADE=heron_dir_1250_eco1` picks the
@@ -181,10 +208,13 @@ its pins from the 1.0 GHz grade's floorplan, which it builds first if needed.
 | `make synth`, `floorplan`, `scan`, `place`, `cts`, `route`, `eco`, `gds`, `views` | One stage each, redone when the content of its inputs changes; `eco` repairs timing on the extracted detailed routes |
 | `make eco1-source`, `eco1-patch`, `eco1` | The patched copy, the patch logic's synthesis and the ECO stage of an ECO level |
 | `make check-views` | Reads the hand-off views back and compares the timing models with the block, and the 1.25 GHz grade's abstract pin by pin with the 1.0 GHz grade's, and an ECO level's with its grade's |
-| `make signoff-scripts` | Scan shift through every chain, four-state reset check, SLVT share, clock report, floorplan check and the withdrawn-macro check on the routed design, and for an ECO level the equivalence of its netlist with the patched RTL |
+| `make signoff-scripts` | Scan shift through every chain, four-state reset check, SLVT share, clock report, floorplan check, spare check and the withdrawn-macro check on the routed design, and for an ECO level the equivalence of its netlist with the patched RTL and the start-cell check |
+| `make spare-check`, `make start-check` | The spare check, and an ECO level's start-cell check, on the final database alone, building nothing |
+| `make fault-edit FAULT_EDIT=tests/faults/X.tcl` | Edits the final database for a planted fault |
 | `make path-classes` | Setup paths of a stage by class (`CLASS_STAGE`, `SLACK_MAX`) |
 | `make model` | The two protocol models, outside CI |
 | `make picture` | The layout picture |
+| `make spare-map` | The map of the spare groups in the specification |
 
 The build needs these installed tools: the `signoff` command (the project's sign-off), the synthesis, layout,
 simulation and equivalence tools named in [tools/README.rst](tools/README.rst), OpenROAD for pictures, Verilator,
@@ -195,7 +225,7 @@ from which `scripts/make_kit.sh` removes the withdrawn `fakeram_256x128`.
 ## Hand-off
 
 `make views` writes to `build/LEVEL/views/`: the GDS, an abstract LEF, Liberty timing models at the slow and fast
-corners (one corner a session), the netlist, SPEF and SDC. The views of all four levels describe the cell `heron_dir`
+corners (one corner a session), the netlist, SPEF, SDC and the list of spare cells. The views of all four levels describe the cell `heron_dir`
 with the same outline and pins, so any of the abstracts can stand in the chip. The script that trims the kit is
 `scripts/make_kit.sh`. The SRAM timing views are typical only, so every figure on a path through a macro is an
 estimate. `doc/integration.rst` is the integrator's guide to both grades and their ECO levels.
