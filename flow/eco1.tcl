@@ -4,6 +4,8 @@ set corners {slow fast}
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] spares.tcl]
 source [file join [file dirname [info script]] edits.tcl]
+set eco_tag ECO1
+source [file join [file dirname [info script]] eco_common.tcl]
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -11,56 +13,6 @@ set results $::env(RESULTS)
 file mkdir $results/reports
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
-
-# Give the worst slack of a check at one corner
-proc slack_at {delay corner} {
-  set paths [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1 -sort_by_slack]
-  set worst 1e9
-  foreach path $paths {
-    set worst [expr {min($worst, [get_property $path slack])}]
-  }
-  return $worst
-}
-
-# Report the timing of one side of the ECO
-proc report_side {label} {
-  puts [format "ECO1 %s: setup SS %.1f ps, hold FF %.1f ps, hold SS %.1f ps" $label \
-    [slack_at max slow] [slack_at min fast] [slack_at min slow]]
-  report_tns -max -digits 1
-  report_tns -min -digits 1
-}
-
-# Give the driver of a net
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
-}
-
-# Route the nets whose pins changed
-# The nets whose pins changed lose their wires, and the router joins the new cells to the existing wiring.
-proc reroute_changed {before label} {
-  set changed 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    set name [$net getName]
-    if {![dict exists $before $name] || [dict get $before $name] ne [net_pins $net]} {
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-      incr changed
-    }
-  }
-  puts "ECO1: $changed nets to route in the $label"
-  global_route -end_incremental -congestion_report_file $::results/6_eco1_${label}_congestion.rpt
-  detailed_route -output_drc $::results/6_eco1_${label}_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
-  return $changed
-}
 
 # Time the grade's routed design as it came
 # The constraints are read after the extraction, as in the repair stage, so that each port budget counts from the
@@ -84,26 +36,7 @@ puts "ECO1: [dict size $start_cells] start cells"
 set start_nets [snapshot_nets]
 global_route -start_incremental
 
-# Index the registers by their RTL names
-# Synthesis names a register after its RTL signal with a suffix for its kind, and the layout escapes the brackets.
-# Spare flops have no RTL name and are passed over.
-set registers [dict create]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isSequential] && ![is_spare $inst]} {
-    set plain [string map {\\ ""} [$inst getName]]
-    regsub {\$.*$} $plain "" plain
-    dict set registers $plain $inst
-  }
-}
-proc register {name} {
-  if {![dict exists $::registers $name]} {
-    error "ECO1: no register $name in the routed database"
-  }
-  return [dict get $::registers $name]
-}
-proc register_qn {name} {
-  return [[[register $name] findITerm QN] getNet]
-}
+index_registers
 
 # Give the net behind an input port's buffer
 proc port_net {name} {
@@ -346,18 +279,7 @@ close $handle
 set handle [open $::env(ECO_SYNTH)]
 set synth_text [read $handle]
 close $handle
-set patch_cells {}
-foreach {match master name connections} [regexp -all -inline \
-    {\n\s*([A-Za-z]\w*)\s+(\\\S+|[\w$]+)\s*\(([^;]*?)\);} $patch_text] {
-  if {$master in {module input output wire assign}} {
-    continue
-  }
-  set pins [dict create]
-  foreach {pin_match pin net} [regexp -all -inline {\.(\w+)\(\s*([^()]*?)\s*\)} $connections] {
-    dict set pins $pin [string trimleft $net \\]
-  }
-  lappend patch_cells [list $master [string trimleft $name \\] $pins]
-}
+set patch_cells [read_patch_cells $patch_text]
 puts "ECO1: [llength $patch_cells] cells in the patch"
 
 # Name each new register as the patched RTL's synthesis does
@@ -463,35 +385,8 @@ legalize_only $new_cells
 # A leaf behind a clock gate or on the fabric clock is passed over, and so is a leaf that clocks a port register,
 # because the new sinks delay the leaf's edge: on a first run they moved sn_ready and wr_valid 12 ps later at SS in
 # the timing model. The scan enable is taken from the same neighbour.
-set port_registers [dict create]
-foreach port [all_inputs -no_clocks] {
-  if {![regexp {^(rst_|scan_)} [get_full_name $port]]} {
-    foreach pin [get_fanout -from $port -endpoints_only] {
-      if {![get_property $pin is_port]} {
-        dict set port_registers [get_full_name [$pin instance]] 1
-      }
-    }
-  }
-}
-foreach port [all_outputs] {
-  if {![regexp {^scan_} [get_full_name $port]]} {
-    foreach pin [get_fanin -to $port -startpoints_only] {
-      if {![get_property $pin is_port]} {
-        dict set port_registers [get_full_name [$pin instance]] 1
-      }
-    }
-  }
-}
-set port_leaves [dict create]
-foreach inst [$block getInsts] {
-  if {[dict exists $port_registers [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
-    set clock [[$inst findITerm CLK] getNet]
-    if {$clock ne "NULL"} {
-      dict set port_leaves [$clock getName] 1
-    }
-  }
-}
-puts "ECO1: [dict size $port_registers] port registers on [dict size $port_leaves] clock nets, which take no new flop"
+set port_leaves [port_register_leaves]
+puts "ECO1: [dict size $::port_registers] port registers on [dict size $port_leaves] clock nets, which take no new flop"
 # Spare flops are on no clock net and must stay unused, so they are passed over.
 set leaf_flops {}
 foreach inst [$block getInsts] {
@@ -503,20 +398,6 @@ foreach inst [$block getInsts] {
       lappend leaf_flops $inst
     }
   }
-}
-proc nearest {inst candidates} {
-  lassign [$inst getLocation] x y
-  set best ""
-  set best_distance 1e18
-  foreach candidate $candidates {
-    lassign [$candidate getLocation] cx cy
-    set distance [expr {abs($cx - $x) + abs($cy - $y)}]
-    if {$distance < $best_distance} {
-      set best $candidate
-      set best_distance $distance
-    }
-  }
-  return $best
 }
 # At most four new flops join one leaf, so that no leaf's load and skew move by much.
 set leaf_limit 4
@@ -541,40 +422,6 @@ foreach inst $new_flops {
 }
 dict for {leaf count} $leaves {
   puts "ECO1: $count new flops on $leaf"
-}
-
-# Trace a chain from its scan input
-# A link may pass through buffers and inverters that repair put on it, and a flop's QN also feeds its logic, so each
-# link is searched breadth first for the next scan input.
-proc next_scan_input {net} {
-  set frontier [list $net]
-  for {set depth 0} {$depth < 16 && [llength $frontier]} {incr depth} {
-    set next {}
-    foreach net $frontier {
-      foreach iterm [$net getITerms] {
-        set pin [[$iterm getMTerm] getName]
-        set inst [$iterm getInst]
-        if {$pin eq "SI"} {
-          return $iterm
-        }
-        if {$pin eq "A" && [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
-          lappend next [[$inst findITerm Y] getNet]
-        }
-      }
-    }
-    set frontier $next
-  }
-  return ""
-}
-proc chain_flops {chain} {
-  set net [[[ord::get_db_block] findBTerm "scan_in\[$chain\]"] getNet]
-  set flops {}
-  while {[set scan_input [next_scan_input $net]] ne ""} {
-    set inst [$scan_input getInst]
-    lappend flops $inst
-    set net [[$inst findITerm QN] getNet]
-  }
-  return $flops
 }
 
 # Share the new flops out over the sixteen core chains
@@ -767,13 +614,6 @@ foreach master [lsort [dict keys $added]] {
 
 # Report the new flops' clock arrival against the tree's
 # The arrival is taken midway between its early and late value at each corner.
-proc clock_arrival {pin corner} {
-  with_output_to_variable text {report_arrival -scene $corner -digits 4 $pin}
-  if {[regexp {\(clk_core \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-    return [expr {($early + $late) / 2.0}]
-  }
-  return ""
-}
 foreach corner $corners {
   set new_arrivals {}
   foreach inst $new_flops {
