@@ -33,6 +33,39 @@ proc is_spare {inst} {
   return [expr {[spare_kind [$inst getName]] ne ""}]
 }
 
+# Read the used spares
+# An eco2 level's ECO stage lists the spares that it connected, one name a line, in the file that USED_SPARES names.
+# A list that is named but cannot be read stops the caller, because a used flop would otherwise be passed over.
+proc used_spare_list {} {
+  if {[info exists ::env(USED_SPARES)]} {
+    return $::env(USED_SPARES)
+  }
+  return ""
+}
+
+proc read_used_spares {path} {
+  set used [dict create]
+  if {$path eq ""} {
+    return $used
+  }
+  if {[catch {open $path} input]} {
+    error "Spares: used-spare list $path cannot be read: $input"
+  }
+  while {[gets $input line] >= 0} {
+    set name [string trim $line]
+    if {$name eq "" || [string index $name 0] eq "#"} {
+      continue
+    }
+    if {[spare_kind $name] eq ""} {
+      close $input
+      error "Spares: used-spare list $path names $name, which is no spare"
+    }
+    dict set used $name 1
+  }
+  close $input
+  return $used
+}
+
 # Write the rows for the cover and the distance figure
 proc write_spare_rows {path} {
   set block [ord::get_db_block]
@@ -108,9 +141,17 @@ proc fix_spares {} {
 }
 
 # Write the spare list
+# With a used-spare list, two more columns mark each used spare and each group that is no longer complete, so that the
+# next fix maps onto neither.
 proc write_spare_list {path} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
+  set used_list [used_spare_list]
+  set used [read_used_spares $used_list]
+  set broken [dict create]
+  foreach name [dict keys $used] {
+    dict set broken [lindex [spare_kind $name] 0] 1
+  }
   set lines {}
   foreach inst [$block getInsts] {
     set found [spare_kind [$inst getName]]
@@ -119,11 +160,20 @@ proc write_spare_list {path} {
     }
     lassign $found group kind
     lassign [$inst getLocation] x y
-    lappend lines [list $group [$inst getName] [[$inst getMaster] getName] [format %.3f [expr {$x / double($dbu)}]] \
+    set line [list $group [$inst getName] [[$inst getMaster] getName] [format %.3f [expr {$x / double($dbu)}]] \
       [format %.3f [expr {$y / double($dbu)}]] [$inst getOrient]]
+    if {$used_list ne ""} {
+      lappend line [expr {[dict exists $used [$inst getName]] ? "yes" : "no"}] \
+        [expr {[dict exists $broken $group] ? "no" : "yes"}]
+    }
+    lappend lines $line
   }
   set output [open $path w]
-  puts $output "instance,master,x_um,y_um,orientation"
+  if {$used_list eq ""} {
+    puts $output "instance,master,x_um,y_um,orientation"
+  } else {
+    puts $output "instance,master,x_um,y_um,orientation,used,group_complete"
+  }
   foreach line [lsort -integer -index 0 [lsort -index 1 $lines]] {
     puts $output [join [lrange $line 1 end] ,]
   }
@@ -133,9 +183,14 @@ proc write_spare_list {path} {
 # Check the spares
 # Fails on a missing, moved, resized, connected or unprotected spare, and on a row site beyond the bound from the
 # nearest complete group. The reference is the spare list written when the place stage fixed them.
+# On an eco2 level the used spares are functional cells. They may be connected and unprotected but must neither move
+# nor change master, a group is complete only while none of its cells is used, and the distance is reported without
+# the bound, which the metal-only ECO may raise.
 proc check_spares {label reference} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
+  set used_list [used_spare_list]
+  set used [read_used_spares $used_list]
   set faults {}
   set groups [dict create]
   set masters [dict create]
@@ -150,6 +205,11 @@ proc check_spares {label reference} {
     lassign $found group kind
     dict set groups $group $kind $inst
     dict incr masters [[$inst getMaster] getName]
+  }
+  foreach name [dict keys $used] {
+    if {[$block findInst $name] eq "NULL"} {
+      lappend faults "used-spare list names $name, which is not in the design"
+    }
   }
 
   # Compare with the reference list
@@ -193,8 +253,10 @@ proc check_spares {label reference} {
 
   # Check each group's cells, ties and protection
   set complete {}
+  set broken {}
   dict for {group kinds} $groups {
     set whole 1
+    set unused 1
     dict for {kind master} $::spare_masters {
       if {![dict exists $kinds $kind]} {
         lappend faults "[spare_name $group $kind] is missing"
@@ -206,12 +268,19 @@ proc check_spares {label reference} {
         lappend faults "[$inst getName] is [[$inst getMaster] getName], not $master"
         set whole 0
       }
+      if {[dict exists $used [$inst getName]]} {
+        set unused 0
+        continue
+      }
       if {[$inst getPlacementStatus] ne "FIRM"} {
         lappend faults "[$inst getName] is [$inst getPlacementStatus], not FIRM"
       }
       if {![string match flop_* $kind] && ![$inst isDoNotTouch]} {
         lappend faults "[$inst getName] is not do-not-touch"
       }
+    }
+    if {!$unused} {
+      lappend broken $group
     }
     if {!$whole} {
       continue
@@ -236,6 +305,9 @@ proc check_spares {label reference} {
       }
     }
     dict for {kind inst} $kinds {
+      if {[dict exists $used [$inst getName]]} {
+        continue
+      }
       foreach iterm [$inst getITerms] {
         if {[$iterm isInputSignal]} {
           if {[$iterm getNet] ne $tie_net} {
@@ -250,7 +322,9 @@ proc check_spares {label reference} {
         }
       }
     }
-    lappend complete $group
+    if {$unused} {
+      lappend complete $group
+    }
   }
 
   # Measure the spread
@@ -266,9 +340,16 @@ proc check_spares {label reference} {
     }
   }
   close $output
+  set over_bound 0
   if {[catch {exec python3 $::spare_script distance --rows $work/rows.txt --cells $work/cells.txt \
-      --limit $::spare_limit} spread]} {
-    lappend faults "spread: $spread"
+      --limit $::spare_limit} spread options]} {
+    if {$used_list ne "" && [lindex [dict get $options -errorcode] 0] eq "CHILDSTATUS" &&
+        [regexp {^spares: .* [1-9]\d* sites beyond} $spread]} {
+      set spread [lindex [split $spread \n] 0]
+      set over_bound 1
+    } else {
+      lappend faults "spread: $spread"
+    }
   }
 
   # Report
@@ -278,6 +359,13 @@ proc check_spares {label reference} {
   }
   puts "Spares ($label): [dict size $groups] groups, [llength $complete] complete; [join $summary {, }]"
   puts "Spares ($label): $spread"
+  if {$used_list ne ""} {
+    puts "Spares ($label): [dict size $used] used spares from $used_list, groups no longer complete:\
+      [expr {[llength $broken] ? [join [lsort -integer $broken] {, }] : "none"}]"
+    if {$over_bound} {
+      puts "Spares ($label): the largest distance is over $::spare_limit um, which the metal-only ECO may leave"
+    }
+  }
   if {[dict size $groups] == 0} {
     lappend faults "no spare group found"
   }

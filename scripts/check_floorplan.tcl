@@ -14,6 +14,16 @@ if {[info exists ::env(FLOORPLAN_DEF)]} {
 set settings $repo/flow/settings.tcl
 set failures 0
 
+# Read the used spares
+# The spares that an eco2 level connected are functional cells and are checked as such. Only unused spares are passed
+# over by name.
+source $repo/flow/spares.tcl
+set used_list [used_spare_list]
+set used [read_used_spares $used_list]
+if {$used_list ne ""} {
+  puts "Check: [dict size $used] used spares from $used_list"
+}
+
 # Report one item
 proc item {ok name detail} {
   global failures
@@ -88,7 +98,7 @@ foreach inst [$block getInsts] {
   }
   set area [expr {[$master getWidth] * [$master getHeight] / $dbu / $dbu}]
   set placed_area [expr {$placed_area + $area}]
-  if {[regexp {^spare_g\d+_} [$inst getName]]} {
+  if {[regexp {^spare_g\d+_} [$inst getName]] && ![dict exists $used [$inst getName]]} {
     set spare_area [expr {$spare_area + $area}]
   }
 }
@@ -293,19 +303,23 @@ item $layer_ok routing-layers \
   [expr {$layer_ok ? "signals M$signal_low-M$signal_high and clocks M$clock_low-M$clock_high in the settings, signal pins on [dict keys $signal_layers_used]" : "a signal layer or pin lies outside M1 to M7"}]
 
 # Check that every flop is a scan flop
-# Spare flops are passed over by name, because they are on no chain until an ECO uses them.
+# Unused spare flops are passed over by name, because they are on no chain until an ECO uses them.
 set scan_flops {}
 set plain {}
 set wrong {}
 set spare_flops 0
+set used_flops 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {![[$inst getMaster] isSequential] || [string match ICG* $master] || [[$inst getMaster] isBlock]} {
     continue
   }
   if {[regexp {^spare_g\d+_flop_\d+$} [$inst getName]]} {
-    incr spare_flops
-    continue
+    if {![dict exists $used [$inst getName]]} {
+      incr spare_flops
+      continue
+    }
+    incr used_flops
   }
   if {[string match SDFH* $master]} {
     lappend scan_flops $inst
@@ -315,8 +329,12 @@ foreach inst [$block getInsts] {
     lappend wrong "[$inst getName] ($master)"
   }
 }
+set spare_note "$spare_flops spare flops passed over"
+if {$used_list ne ""} {
+  set spare_note "$spare_flops unused spare flops passed over, $used_flops used spare flops among the scan flops"
+}
 item [expr {[llength $wrong] == 0}] scan-flops \
-  [expr {[llength $wrong] ? "[llength $wrong] plain flops, first [lrange $wrong 0 2]" : "[llength $scan_flops] scan flops, $spare_flops spare flops passed over; [llength $plain] reset synchronizer flops kept: [join $plain {, }]"}]
+  [expr {[llength $wrong] ? "[llength $wrong] plain flops, first [lrange $wrong 0 2]" : "[llength $scan_flops] scan flops, $spare_note; [llength $plain] reset synchronizer flops kept: [join $plain {, }]"}]
 
 # Find the clock port behind a clock pin
 proc clock_port {iterm} {
@@ -404,7 +422,9 @@ for {set chain 0} {$chain < 17} {incr chain} {
       break
     }
     dict set seen $name $chain
-    if {[dict get $domain_of $name] ne $expected} {
+    if {![dict exists $domain_of $name]} {
+      lappend chain_problems "chain $chain holds $name, which is no functional scan flop"
+    } elseif {[dict get $domain_of $name] ne $expected} {
       lappend chain_problems "chain $chain holds $name on [dict get $domain_of $name]"
     }
     incr length
@@ -417,8 +437,14 @@ for {set chain 0} {$chain < 17} {incr chain} {
   lappend chain_lengths $length
   lappend chain_ends $last
 }
-if {[dict size $seen] != [llength $scan_flops]} {
-  lappend chain_problems "[expr {[llength $scan_flops] - [dict size $seen]}] scan flops on no chain"
+set off_chain 0
+foreach inst $scan_flops {
+  if {![dict exists $seen [$inst getName]]} {
+    incr off_chain
+  }
+}
+if {$off_chain > 0} {
+  lappend chain_problems "$off_chain scan flops on no chain"
 }
 set core_lengths [lrange $chain_lengths 0 15]
 set shortest [tcl::mathfunc::min {*}$core_lengths]

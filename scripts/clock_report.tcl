@@ -2,12 +2,18 @@
 
 set corners {slow fast}
 source [file join [file dirname [info script]] .. flow settings.tcl]
+source [file join [file dirname [info script]] .. flow spares.tcl]
 set block [ord::get_db_block]
 set report_file [file rootname $::env(STAGE_IN)]_clocks.rpt
 if {[info exists ::env(CLOCK_REPORT)]} {
   set report_file $::env(CLOCK_REPORT)
 }
 puts "Clocks: $::env(STAGE_IN) -> $report_file"
+
+# Read the used spares
+# The list is read before the extraction, so that a list that cannot be read fails at once.
+set used_list [used_spare_list]
+set used [read_used_spares $used_list]
 
 # Read the constraints with the tree in place
 set ::clock_tree_built 1
@@ -63,8 +69,10 @@ proc arrival {pin clock corner} {
 }
 
 # Sort the clock pins of each clock
-# Clock gates are no sinks of the tree and are left out; macros are listed apart from the registers. Spare flops are
-# passed over by name, because their clock pins are tied and belong to no tree.
+# Clock gates are no sinks of the tree and are left out; macros are listed apart from the registers. Unused spare flops
+# are passed over by name, because their clock pins are tied and belong to no tree. A spare that an eco2 level used is
+# a sink like any other register.
+set used_sinks 0
 set register_pins [dict create]
 set macro_pins [dict create]
 foreach name $clock_names {
@@ -74,7 +82,10 @@ foreach name $clock_names {
     set inst [sta::sta_to_db_inst [$pin instance]]
     set master [$inst getMaster]
     if {[regexp {^spare_g\d+_} [$inst getName]]} {
-      continue
+      if {![dict exists $used [$inst getName]]} {
+        continue
+      }
+      incr used_sinks
     }
     if {[$master isBlock]} {
       dict lappend macro_pins $name $pin
@@ -83,6 +94,9 @@ foreach name $clock_names {
     }
   }
   puts "Clocks: $name has [llength [dict get $register_pins $name]] register and [llength [dict get $macro_pins $name]] macro clock pins"
+}
+if {$used_list ne ""} {
+  puts "Clocks: $used_sinks clock pins of the [dict size $used] used spares in $used_list counted"
 }
 
 # Find the port registers

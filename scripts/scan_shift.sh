@@ -2,8 +2,8 @@
 # Scan shift check
 set -uo pipefail
 
-if [ $# -gt 2 ]; then
-    echo "usage: $0 [NETLIST.v [WORK_DIR]]" >&2
+if [ $# -gt 3 ]; then
+    echo "usage: $0 [NETLIST.v [WORK_DIR [USED_SPARES]]]" >&2
     exit 2
 fi
 root=$(cd "$(dirname "$0")/.." && pwd -P)
@@ -13,6 +13,7 @@ if [ -z "$netlist" ]; then
     netlist=build/heron_dir/6_final.v
 fi
 work=${2:-build/checks/scan}
+used_spares=${3:-}
 
 fail() {
     echo "scan: FAIL, $1"
@@ -20,8 +21,14 @@ fail() {
 }
 
 [ -s "$netlist" ] || fail "netlist $netlist is missing or empty"
+if [ -n "$used_spares" ]; then
+    [ -f "$used_spares" ] && [ -r "$used_spares" ] || fail "used-spare list $used_spares is missing or unreadable"
+fi
 mkdir -p "$work"
 echo "scan: netlist $netlist, work folder $work"
+if [ -n "$used_spares" ]; then
+    echo "scan: used spares from $used_spares"
+fi
 
 # Prepare the cell models
 scripts/cell_models.sh "$work/asap7_cells.v" || fail "no cell models"
@@ -30,11 +37,11 @@ scripts/cell_models.sh "$work/asap7_cells.v" || fail "no cell models"
 # A chain runs from scan_out[i] through buffers and inverters to a scan flop's QN, from its SI to the flop before,
 # and so on to scan_in[i]. The trace fixes each chain's length and inversion for the bench.
 echo "scan: tracing the chains in $netlist"
-python3 - "$netlist" "$work/scan_chains_pkg.sv" <<'PYTHON'
+python3 - "$netlist" "$work/scan_chains_pkg.sv" "$used_spares" <<'PYTHON'
 import re
 import sys
 
-netlist, package = sys.argv[1], sys.argv[2]
+netlist, package, used_list = sys.argv[1], sys.argv[2], sys.argv[3]
 text = open(netlist).read()
 module = re.search(r"^module\s+heron_dir\b.*?^endmodule", text, re.S | re.M)
 if not module:
@@ -62,15 +69,31 @@ for match in instance.finditer(body):
         if pin in outputs and net:
             driver[net] = (name, pin)
 
-# Pass over the spare flops, which are on no chain until an ECO uses them
+# Read the spares that an eco2 level used
+used = set()
+if used_list:
+    with open(used_list) as source:
+        used = {line.strip() for line in source if line.strip() and not line.strip().startswith("#")}
+
+# Pass over the unused spare flops, which are on no chain until an ECO uses them
+# A used spare flop is a functional scan flop and must be on a chain.
 spare = re.compile(r"^spare_g\d+_flop_\d+$")
 spare_flops = {name for name, cell in cell_of.items() if cell.startswith("SDFH") and spare.match(name)}
+used_flops = spare_flops & used
+spare_flops -= used
 scan_flops = {name for name, cell in cell_of.items() if cell.startswith("SDFH")} - spare_flops
-print(f"scan: {len(cell_of)} cells, {len(scan_flops)} scan flops, {len(spare_flops)} spare flops passed over, "
+if used_list:
+    spare_note = (f"{len(spare_flops)} unused spare flops passed over, "
+                  f"{len(used_flops)} used spare flops among the scan flops")
+else:
+    spare_note = f"{len(spare_flops)} spare flops passed over"
+print(f"scan: {len(cell_of)} cells, {len(scan_flops)} scan flops, {spare_note}, "
       f"{widths['scan_in']} scan inputs, {widths['scan_out']} scan outputs")
 
 # Follow each chain to its input
 faults = []
+for name in sorted(name for name in used if spare.match(name) and name not in cell_of):
+    faults.append(f"used spare flop {name} is not in the netlist")
 if widths["scan_in"] != widths["scan_out"] or widths["scan_in"] == 0:
     faults.append(f"{widths['scan_in']} scan inputs against {widths['scan_out']} scan outputs")
 chain_count = widths["scan_out"]
@@ -107,6 +130,8 @@ for chain in range(chain_count):
     for flop in flops:
         if flop in seen:
             faults.append(f"flop {flop} sits on chains {seen[flop]} and {chain}")
+        if flop in spare_flops:
+            faults.append(f"chain {chain} holds {flop}, which is not on the used-spare list")
         seen[flop] = chain
     if end != "ok":
         faults.append(f"chain {chain} is broken: after {len(flops)} flops from scan_out[{chain}] it {end}")
