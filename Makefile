@@ -9,19 +9,23 @@ NUM_THREADS ?= 8
 FLOW_HOME ?= /opt/orfs/flow
 
 # Speed grades and their ECO levels
-# heron_dir is the 1.0 GHz grade and heron_dir_1250 the 1.25 GHz grade of the same block. Each grade has an ECO level,
-# heron_dir_eco1 and heron_dir_1250_eco1, which adds the uncorrectable-error log to that grade's routed database.
-# GRADE picks the level that a target builds; make signoff and make ci take all four unless GRADE is given.
+# heron_dir is the 1.0 GHz grade and heron_dir_1250 the 1.25 GHz grade of the same block. Each grade has two ECO
+# levels: heron_dir_eco1 and heron_dir_1250_eco1 add the uncorrectable-error log to the grade's routed database, and
+# heron_dir_eco2 and heron_dir_1250_eco2 add error injection to the eco1 level's routed database in metal alone.
+# GRADE picks the level that a target builds; make signoff and make ci take all six unless GRADE is given.
 GRADES := heron_dir heron_dir_1250
-ECO_LEVELS := heron_dir_eco1 heron_dir_1250_eco1
+ECO1_LEVELS := heron_dir_eco1 heron_dir_1250_eco1
+ECO2_LEVELS := heron_dir_eco2 heron_dir_1250_eco2
+ECO_LEVELS := $(ECO1_LEVELS) $(ECO2_LEVELS)
 LEVELS := $(GRADES) $(ECO_LEVELS)
 GRADE ?= heron_dir
 ifeq ($(filter $(GRADE),$(LEVELS)),)
 $(error GRADE must be one of $(LEVELS))
 endif
 SIGNOFF_CONFIG := signoff/$(GRADE).toml
-BASE_GRADE := $(patsubst %_eco1,%,$(GRADE))
+BASE_GRADE := $(patsubst %_eco1,%,$(patsubst %_eco2,%,$(GRADE)))
 ECO_LEVEL := $(filter $(GRADE),$(ECO_LEVELS))
+ECO2_LEVEL := $(filter $(GRADE),$(ECO2_LEVELS))
 
 # Build folders
 # Name build/ by its real path, because the equivalence checker refuses a path through a symbolic link.
@@ -42,7 +46,7 @@ include tools/eco1.mk
 RTL := $(sort $(wildcard rtl/*.sv))
 FUNC_SDC := constraints/$(BASE_GRADE).func.sdc
 STAGE_SCRIPTS := flow/floorplan.tcl flow/scan.tcl flow/place.tcl flow/cts.tcl flow/route.tcl flow/eco.tcl flow/eco1.tcl \
-	flow/views.tcl flow/edits.tcl
+	flow/eco2.tcl flow/eco_common.tcl flow/views.tcl flow/edits.tcl
 LAYOUT_COMMON := $(filter-out $(STAGE_SCRIPTS),$(sort $(wildcard flow/*.tcl))) scripts/spares.py $(FUNC_SDC) $(LAYOUT_INPUTS)
 
 # Pins of the 1.25 GHz grade
@@ -65,31 +69,51 @@ unexport PIN_SOURCE
 VIEWS_REFERENCE :=
 endif
 
+# Patched copy that an ECO level reads
+ECO_COPY := $(if $(ECO2_LEVEL),eco2,eco1)
+ECO_SOURCE := $(BUILD)/$(ECO_COPY)/src
+
 # Sources of the four-state reset check
 RESET_RTL := rtl
 RESET_CHECK_ENV :=
 ifneq ($(ECO_LEVEL),)
-RESET_RTL := rtl=$(BUILD)/eco1/src/rtl
-RESET_CHECK_ENV := DESIGN_JSON=designs/$(GRADE).json RESET_BENCH=$(BUILD)/eco1/src/tests/reset/reset_xcheck_tb.sv
+RESET_RTL := rtl=$(ECO_SOURCE)/rtl
+RESET_CHECK_ENV := DESIGN_JSON=designs/$(GRADE).json RESET_BENCH=$(ECO_SOURCE)/tests/reset/reset_xcheck_tb.sv
 endif
 
 # Grade under an ECO level
-# An ECO level starts from its grade's routed database, and its abstract is compared pin by pin with the grade's.
+# An eco1 level starts from its grade's routed database and an eco2 level from the eco1 level's. The abstract of
+# either is compared pin by pin with the grade's.
 CORE_PERIOD_PS := $(if $(filter heron_dir_1250,$(BASE_GRADE)),800,1000)
 ifneq ($(ECO_LEVEL),)
 GRADE_BUILD := $(BUILD)/$(BASE_GRADE)
 VIEWS_REFERENCE := $(GRADE_BUILD)
-FINAL_DONE := $(RESULTS)/eco1.done
 $(GRADE_BUILD)/eco.done: FORCE
 	$(MAKE) GRADE=$(BASE_GRADE) eco
 $(GRADE_BUILD)/views.done: FORCE
 	$(MAKE) GRADE=$(BASE_GRADE) views
+ifneq ($(ECO2_LEVEL),)
+ECO1_BUILD := $(BUILD)/$(BASE_GRADE)_eco1
+FINAL_DONE := $(RESULTS)/eco2.done
+START_CELLS := $(RESULTS)/eco2_start_cells.txt
+USED_SPARES := $(RESULTS)/eco2_used_spares.txt
+$(ECO1_BUILD)/eco1.done: FORCE
+	$(MAKE) GRADE=$(BASE_GRADE)_eco1 eco1
+else
+FINAL_DONE := $(RESULTS)/eco1.done
+START_CELLS := $(RESULTS)/eco1_start_cells.txt
+USED_SPARES :=
+endif
 else
 FINAL_DONE := $(RESULTS)/eco.done
+USED_SPARES :=
 endif
+# Used spares are functional cells, which the checks that pass over spares by name must count.
+export USED_SPARES
 STAMP := scripts/stamp.sh
 
-.PHONY: all kit synth floorplan scan place cts route eco eco1 eco1-source eco1-patch gds views equivalence check-floorplan check-views \
+.PHONY: all kit synth floorplan scan place cts route eco eco1 eco1-source eco1-patch eco2 eco2-source gds views equivalence \
+	check-floorplan final-check check-views \
 	clock-report scan-shift reset-check vt-share spare-check start-check fault-edit path-classes picture spare-map model ci signoff signoff-grade signoff-scripts clean FORCE
 all: gds views
 
@@ -103,23 +127,38 @@ $(KIT_DIR)/.made: $(BUILD)/kit/kit.hash
 	scripts/make_kit.sh $(KIT_DIR)
 	cp $< $@
 
-# Patched copy of the sources for the ECO levels
-# The ECO leaves rtl/, tb/, model/ and tests/ as released. Its changes are patches that are applied to a copy, which
-# the ECO levels' synthesis, bench, mutants and own checks read.
-ECO_SOURCE := $(BUILD)/eco1/src
-ECO_PATCHES := eco/eco1/rtl.patch eco/eco1/bench.patch eco/eco1/reset_bench.patch
+# Patched copies of the sources for the ECO levels
+# The ECOs leave rtl/, tb/, model/ and tests/ as released. Their changes are patches that are applied to a copy, which
+# the ECO levels' synthesis, bench, mutants and own checks read. The eco2 copy takes eco1's patches and then its own,
+# so eco/eco1/ stays as released too.
+ECO1_PATCHES := eco/eco1/rtl.patch eco/eco1/bench.patch eco/eco1/reset_bench.patch
+ECO2_PATCHES := eco/eco2/rtl.patch eco/eco2/bench.patch eco/eco2/reset_bench.patch
 eco1-source: $(BUILD)/eco1/source.done
+eco2-source: $(BUILD)/eco2/source.done
 
 $(BUILD)/eco1/source.hash: FORCE
-	@$(STAMP) $@ $(ECO_PATCHES) rtl tb model tests
+	@$(STAMP) $@ $(ECO1_PATCHES) rtl tb model tests
+
+$(BUILD)/eco2/source.hash: FORCE
+	@$(STAMP) $@ $(ECO1_PATCHES) $(ECO2_PATCHES) rtl tb model tests
 
 $(BUILD)/eco1/source.done: $(BUILD)/eco1/source.hash
 	rm -rf $(BUILD)/eco1/src
 	mkdir -p $(BUILD)/eco1/src
 	cp -R rtl tb model tests $(BUILD)/eco1/src/
-	for patch in $(ECO_PATCHES); do \
+	for patch in $(ECO1_PATCHES); do \
 	    echo "eco1: applying $$patch"; \
 	    patch -d $(BUILD)/eco1/src -p1 --forward --no-backup-if-mismatch < $$patch; \
+	done
+	cp $< $@
+
+$(BUILD)/eco2/source.done: $(BUILD)/eco2/source.hash
+	rm -rf $(BUILD)/eco2/src
+	mkdir -p $(BUILD)/eco2/src
+	cp -R rtl tb model tests $(BUILD)/eco2/src/
+	for patch in $(ECO1_PATCHES) $(ECO2_PATCHES); do \
+	    echo "eco2: applying $$patch"; \
+	    patch -d $(BUILD)/eco2/src -p1 --forward --no-backup-if-mismatch < $$patch; \
 	done
 	cp $< $@
 
@@ -219,7 +258,7 @@ else
 # Synthesis of the patched RTL, which the ECO'd netlist is proved equal to
 synth: $(RESULTS)/synth.done
 
-$(RESULTS)/synth.hash: $(KIT_DIR)/.made $(BUILD)/eco1/source.done FORCE
+$(RESULTS)/synth.hash: $(KIT_DIR)/.made $(BUILD)/$(ECO_COPY)/source.done FORCE
 	@$(STAMP) $@ $(ECO_SOURCE)/rtl $(FUNC_SDC) $(SYNTHESIS_INPUTS) $(KIT_DIR)/.made
 
 $(RESULTS)/synth.done: $(RESULTS)/synth.hash
@@ -249,7 +288,7 @@ $(RESULTS)/eco1_patch.done: $(RESULTS)/eco1_patch.hash
 eco1: $(RESULTS)/eco1.done
 
 $(RESULTS)/eco1.hash: $(GRADE_BUILD)/eco.done $(RESULTS)/eco1_patch.done $(RESULTS)/synth.done FORCE
-	@$(STAMP) $@ flow/eco1.tcl flow/edits.tcl $(LAYOUT_COMMON) $(GRADE_BUILD)/6_final.odb $(RESULTS)/eco1_patch.v $(RESULTS)/1_synth.v
+	@$(STAMP) $@ flow/eco1.tcl flow/eco_common.tcl flow/edits.tcl $(LAYOUT_COMMON) $(GRADE_BUILD)/6_final.odb $(RESULTS)/eco1_patch.v $(RESULTS)/1_synth.v
 
 $(RESULTS)/eco1.done: $(RESULTS)/eco1.hash
 	@mkdir -p $(LOGS)
@@ -259,8 +298,26 @@ $(RESULTS)/eco1.done: $(RESULTS)/eco1.hash
 	scripts/vt_share.sh $(RESULTS)/6_final.v | tee $(RESULTS)/reports/final_vt.txt
 	cp $< $@
 
+# Metal-only ECO on the eco1 level's routed database
+# The patch is a netlist of spare masters, which the stage maps onto the eco1 level's unused spares.
+eco2: $(RESULTS)/eco2.done
+
+$(RESULTS)/eco2.hash: $(ECO1_BUILD)/eco1.done FORCE
+	@$(STAMP) $@ flow/eco2.tcl flow/eco_common.tcl flow/edits.tcl $(LAYOUT_COMMON) eco/eco2/inject_patch.v $(ECO1_BUILD)/6_final.odb \
+	    $(GRADE_BUILD)/4_place.spares.csv
+
+$(RESULTS)/eco2.done: $(RESULTS)/eco2.hash
+	@mkdir -p $(LOGS)
+	$(TOOL_GRADE) STAGE_IN=$(ECO1_BUILD)/6_final.odb STAGE_OUT=$(RESULTS)/6_final.odb ECO_PATCH=eco/eco2/inject_patch.v \
+	    SPARE_REFERENCE=$(GRADE_BUILD)/4_place.spares.csv \
+	    $(LAYOUT) flow/eco2.tcl 2>&1 | tee $(LOGS)/6_eco2.log
+	python3 scripts/route_diff.py $(ECO1_BUILD)/6_final.def $(RESULTS)/6_final.def | tee $(RESULTS)/reports/eco2_routes.txt
+	scripts/check_withdrawn.sh $(RESULTS)/6_final.def $(RESULTS)/6_final.v
+	scripts/vt_share.sh $(RESULTS)/6_final.v | tee $(RESULTS)/reports/final_vt.txt
+	cp $< $@
+
 floorplan scan place cts route eco:
-	@echo "$(GRADE) is made by the functional ECO on $(BASE_GRADE): make eco1 GRADE=$(GRADE)"
+	@echo "$(GRADE) is made by an ECO: make $(if $(ECO2_LEVEL),eco2,eco1) GRADE=$(GRADE)"
 	@exit 1
 
 endif
@@ -311,7 +368,7 @@ PROVED_NETLIST := $(RESULTS)/4_place.v
 PROVED_DONE := $(RESULTS)/place.done
 else
 PROVED_NETLIST := $(RESULTS)/6_final.v
-PROVED_DONE := $(RESULTS)/eco1.done
+PROVED_DONE := $(FINAL_DONE)
 endif
 equivalence: $(RESULTS)/equivalence.done
 
@@ -327,6 +384,12 @@ check-floorplan: $(PROVED_DONE)
 	$(TOOL_GRADE) $(if $(ECO_LEVEL),FLOORPLAN_DEF=$(GRADE_BUILD)/2_floorplan.def CHECK_PLACED=$(RESULTS)/6_final.odb) \
 	    $(LAYOUT) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
 
+# Floorplan and scan targets on the final database
+# The target builds nothing, so that a planted fault can be checked on a copy of the build.
+final-check:
+	$(TOOL_GRADE) FLOORPLAN_DEF=$(BUILD)/$(BASE_GRADE)/2_floorplan.def CHECK_PLACED=$(RESULTS)/6_final.odb \
+	    $(LAYOUT) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_final.log
+
 # Setup paths by class at one stage (CLASS_STAGE = 4_place, 5_cts or 6_final)
 CLASS_STAGE ?= 4_place
 path-classes:
@@ -334,7 +397,7 @@ path-classes:
 
 # Own sign-off scripts on the routed netlist
 scan-shift: $(FINAL_DONE)
-	scripts/scan_shift.sh $(RESULTS)/6_final.v 2>&1 | tee $(LOGS)/scan_shift.log
+	scripts/scan_shift.sh $(RESULTS)/6_final.v build/checks/scan $(USED_SPARES) 2>&1 | tee $(LOGS)/scan_shift.log
 
 reset-check: $(FINAL_DONE)
 	$(RESET_CHECK_ENV) scripts/reset_xcheck.sh $(RESET_RTL) $(RESULTS)/6_final.v 2>&1 | tee $(LOGS)/reset_xcheck.log
@@ -343,7 +406,8 @@ vt-share: $(FINAL_DONE)
 	scripts/vt_share.sh $(RESULTS)/6_final.v
 
 # Spares of the final database against the list that the place stage wrote
-# The target builds nothing, so that a planted fault can be checked on a copy of the build.
+# The target builds nothing, so that a planted fault can be checked on a copy of the build. On an eco2 level the check
+# also reads the ECO stage's list of used spares from USED_SPARES.
 SPARE_REFERENCE := $(if $(ECO_LEVEL),$(GRADE_BUILD),$(RESULTS))/4_place.spares.csv
 spare-check:
 	$(TOOL_GRADE) STAGE_IN=$(RESULTS)/6_final.odb SPARE_REFERENCE=$(SPARE_REFERENCE) $(LAYOUT) scripts/spare_check.tcl \
@@ -352,7 +416,7 @@ spare-check:
 # Start cells of an ECO level against the list that its ECO stage wrote
 start-check:
 	test -n "$(ECO_LEVEL)"
-	$(TOOL_GRADE) STAGE_IN=$(RESULTS)/6_final.odb START_CELLS=$(RESULTS)/eco1_start_cells.txt $(LAYOUT) \
+	$(TOOL_GRADE) STAGE_IN=$(RESULTS)/6_final.odb START_CELLS=$(START_CELLS) $(LAYOUT) \
 	    scripts/start_check.tcl 2>&1 | tee $(LOGS)/start_check.log
 
 # Edit the final database for a planted fault (FAULT_EDIT names a script in tests/faults)
@@ -361,14 +425,12 @@ fault-edit:
 	$(TOOL_GRADE) STAGE_IN=$(RESULTS)/6_final.odb STAGE_OUT=$(RESULTS)/6_final.odb $(LAYOUT) $(FAULT_EDIT)
 
 signoff-scripts: scan-shift reset-check vt-share clock-report $(if $(ECO_LEVEL),equivalence start-check) spare-check
-	$(TOOL_GRADE) FLOORPLAN_DEF=$(BUILD)/$(BASE_GRADE)/2_floorplan.def CHECK_PLACED=$(RESULTS)/6_final.odb \
-	    $(LAYOUT) scripts/check_floorplan.tcl \
-	    2>&1 | tee $(LOGS)/check_final.log
+	$(MAKE) final-check
 	scripts/check_withdrawn.sh $(RESULTS)/1_synth.v $(RESULTS)/6_final.v $(RESULTS)/6_final.def $(RESULTS)/6_final.gds
 
 # Whole sign-off from a clean checkout: every group in both modes, then the own scripts
-# The four levels are signed off in turn: the 1.0 GHz grade first, because the 1.25 GHz grade's pins are compared with
-# its layout, and each ECO level after its grade, whose routed database is its start. A failing level does not stop
+# The six levels are signed off in turn: the 1.0 GHz grade first, because the 1.25 GHz grade's pins are compared with
+# its layout, and each ECO level after the level whose routed database is its start. A failing level does not stop
 # the others, but fails the target. SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
 ifeq ($(origin GRADE),command line)
@@ -404,7 +466,7 @@ model:
 # Continuous integration: lock, design, bench, coverage and mutants, then each grade's flow through placement
 # The 1.25 GHz grade runs the same RTL, so its bench runs at its clocks while coverage and mutants run once. The ECO
 # levels run their lock, design and bench on the patched copy.
-ci: kit eco1-source
+ci: kit eco1-source eco2-source
 	signoff run signoff/heron_dir.toml --only lock,design,bench,coverage,mutants -j $(NUM_THREADS) \
 	    --out $(BUILD)/signoff/ci_function
 	signoff run signoff/heron_dir_1250.toml --only lock,design,bench -j $(NUM_THREADS) \
