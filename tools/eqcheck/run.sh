@@ -74,6 +74,13 @@ cp -R "$stages" "$work/in/stages"
 sed -e "s|@LIBERTY@|$liberty_list|" -e "s|@GOLDEN_X@|$golden_x|" -e "s|@THREADS@|$threads|" \
     -e "s|@BUDGET@|$budget|" "$root/tools/eqcheck/job.yaml.in" > "$work/job.yaml"
 
+# Start both designs from a reset where the caller names one
+# A used spare flop keeps its spare name, and without a common start the checker pairs no register with it.
+if [ -n "${EQCHECK_RESET:-}" ]; then
+    echo "eqcheck: both designs start from the reset {$EQCHECK_RESET}"
+    printf "reset: {%s}\nreset_cycles: 8\n" "$EQCHECK_RESET" >> "$work/job.yaml"
+fi
+
 # Prove, and pass on exit 0 alone
 echo "eqcheck: proving $netlist against the RTL, at most $budget s"
 cd "$work"
