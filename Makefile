@@ -41,6 +41,7 @@ TOOL_GRADE := GRADE=$(BASE_GRADE)
 
 include tools/tools.mk
 include tools/eco1.mk
+include tools/eco2.mk
 
 # Stage inputs
 RTL := $(sort $(wildcard rtl/*.sv))
@@ -373,10 +374,14 @@ endif
 equivalence: $(RESULTS)/equivalence.done
 
 $(RESULTS)/equivalence.hash: $(PROVED_DONE) FORCE
-	@$(STAMP) $@ $(PROVED_NETLIST) $(RESULTS)/synth_rtl $(EQUIVALENCE_INPUTS) $(RESULTS)/synth.done
+	@$(STAMP) $@ $(PROVED_NETLIST) $(RESULTS)/synth_rtl $(EQUIVALENCE_INPUTS) $(if $(ECO2_LEVEL),$(EQUIVALENCE_FROM_RESET_INPUTS)) \
+	    $(RESULTS)/synth.done
 
+# An eco2 level's armed flop is a spare under its spare name, which the proof pairs with the RTL's register only
+# when both designs start from a reset.
 $(RESULTS)/equivalence.done: $(RESULTS)/equivalence.hash
-	$(TOOL_GRADE) $(EQUIVALENCE) $(PROVED_NETLIST) $(RESULTS)/equivalence 2>&1 | tee $(LOGS)/equivalence.log
+	$(TOOL_GRADE) $(if $(ECO2_LEVEL),$(EQUIVALENCE_FROM_RESET),$(EQUIVALENCE)) $(PROVED_NETLIST) $(RESULTS)/equivalence \
+	    2>&1 | tee $(LOGS)/equivalence.log
 	cp $< $@
 
 # Floorplan and scan targets on the placed design

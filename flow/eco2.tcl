@@ -425,6 +425,13 @@ foreach inst $patch_flops {
   report_checks -path_delay min -scenes fast -to [get_pins [$inst getName]/D] -digits 1
   report_checks -path_delay min -scenes fast -to [get_pins [$inst getName]/SI] -digits 1
 }
+foreach cell $patch_cells {
+  lassign $cell master name pins
+  if {[string match BUFx4* $master]} {
+    report_checks -path_delay max -scenes slow -through [get_pins [[dict get $mapping $name] getName]/Y] -digits 1 \
+      -fields {slew cap}
+  }
+}
 foreach output [dict keys $moved_pins] {
   set pin [dict get $moved_pins $output]
   set pin_name [[$pin getInst] getName]/D
