@@ -68,8 +68,7 @@
       "+test=ahb +fab_period_ns=2.003",
       "+test=resets +fab_period_ns=2.003",
       "+test=same_line +fab_period_ns=2.003",
-      "+test=waiting_lines +fab_period_ns=2.003",
-      "+test=model_cases +fab_period_ns=2.003",
+      "+test=waiting_lines_and_model_cases +fab_period_ns=2.003",
       "+test=inject +fab_period_ns=2.003"
     ]
   },

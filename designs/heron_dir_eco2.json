@@ -68,8 +68,7 @@
       "+test=ahb",
       "+test=resets",
       "+test=same_line",
-      "+test=waiting_lines",
-      "+test=model_cases",
+      "+test=waiting_lines_and_model_cases",
       "+test=inject"
     ]
   },
