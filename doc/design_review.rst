@@ -459,3 +459,81 @@ spread out on the floorplan's bands and channels.
      - The threshold voltage report gives the share with and without the spares.
    * - The eco1 change needed 135 buffers for 88 flops, more than the spares near the log could give.
      - No change. A metal-only fix is a small one, and eco1 was an all-layer change.
+
+
+Metal-only ECO eco2
+===================
+
+The plan of the error injection was reviewed in the same way by two reviewers side by side, one hunting faults at
+limits, on errors and at mode changes, one hunting faults against the budgets. They worked the injected return cycle
+by cycle, the chain balance on the eco1 levels' chains, and the ECO stage against the released scripts and the spare
+cells' protection. A fault found by both is listed once. The injection tests are all in ``+test=inject`` of each eco2
+level, and that run must fail on each planted fault in ``tests/faults/``, which sign-off's faults check plants. The
+results of the runs in the last column are in ``runs/2026-12-24-eco2.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - M1
+     - Return A is presented in cycle 0 and B in cycle 1. Armed stayed 1 until the cycle after A's event, so B sampled
+       it too, and one arming counted two with ``more`` set. The plan's OR, where the counter and the log take the
+       event, had no register holding the return in cycle 3 and fed two different nets.
+     - serious
+     - Armed is sampled in the return's cycle 2 and is 0 from cycle 3. Armed and the return-stage valid are ORed
+       into the D input of the intake's event register only, so ``rsp_dir_error`` and the rewrite are unchanged. A
+       write applied at the edge that ends cycle 2 wins.
+     - ``+test=inject``, with returns in consecutive cycles after an arming and writes at the sample edge. Planted
+       faults ``eco2_armed_clears_late.patch``, ``eco2_inject_reaches_response.patch`` and
+       ``eco2_write_loses_at_sample.patch``.
+   * - M2
+     - In both eco1 levels 15 core chains hold 788 flops and chain 0 holds 789, and chains 0 to 3 pass the south-east
+       corner. The nearest chain can be chain 0, which then holds 790 and fails the floorplan and scan check. At a
+       chain's last link the armed flop would end a chain on D from the fabric clock.
+     - serious
+     - The armed flop joins the nearest of the chains that hold 788 flops, never after a chain's last flop.
+     - ``make final-check`` and the scan shift simulation on both eco2 levels
+   * - M3
+     - A used spare flop kept as ``spare_gN_flop_K`` is left out of the floorplan and scan check's flops and then met
+       on a chain (a Tcl error), the scan shift simulation counts it among the spare flops passed over, and the clock
+       report leaves out the sink. Renamed, it counts in the frozen check as one cell removed and one added, and the spare
+       check reports a spare missing.
+     - serious
+     - Every used spare keeps its name. The stage writes its list of used spares, and the floorplan and scan check,
+       the scan shift simulation, the clock report and the spare check pass over unused spares only.
+     - ``make final-check``, the scan shift simulation, the clock report and the spare check on both eco2 levels, and
+       the frozen check's cells added and removed at 0
+   * - M4
+     - "One event for each arming" failed for a second write of 1 before any return, and for a core reset between
+       the arming and the return.
+     - lesser
+     - An arming is a write of 1 while armed is 0, a second write of 1 changes nothing, and a core reset cancels it.
+     - ``+test=inject``, and the planted fault ``eco2_armed_kept_by_core_reset.patch``
+   * - M5
+     - The spare tie nets are do-not-touch too, and the database refuses to take an input off them, so the stage
+       would stop at its first reconnection.
+     - lesser
+     - The stage clears the mark on the used spares and their tie nets first and marks the tie nets again afterwards.
+     - The ECO stage on both eco2 levels, and the spare check, which fails on an unused spare without its tie or
+       protection
+   * - M6
+     - The eco2 levels' spare list would offer the used spares and the broken groups to the next fix.
+     - lesser
+     - The list marks the used spares and the groups that are no longer complete.
+     - The spare check on both eco2 levels, which reports the groups left complete
+   * - M7
+     - The armed flop's leaf could be one that took eco1 flops, where the eco1 levels' worst clock slew is.
+     - lesser
+     - The stage passes over every leaf that took an eco1 flop, so the armed flop's leaf takes one new sink, and it
+       reports the leaf's slew.
+     - The clock report on both eco2 levels
+   * - M8
+     - Two more bench runs bring CI from 17.6 minutes to about 19.
+     - lesser
+     - No change. CI stays near 20 minutes, and the README gives its time.
+     - The CI run's time

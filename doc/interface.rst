@@ -858,7 +858,7 @@ reset leaves them as they are.
 Registers of the ECO levels
 ---------------------------
 
-The ECO levels ``heron_dir_eco1`` and ``heron_dir_1250_eco1`` are the two grades with an uncorrectable-error log added.
+The eco1 levels ``heron_dir_eco1`` and ``heron_dir_1250_eco1`` are the two grades with an uncorrectable-error log added.
 Every port and every other register behaves as described above. Their register map differs in three words.
 
 .. list-table::
@@ -900,3 +900,74 @@ core domain: a core reset clears it, and a fabric reset alone leaves it as it is
 Read ERROR_INFO first, and ERROR_ADDRESS only when valid is set, since the fields are stable only while valid is set.
 A clear also drops a more that was set between your read and the clear, while UNCORRECTABLE still shows how many
 errors there were.
+
+Error injection in the eco2 levels
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The levels ``heron_dir_eco2`` and ``heron_dir_1250_eco2`` are the eco1 levels with an error-injection register added,
+so that you can test the software that handles UNCORRECTABLE and the log. You arm the register, and the next read
+return is counted and logged as a double error. The injection is report-only. The response, ``rsp_dir_error``, the
+directory update, ``tg_done_changed`` and the rewrite of the injected return are exactly as without it. Every port and
+every other register behaves as in the eco1 levels, and the register map differs from theirs in two words.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 20 14 38
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ID
+     - read only
+     - 0x48445233
+     - [31:0] block ID, "HDR3" in ASCII. Software tells from it that injection is present.
+   * - 0x024
+     - ERROR_INJECT
+     - read and write
+     - 0x00000000
+     - [0] armed. A write loads it with ``ahb_hwdata`` bit 0. Bits 31 to 1 are ignored on a write and read 0.
+
+Cycles are counted from the return, which is presented on ``rr_`` in cycle 0. Armed is sampled in the return's cycle
+2, while the intake's return stage holds the return. If armed is 1 in that cycle, the return is injected, and armed is
+0 from cycle 3. The injected event counts one in UNCORRECTABLE and loads the log in cycle 3, the cycle in which a real
+double error of that return would, with that return's address, tag and requester. A return presented in cycle 1
+samples armed in cycle 3, so it is not injected unless a write arms the register again at the edge that ends cycle 2.
+
+An arming is a write of 1 while armed is 0, and each arming injects at most one return. A write of 1 while armed is 1
+changes nothing, and a write of 0 disarms the register. The edge that ends a return's cycle 2 is the one exception,
+given in the table below. Armed is in the core domain, so a core reset clears it and cancels an arming, while a fabric
+reset alone leaves it as it is. A write answered with ERROR has no effect on it.
+
+To test a handler, write 1 to ERROR_INJECT and wait for a read return. ERROR_INJECT reads 0 once a return has been
+injected, and UNCORRECTABLE and the log then show the event.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Case
+     - Outcome
+   * - A write to ERROR_INJECT is applied at the edge that ends a return's cycle 2
+     - The write wins, for either value. The return is injected if armed was 1 in its cycle 2. A write of 1 then
+       leaves armed at 1 for the next return, and a write of 0 leaves it at 0.
+   * - Returns in consecutive cycles after an arming
+     - Only the first is injected. UNCORRECTABLE counts one, and only the first return's event reaches the log.
+   * - The injected return has a real double error in its field
+     - UNCORRECTABLE counts one, not two, and the log is loaded once. ``rsp_dir_error`` is 1, as for any double error.
+   * - The injected return has a corrected single error in its field
+     - CORRECTED counts one and UNCORRECTABLE counts one. The scrub rewrite follows CONTROL.scrub as without
+       injection.
+   * - The injected event arrives while the log's valid is set
+     - more is set, as by a real double error, and the logged fields do not change.
+   * - The injected event falls in the clearing cycle of the log or of UNCORRECTABLE
+     - As for a real double error, the log holds the injected return as the first, with more at 0, and the counter
+       reads 1.
+   * - A core reset between the arming and the return
+     - The arming is cancelled, and the first return after the reset is not injected.
+   * - A fabric reset between the arming and the return
+     - Armed stays 1, and the next return is injected.
+   * - A read of ERROR_INJECT
+     - Gives armed in the cycle in which the core end captures the read data, and does not change it.

@@ -1408,6 +1408,301 @@ Equivalence, structure and the other sign-off checks were run with the spares in
 dangling gates or the unclocked flops, so the configurations carry no entry for them.
 
 
+Metal-only ECO eco2
+===================
+
+Software that handles UNCORRECTABLE and the eco1 log cannot test its handler, because no double error can be made on
+demand. The eco1 levels therefore gain an injection register. Software arms it, the next read return is counted and
+logged as a double error, and the register disarms itself. The new levels are ``heron_dir_eco2``, made on
+``heron_dir_eco1``, and ``heron_dir_1250_eco2``, made on ``heron_dir_1250_eco1``. *Heron-DIR interface*, section
+Registers of the ECO levels, gives ERROR_INJECT at 0x024, the new ID 0x48445233 ("HDR3") and every rule in cycles.
+
+The injection is report-only. The injected return's data, response, ``rsp_dir_error``, directory update and rewrite
+are as without it, so you can run the test on a live system without losing any line's directory state. Corrupting the
+field of a rewrite instead was rejected. The block never rewrites a line whose field has a double error, so the
+corrupted line would keep its error on the DIMM, and the home agent would lose the directory state of whichever line
+happened to change next.
+
+The change is made in the metal and via layers alone, with the spare cells of release 1.3. The eco1 levels' base
+layers are taken as made.
+
+Logic
+-----
+
+The patch adds one flop, 30 gates and three repeaters to the eco1 logic, 34 spare cells in all (``eco/eco2/inject_patch.v``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 30
+
+   * - Part
+     - Logic
+     - Place
+   * - Decode
+     - Word offsets 9 (ERROR_INJECT) and 0 (ID) from the crossed offset ``request_offset``
+     - Beside the control registers in the south-east corner
+   * - Write strobe
+     - ``access``, ``request_write`` and offset 9
+     - South-east corner
+   * - Armed flop ``u_ahb_regs.u_control.inject_armed``
+     - In order of priority: cleared by the synchronous core reset, loaded with ``request_wdata`` by the strobe,
+       cleared by the intake's ``return2_valid``
+     - South-east corner
+   * - Inject term
+     - Armed and ``return2_valid``, ORed into the D input of ``u_intake.uncorrectable_event``
+     - At the event register, which is placed in the south-east corner beside the event counters
+   * - Return-stage valid
+     - ``return2_valid`` carried from the intake's return stage through three spare BUFx4 repeaters
+     - About 240 um, from the west band to the south-east corner
+   * - Read data bit 0
+     - Armed at offset 9, and 1 at offset 0, ORed into the D input of ``read_data[0]``
+     - South-east corner
+
+The OR sits at the event register's D input and not where the counter and the log take the event. The counter and the
+log take it on two nets (the released net and eco1's tap), no register by the south-east corner holds the return in
+cycle 3, and the counter paths were a tight class at 1.25 GHz. The OR follows the synchronous reset that the event
+register's D cone already holds, so the inject term is gated by the core reset too, and so is the term into
+``read_data[0]``.
+
+eco1 inverts ID bits 1 and 0 when ID is read, which turns "HDR1" into "HDR2". For "HDR3" bit 1 keeps that inversion and
+bit 0 returns to its released value, so the offset 0 term sets bit 0 of the read data again.
+
+How the ECO is made
+-------------------
+
+The released RTL, testbench, reference model and scripts stay as they are, and so does ``eco/eco1/``, so that make
+still rebuilds all four released levels exactly. ``eco/eco2/`` holds the change:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Contents
+   * - ``rtl.patch``
+     - The RTL change of the eco1-patched sources: the armed register, decode and read term in ``control_regs.sv``,
+       the inject term in ``intake.sv``, and the wiring in ``ahb_regs.sv`` and ``heron_dir.sv``
+   * - ``bench.patch``
+     - The matching change of the testbench and the reference model
+   * - ``reset_bench.patch``
+     - The new ID in the four-state reset bench
+   * - ``inject_patch.v``
+     - The patch logic as a gate-level netlist of the spare masters alone (SDFHx1, NAND2x1, NOR2x1, AOI22x1, OAI22x1,
+       XOR2x1, INVx2, BUFx4, TIELOx1, TIEHIx1)
+
+``make eco2-source`` applies eco1's three patches and then eco2's three to a copy under ``build/eco2/src``. The design
+descriptions ``designs/heron_dir_eco2.json`` and ``designs/heron_dir_1250_eco2.json`` name that copy, and the copy is
+synthesized for each level into ``build/LEVEL/1_synth.v``, which the final netlist must equal.
+
+The ECO stage, ``flow/eco2.tcl``, runs on the eco1 level's ``6_final.odb`` as make rebuilds it:
+
+#. Every cell, the fill included, is a start cell, and its master, place, orientation and status are written to
+   ``build/LEVEL/eco2_start_cells.txt``.
+#. Each patch cell is mapped onto the unused spare of its master that is nearest to the pins that the cell connects.
+   The used spare keeps its name (``spare_gN_KIND``), because sign-off's frozen check counts a renamed cell as one
+   removed and one added. The stage writes the used spares to ``build/LEVEL/eco2_used_spares.txt``.
+#. Do-not-touch is cleared on the used spares and on their tie nets, because the database refuses to reconnect either
+   while it is marked. The used spares' inputs are taken off their tie nets and connected, the D pins of
+   ``u_intake.uncorrectable_event`` and ``read_data[0]`` move to the patch's outputs, and the tie nets are marked
+   again. Every other spare stays tied, FIRM and protected.
+#. The armed flop gets its clock and its place on a chain, as the next section gives.
+#. The changed nets lose their wires and are routed incrementally, globally and in detail, with the fill in place.
+#. The edit is extracted and timed. A hold or slew problem is fixed with a spare buffer or a pair of spare inverters,
+   or by the route, never with a new cell.
+
+No tap buffer can be added, so the patch reads the resets, ``scan_mode`` and the held request from the outputs of
+eco1's tap buffers in the south-east corner, and no released register or reset synchronizer gains a load from them.
+Only ``request_wdata`` and ``return2_valid`` are read at their registers' outputs.
+
+The floorplan and scan check, the scan shift simulation, the clock report and the spare check pass over the spares by
+name. On an eco2 level they read the stage's list through ``USED_SPARES`` and pass over unused spares only, so that
+the used flop counts as a functional scan flop and clock sink. The spare list in each eco2 level's views marks the
+used spares and the groups that are no longer complete, so that the next fix maps onto neither.
+
+Clock and scan of the armed flop
+--------------------------------
+
+The armed flop is clocked from a free leaf of the ``clk_core`` tree. The leaf must not be behind a clock gate, and it
+must not clock a port register, because a new sink delays the leaf's edge and would move that port's timing. The
+stage also passes over every leaf that took an eco1 flop, because the eco1 levels' worst clock slew is at a staging
+flop of the log, so the leaf takes one new sink in all. The stage reports the leaf and its slew at SS, and the clock
+report counts the armed flop among the sinks.
+
+In both eco1 levels 15 core chains hold 788 flops and chain 0 holds 789, and chains 0 to 3 pass the south-east
+corner. The armed flop joins the nearest of the chains that hold 788 flops, so that the core chains stay within one
+flop of each other. Joining chain 0 would make it 790 long, which the floorplan and scan check fails. The armed flop
+never follows a chain's last flop, because its D input comes from the fabric clock's held write data and no chain may
+end on a flop fed from the other clock. The leaf and the link are chosen together: the two flops of the link must sit
+on one free leaf, and the armed flop takes that leaf and the first flop's scan enable, so neither scan hop crosses a
+skew. On a first run the armed flop joined the link nearest to it, across two leaves, and its scan input missed hold
+at FF by 2.0 ps (``runs/2026-12-24-eco2.rst``).
+
+What may change
+---------------
+
+The eco1 level's base layers are kept as made. Every cell and every fill cell keeps its master, place, orientation
+and status, and no cell is added, removed, moved or resized. M8 and M9, with the vias between them, stay as they are.
+Only the wires and vias on M1 to M7 of the nets that the stage changes, and of the neighbours that the router moves
+around them, may differ from the eco1 level.
+
+Timing
+------
+
+The logic has two register-to-register hops, and each must fit one core cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 30 26
+
+   * - Hop
+     - From
+     - To
+     - Path
+   * - Long
+     - ``u_intake.return2_valid`` in the west band
+     - D of ``u_intake.uncorrectable_event`` and of the armed flop, in the south-east corner
+     - About 240 um through three spare BUFx4, then the inject term and the OR, or the clear term of the armed flop
+   * - Local
+     - The armed flop, and the handshake registers that give ``access``
+     - D of the armed flop, the event register and ``read_data[0]``
+     - A few gates within the corner
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Budget
+     - 1.0 GHz
+     - 1.25 GHz
+   * - ``clk_core`` period
+     - 1,000 ps
+     - 800 ps
+   * - Setup uncertainty
+     - 30 ps
+     - 30 ps
+   * - Left for clock to output, repeaters, wire, gates and setup, all derated by 5%
+     - 970 ps
+     - 770 ps
+
+eco1's staging hop covers the same distance, from the intake's return registers to the staging flops beside the
+control registers, and met in one cycle at both grades with repair buffers placed where the tool chose
+(``runs/2026-12-24-eco1.rst``). Here the repeaters can only be spares. Every row site lies within 20 um of a complete
+group, so each of the three repeaters can sit within about 20 um of its point on an even split of the route, and no
+segment is much longer than 100 um. The inject term and the OR add a few gate levels in front of the event register.
+
+The paths from the held fabric data (``request_offset``, ``request_write``, ``request_wdata``) into the armed flop
+and ``read_data[0]`` cross from ``clk_fab``. They are bounded by the 1.0 ns maximum delay from ``clk_fab`` to
+``clk_core``, as for the other control registers, at both grades. The armed flop becomes one more endpoint of that
+exception, and no exception is added.
+
+Levels and targets
+------------------
+
+Each eco2 level is configured in its own ``signoff/LEVEL.toml``, which includes the locked
+``signoff/heron_dir_eco2.limits.toml`` or ``signoff/heron_dir_1250_eco2.limits.toml``. These hold the grade's limits
+unchanged, so every target of the grade stands. The level's ``[frozen]`` table starts from the eco1 level's routed DEF
+and keeps the base layers, pins, pin order and outline, and the layers M8, V8 and M9. Equivalence is proved between
+the final netlist and the synthesized eco2-patched RTL. ``make signoff`` builds and signs off all six levels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Target of an eco2 level
+     - Bound
+   * - Cells added, removed, moved and resized
+     - 0 each
+   * - M8, V8 and M9
+     - Unchanged
+   * - Nets rerouted
+     - 2 E, as derived below
+
+The nets that the stage edits are counted as E = P + T + D + C + S + G:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 70 20
+
+   * - Term
+     - Nets
+     - Count
+   * - P
+     - Nets driven by the used spares, the repeaters included, which had no net before
+     - one per used spare
+   * - T
+     - Existing nets that the patch reads and that gain a load (the eco1 tap buffers' outputs, and the outputs of
+       ``request_wdata`` and ``return2_valid``)
+     - from the patch
+   * - D
+     - Old D nets of ``u_intake.uncorrectable_event`` and ``read_data[0]``, which lose their D pin and feed the OR
+     - 2
+   * - C
+     - The clock leaf that gains the armed flop
+     - 1
+   * - S
+     - The chain link that now enters the armed flop, and the scan-enable net that it joins
+     - 2
+   * - G
+     - Tie nets of the groups that gave a spare, which lose the used spares' inputs
+     - one per group used
+
+A repair that uses a spare buffer or inverter adds its nets to the count. The margin lets the router move one neighbour
+for every net that the stage edits, so the bound is twice the count. The stage reports E as the nets that it routes
+(68 at both levels), so the bound in each level's configuration is 136. Sign-off counts every net whose wiring
+differs from the start, the new nets included.
+
+The spare check on an eco2 level knows the used spares from the stage's list. It fails on any other spare that moved
+or lost its tie or protection, and on a used spare that moved. It reports the groups left complete and the largest
+distance from a row site to a complete group, which the ECO may raise above 20 um.
+
+Results
+-------
+
+The figures come from the eco2 stage's reports, ``scripts/route_diff.py`` and the whole sign-off of each eco2 level
+in ``runs/2026-12-24-eco2.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - ``heron_dir_eco2``
+     - ``heron_dir_1250_eco2``
+   * - Spares used, by master
+     - NAND2x1 10, NOR2x1 9, AOI22x1 4, XOR2x1 3, INVx2 3, BUFx4 3, OAI22x1 1, SDFHx1 1, from 9 groups
+     - the same, from 9 groups
+   * - Nets edited by the stage (E)
+     - 68
+     - 68
+   * - Bound on nets rerouted (2 E)
+     - 136
+     - 136
+   * - Nets rerouted (sign-off frozen check)
+     - 89 (34 new, 55 existing)
+     - 100 (34 new, 66 existing)
+   * - Cells added, removed, moved and resized
+     - 0, 0, 0, 0
+     - 0, 0, 0, 0
+   * - Long hop, setup slack at SS
+     - +594.2 ps
+     - +424.7 ps
+   * - Level, worst setup at SS and hold at FF and SS
+     - +39.7, +3.2 and +16.5 ps
+     - +45.7, +3.4 and +14.4 ps
+   * - Armed flop's clock leaf, and its worst clock slew at SS
+     - ``clknet_leaf_170_clk_core``, 44.2 ps
+     - ``clknet_leaf_365_clk_core``, 40.9 ps
+   * - Core chain lengths
+     - 789 on chains 0 and 3, 788 on the rest
+     - the same
+   * - Spare groups left complete
+     - 102 of 111
+     - 102 of 111
+   * - Largest distance from a row site to a complete group
+     - 63.9 um
+     - 57.8 um
+
+
 Floorplan
 =========
 

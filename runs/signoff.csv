@@ -55,6 +55,25 @@ heron_dir_1250_eco1,setup_slack_ns,0.049253
 heron_dir_1250_eco1,synth_cells,46005
 heron_dir_1250_eco1,timed_endpoints,56751
 heron_dir_1250_eco1,wire_length_um,698670
+heron_dir_1250_eco2,bench_credit_to_write_cycles,4
+heron_dir_1250_eco2,bench_lines_per_kcycle,1000
+heron_dir_1250_eco2,bench_return_to_response_cycles,4
+heron_dir_1250_eco2,bench_waiting_line_wait_full_rate_cycles,636
+heron_dir_1250_eco2,bench_waiting_line_wait_peak_rate_cycles,291
+heron_dir_1250_eco2,cell_area_um2,9657.84
+heron_dir_1250_eco2,core_area_um2,38430.1
+heron_dir_1250_eco2,die_area_um2,39508.8
+heron_dir_1250_eco2,excepted_endpoints,998
+heron_dir_1250_eco2,exceptions,15
+heron_dir_1250_eco2,hold_slack_ns,0.003376
+heron_dir_1250_eco2,line_rate_gb_per_s,80
+heron_dir_1250_eco2,max_delays_ns,1
+heron_dir_1250_eco2,period_ns,0.8
+heron_dir_1250_eco2,power_mw,143.789
+heron_dir_1250_eco2,setup_slack_ns,0.045711
+heron_dir_1250_eco2,synth_cells,45593
+heron_dir_1250_eco2,timed_endpoints,56757
+heron_dir_1250_eco2,wire_length_um,699858
 heron_dir_eco1,bench_credit_to_write_cycles,4
 heron_dir_eco1,bench_lines_per_kcycle,1000
 heron_dir_eco1,bench_return_to_response_cycles,4
@@ -73,3 +92,21 @@ heron_dir_eco1,setup_slack_ns,0.057982
 heron_dir_eco1,synth_cells,45824
 heron_dir_eco1,timed_endpoints,56752
 heron_dir_eco1,wire_length_um,670844
+heron_dir_eco2,bench_credit_to_write_cycles,4
+heron_dir_eco2,bench_lines_per_kcycle,1000
+heron_dir_eco2,bench_return_to_response_cycles,4
+heron_dir_eco2,bench_waiting_line_wait_full_rate_cycles,548
+heron_dir_eco2,bench_waiting_line_wait_peak_rate_cycles,286
+heron_dir_eco2,cell_area_um2,9587.46
+heron_dir_eco2,core_area_um2,38430.1
+heron_dir_eco2,die_area_um2,39508.8
+heron_dir_eco2,excepted_endpoints,1000
+heron_dir_eco2,exceptions,15
+heron_dir_eco2,hold_slack_ns,0.003173
+heron_dir_eco2,max_delays_ns,1
+heron_dir_eco2,period_ns,1
+heron_dir_eco2,power_mw,115.436
+heron_dir_eco2,setup_slack_ns,0.039712
+heron_dir_eco2,synth_cells,45571
+heron_dir_eco2,timed_endpoints,56758
+heron_dir_eco2,wire_length_um,672094
