@@ -866,6 +866,32 @@ level's own model when you place the ECO'd views. The figures come from the ECO 
 ``runs/2026-12-24-spares.rst`` and the view checks of that build.
 
 
+ECO levels heron_dir_eco2 and heron_dir_1250_eco2
+==================================================
+
+Each eco1 level has a metal-only ECO level that adds a report-only error-injection register: ``heron_dir_eco2`` on
+``heron_dir_eco1`` and ``heron_dir_1250_eco2`` on ``heron_dir_1250_eco1``. It was made with 34 of the spare cells in
+the base, so no cell moved, changed, went or was added, the fill included, and M8 and M9 are as in the eco1 level.
+Only wires and vias on M1 to M7 differ. ``make views GRADE=heron_dir_eco2`` (or ``GRADE=heron_dir_1250_eco2``) writes
+the level's views under the same file names as the grade's.
+
+What software sees
+------------------
+
+ID reads 0x48445233 ("HDR3"), so that software can tell that injection is present. A write of 1 to ERROR_INJECT
+(0x024) arms it, and the next read return is then counted in UNCORRECTABLE and logged as a double error, with its data,
+response, directory update and rewrite unchanged. *Heron-DIR interface*, section Registers of the ECO levels, gives the
+rules in cycles. Every other register and every port behaves as in the eco1 level.
+
+What you see
+------------
+
+The abstract of each eco2 level equals its grade's pin by pin. ``heron_dir.spares.csv`` has two more columns, ``used``
+and ``group_complete``, so that a later fix maps onto neither a used spare nor a broken group. The armed flop is a used
+spare (``spare_g38_flop_0``) on a free ``clk_core`` leaf that clocks no port register, so no port register's clock
+moved. ``runs/2026-12-24-eco2.rst`` gives the spares used, the nets rerouted and the timing against the eco1 level.
+
+
 Open items and estimates
 ========================
 
