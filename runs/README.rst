@@ -208,3 +208,12 @@ the cell area after layout in parentheses. The record of each run is in the file
      - 0
      - 39,509 (9,528, 9,599, 9,587 and 9,658)
      - ``2026-12-24-release-1.3.rst``
+   * - Metal-only ECO eco2 on both eco1 levels, commit 14bae6f
+     - whole sign-off of both eco2 levels, PASS, recorded
+     - +39.7 and +45.7
+     - 0
+     - +3.2 and +3.4
+     - 1 and 108 gcell edges one track over the adjusted capacity, the same as the eco1 levels' own
+     - 0
+     - 39,509 (9,587 and 9,658, no cell added)
+     - ``2026-12-24-eco2.rst``
