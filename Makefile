@@ -303,7 +303,9 @@ $(RESULTS)/eco1.done: $(RESULTS)/eco1.hash
 # The patch is a netlist of spare masters, which the stage maps onto the eco1 level's unused spares.
 eco2: $(RESULTS)/eco2.done
 
-$(RESULTS)/eco2.hash: $(ECO1_BUILD)/eco1.done FORCE
+# The stage reads no synthesized netlist, but sign-off and the checks read the level's synthesis and the eco2 copy,
+# so both are made before the stage.
+$(RESULTS)/eco2.hash: $(ECO1_BUILD)/eco1.done $(RESULTS)/synth.done FORCE
 	@$(STAMP) $@ flow/eco2.tcl flow/eco_common.tcl flow/edits.tcl $(LAYOUT_COMMON) eco/eco2/inject_patch.v $(ECO1_BUILD)/6_final.odb \
 	    $(GRADE_BUILD)/4_place.spares.csv
 
