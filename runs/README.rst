@@ -217,3 +217,12 @@ the cell area after layout in parentheses. The record of each run is in the file
      - 0
      - 39,509 (9,587 and 9,658, no cell added)
      - ``2026-12-24-eco2.rst``
+   * - Release 1.4, commits 7496ec6 and bbc96d8 in one clone, all six levels with the release bars
+     - sign-off, PASS for all six levels, every own script and the view check; not one clean run
+     - +57.9, +49.3, +58.0, +49.3, +39.7 and +45.7
+     - 0
+     - +3.6, +4.6, +3.2, +3.4, +3.2 and +3.4
+     - as in the runs before it
+     - 0
+     - 39,509 (no cell added by eco2)
+     - ``2026-12-24-release-1.4.rst``

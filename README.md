@@ -7,9 +7,10 @@ line to the mesh and, if the field changed, holds the line until the channel sch
 Home-agent snoops to a line whose rewrite is pending wait in linked lists until that write is granted. The block
 takes one line per cycle on ASAP7, flat, with 20 SRAM macros and about 46,000 synthesized cells. It comes in two speed
 grades of the same RTL, outline and pins: `heron_dir` at 1.0 GHz (64 GB/s) and `heron_dir_1250` at 1.25 GHz (80
-GB/s, for DDR5-8800 channels). Each grade has an ECO level, `heron_dir_eco1` and `heron_dir_1250_eco1`, which adds a
-log of the first uncorrectable directory error as a functional ECO on the grade's routed database. The base of every
-level holds 111 groups of spare cells, so that a later fix can be made in the metal layers alone.
+GB/s, for DDR5-8800 channels). Each grade has two ECO levels. `heron_dir_eco1` and `heron_dir_1250_eco1` add a log
+of the first uncorrectable directory error as a functional ECO on the grade's routed database. `heron_dir_eco2` and
+`heron_dir_1250_eco2` add a report-only error-injection register to the eco1 level as a metal-only ECO, made with the
+spare cells alone. The base of every level holds 111 groups of spare cells.
 
 ![Routed layout](doc/images/layout.png)
 
@@ -20,12 +21,13 @@ the macros and pins the same way.
 
 ## Targets and results
 
-All figures come from the release 1.3 run (`runs/2026-12-24-release-1.3.rst`): one `make signoff
-SIGNOFF_ARGS=--release` from a clean checkout of commit ab3ad37, which built all four levels and gave **SIGNOFF PASS**
-for each with the release bars, then passed every project script and the view check on each build with no step by
-hand. Its figures equal those of the spare-cell runs (`runs/2026-12-24-spares.rst`), which the record check held
-them to. Releases 1.0 to 1.2 are rebuilt from their own commits (8f89fa2, 85476ab and 5f55e26), whose records give
-their figures. Paths through the SRAM macros, power and IR drop rest on the macros' typical-only timing and power
+All figures come from the release 1.4 run (`runs/2026-12-24-release-1.4.rst`): `make signoff SIGNOFF_ARGS=--release`
+from a clean checkout of commit 7496ec6 built the four levels of release 1.3 and gave **SIGNOFF PASS** for each with
+the release bars, and in the same clone at commit bbc96d8, which only restores a make dependency of the eco2 stage,
+both eco2 levels gave **SIGNOFF PASS** with the release bars; every project script and the view check passed on all
+six builds. The grades' and eco1 levels' figures equal those of release 1.3 and of the spare-cell runs
+(`runs/2026-12-24-spares.rst`), which the record check held them to. Releases 1.0 to 1.3 are rebuilt from their own
+commits (8f89fa2, 85476ab, 5f55e26 and ab3ad37), whose records give their figures. Paths through the SRAM macros, power and IR drop rest on the macros' typical-only timing and power
 views and are estimates.
 
 | Target (specification) | `heron_dir` bound | `heron_dir` result | `heron_dir_1250` bound | `heron_dir_1250` result |
@@ -53,10 +55,11 @@ views and are estimates.
 | Testbench | bench, coverage, mutants, gate-level runs | pass, 12 runs | the same bench at 0.8 ns and a 2.003 ns fabric clock | pass, 12 runs |
 | Spare cells | every row site within 20 um of a complete group, every spare tied, fixed and protected | 111 groups of 15, largest distance 18.28 um, spare check passes after every stage | the same | 111 groups, 18.17 um, passes |
 
-## ECO levels
+## Functional ECO levels
 
-The figures come from the release 1.3 run, which made both ECO levels again on the grades' bases with spare cells and
-gave **SIGNOFF PASS** for each with the release bars. They equal the ECO levels' spare-cell runs
+The figures come from the release 1.4 run, which made both eco1 levels again on the grades' bases with spare cells and
+gave **SIGNOFF PASS** for each with the release bars, with every hand-off file equal to release 1.3's. They equal the
+eco1 levels' spare-cell runs
 (`runs/2026-12-24-spares.rst`). The first ECO run, on the bases without spares, is `runs/2026-12-24-eco1.rst`. Every
 target of the grade stands for its ECO level, and the ECO adds its own. Paths through the SRAM macros, power and IR
 drop are estimates, as for the grades.
@@ -80,6 +83,36 @@ The change lives in `eco/eco1/` as patches of the RTL, the testbench with its re
 which make applies to a copy under `build/eco1/src`, and as the patch logic `eco/eco1/log_patch.sv`. The ECO stage is
 `flow/eco1.tcl`. `rtl/`, `tb/`, `model/` and `tests/` stay as released, so make still rebuilds both grades exactly.
 
+## Metal-only ECO levels
+
+The figures come from the release 1.4 run (`runs/2026-12-24-release-1.4.rst`), which made both eco2 levels on the
+eco1 levels' routed databases and gave **SIGNOFF PASS** for each with the release bars. They equal the eco2 runs'
+(`runs/2026-12-24-eco2.rst`). Every target of the grade stands for its eco2 level. Paths through the SRAM macros,
+power and IR drop are estimates, as for the grades.
+
+| Target | `heron_dir_eco2` | `heron_dir_1250_eco2` |
+|---|---|---|
+| Cells added, removed, moved or resized (ECO targets: none) | none of each, the fill included | the same |
+| Base layers, pins, pin order, outline, M8, V8 and M9 (sign-off `frozen`) | kept | kept |
+| Nets rerouted (bound 136, twice the 68 nets that the stage edits) | 89, 34 of them new | 100, 34 of them new |
+| Spares used | 34 in 9 groups: NAND2 10, NOR2 9, AOI22 4, XOR2 3, INV 3, BUF 3, OAI22 1, scan flop 1 | the same, in 9 groups |
+| Core clock setup at SS, 5% OCV | +39.7 ps at 1.0 GHz | +45.7 ps at 1.25 GHz |
+| Hold at FF and SS | +3.2 ps and +16.5 ps | +3.4 ps and +14.4 ps |
+| Long hop from the return stage through three spare repeaters, setup at SS | +594.2 ps | +424.7 ps |
+| Armed flop's clock leaf, worst clock slew at SS (limit 60 ps) | `clknet_leaf_170_clk_core`, 44.2 ps | `clknet_leaf_365_clk_core`, 40.9 ps |
+| Throughput, return to response, credit to write | 1000 lines per 1000 cycles, 4, 4 | 1000 (80 GB/s), 4, 4 |
+| Scan | core chains 0 and 3 of 789 flops, the rest 788, fabric chain 51, every chain shifts | the same |
+| Static IR drop, at most 3% per rail | 1.04% at 115.4 mW | 1.27% at 143.8 mW |
+| Spare groups left complete, largest distance from a row site to one | 102, 63.9 um | 102, 57.8 um |
+| Equivalence with the synthesized patched RTL | sign-off `equiv` from any state, the project's own proof from a reset of both domains | the same |
+| Register map | ID 0x48445233, ERROR_INJECT at 0x024 | the same |
+
+The change lives in `eco/eco2/` as patches of the eco1-patched RTL, testbench, reference model and reset bench, which
+make applies after eco1's to a copy under `build/eco2/src`, and as the gate-level patch `eco/eco2/inject_patch.v`,
+written in spare masters alone. The stage `flow/eco2.tcl` maps it onto the nearest unused spares, keeps their names,
+and routes the changed nets with the fill in place. `scripts/route_diff.py` checks that no cell and no M8 or M9 strap
+changed. `rtl/`, `tb/`, `model/`, `tests/` and `eco/eco1/` stay as released.
+
 ## Status
 
 RTL freeze is declared, and the 1.25 GHz grade closed with the RTL unchanged. After freeze an RTL change needs a reason
@@ -88,6 +121,17 @@ by 154.980 um and a die of 251.424 by 157.140 um, and both grades' limits hold t
 
 Closed:
 
+- The metal-only ECO eco2 on both eco1 levels: the injection's RTL, bench and reference-model change and the reset
+  bench's new ID as patches, the gate-level patch of spare masters, the stage that maps it onto unused spares with
+  their names kept, the used-spare list, and each eco2 level's sign-off with no cell added, removed, moved or resized,
+  M8, V8 and M9 unchanged and 89 and 100 nets rerouted against a bound of 136. Sign-off plants four injection faults
+  (armed cleared a cycle late, the injection reaching the response, armed kept through a core reset, the write losing
+  at the sampling edge), which the bench catches, and the eco2 start-cell, spare and chain faults.
+- The checks that pass over spares by name pass over unused spares only: the floorplan and scan check, the scan shift
+  simulation, the clock report and the spare check count a used spare flop as a functional scan flop and clock sink,
+  and each still fails on a functional flop off its chain. The floorplan and scan check has a target on the final
+  database alone (`make final-check`), so sign-off plants its fault too. The spare check on an eco2 level fails on an
+  unused spare moved, connected or unprotected and on a used spare moved, and reports the groups left complete.
 - Spare cells in the base of both grades: 111 groups of 15 LVT cells placed by a cover of the rows, every row site
   within 18.3 um of a complete group, tied, FIRM and protected, checked at the end of every stage and on every level's
   final database by the spare check, which sign-off's faults check sees failing on a moved spare and on a spare input
@@ -125,6 +169,24 @@ Closed:
 
 Open, and weaknesses found:
 
+- The eco2 levels' own equivalence proof starts both designs from a reset of both domains, because from any state the
+  checker found no partner for the armed flop under its spare name. Sign-off's equivalence check pairs it from any
+  matching state.
+- The eco2 patch used 9 spare groups in the south-east corner and on the return-stage valid's run, which raised the
+  largest distance from a row site to a complete group to 63.9 and 57.8 um. A next metal-only fix in that corner has
+  to reach further or use the broken groups' remaining cells.
+- The 1.0 GHz eco2 level's setup fell from +58.0 to +39.7 ps, on the return-stage valid's paths to the tag table's
+  clock gates, because that net gained the first repeater's input and was routed again.
+- The armed flop's scan input comes from a chain link 48 um away, the nearest one whose two flops share a free leaf
+  with it; the first mapping, at the nearest link across two leaves, missed scan hold by 2.0 ps at FF.
+- The patch netlist was proved equal to its three next-state functions by an open solver outside the project, and
+  that proof is not part of the build; the level's equivalence checks cover the netlist as placed.
+- The injected event at UNCORRECTABLE's saturation is not tested, because reaching 0xFFFFFFFF through the ports takes
+  2^32 events; the reference model saturates.
+- The eco2 bench takes 849 and 986 s in sign-off's bench check, against about 170 s for the other levels, because the
+  simulator copies each task body into every call of the injection run. A leaner version of the run passed the bench
+  and caught the four faults, but had no coverage, mutant or gate-level run, so it is not in this release.
+- CI took 25 minutes 4 seconds beside the release run, above the aim of 20, with the eco2 levels' two bench runs added.
 - The ECO levels' timing models differ from the grades' by up to 12.0 ps at the sample ports (setup of
   `rr_data[386]` at SS in the 1.0 GHz level), which was not traced to its wire. The worst clock slew of each ECO level
   is at a staging flop of the log, 43 and 36 ps against 60 ps.
@@ -141,6 +203,16 @@ Open, and weaknesses found:
 - The SRAM macros have typical-only timing and power views, so every figure on a macro path, the power and the IR drop
   are estimates.
 - The reset pins are timed by a 1.0 ns maximum delay alone, with no port budget, which sign-off accepts.
+
+## Release 1.4
+
+Release 1.4 is commit bbc96d8, which adds the two eco2 levels. All six levels pass sign-off with the release bars, the
+project's scripts and `make check-views`, but not from one run: the run from a clean checkout of 7496ec6 signed off
+the four levels of release 1.3 and stopped at the eco2 levels, whose sources had not been copied because the eco2
+stage had lost its dependency on the level's synthesis. bbc96d8 restores it, and the eco2 levels were built and signed
+off in the same clone (`runs/2026-12-24-release-1.4.rst`, with the SHA-256 of the eco2 levels' hand-off files). Every
+hand-off file of the four levels of release 1.3 has the SHA-256 that its record gives. One six-level run from a clean
+checkout of bbc96d8 is still to be made.
 
 ## Release 1.3
 
@@ -193,23 +265,26 @@ the testbench, coverage and mutants, for the 1.25 GHz grade on the lock, its des
 clocks, and for each ECO level on the lock, its design description and the patched testbench on the patched copy.
 Coverage and mutants run once, since both grades share the RTL and the bench. Then, for each grade, it runs synthesis,
 floorplan, scan swap and placement, the floorplan and scan check, equivalence of the placed netlist with the RTL, and
-the early sign-off of the placed design in both modes. It took 17 minutes 37 seconds on 8 threads in the last trial from
-a clean clone, with `.ci/run` and an empty `HOME` at commit ab3ad37, while the release run shared the machine. CI leaves out, for both grades, the clock tree,
-routing and the whole sign-off, and for the ECO levels their coverage, mutants, ECO stage and whole sign-off.
+the early sign-off of the placed design in both modes. It took 25 minutes 4 seconds on 8 threads in the last trial from a
+clean clone, with `.ci/run` and an empty `HOME` at commit 7496ec6, while the release run shared the machine. CI leaves
+out, for both grades, the clock tree, routing and the whole sign-off, and for the four ECO levels their coverage,
+mutants, ECO stage and whole sign-off.
 
-`GRADE=heron_dir` (the default), `GRADE=heron_dir_1250`, `GRADE=heron_dir_eco1` or `GRADE=heron_dir_1250_eco1` picks the
-level that a target builds, in `build/GRADE/`. An ECO level builds its grade first. The 1.25 GHz grade's floorplan takes
+`GRADE=heron_dir` (the default), `heron_dir_1250`, `heron_dir_eco1`, `heron_dir_1250_eco1`, `heron_dir_eco2` or
+`heron_dir_1250_eco2` picks the level that a target builds, in `build/GRADE/`. An eco1 level builds its grade first,
+and an eco2 level its eco1 level. The 1.25 GHz grade's floorplan takes
 its pins from the 1.0 GHz grade's floorplan, which it builds first if needed.
 
 | Target | What it does |
 |---|---|
 | `make ci` | The checks above |
-| `make signoff` | Rebuilds the four levels to GDS and hand-off views, runs each level's whole sign-off, then the project's own scripts; `GRADE=` limits it to one level |
+| `make signoff` | Rebuilds the six levels to GDS and hand-off views, runs each level's whole sign-off, then the project's own scripts; `GRADE=` limits it to one level |
 | `make synth`, `floorplan`, `scan`, `place`, `cts`, `route`, `eco`, `gds`, `views` | One stage each, redone when the content of its inputs changes; `eco` repairs timing on the extracted detailed routes |
-| `make eco1-source`, `eco1-patch`, `eco1` | The patched copy, the patch logic's synthesis and the ECO stage of an ECO level |
+| `make eco1-source`, `eco1-patch`, `eco1` | The patched copy, the patch logic's synthesis and the ECO stage of an eco1 level |
+| `make eco2-source`, `eco2` | The eco2 copy (eco1's patches, then eco2's) and the metal-only ECO stage of an eco2 level |
 | `make check-views` | Reads the hand-off views back and compares the timing models with the block, and the 1.25 GHz grade's abstract pin by pin with the 1.0 GHz grade's, and an ECO level's with its grade's |
 | `make signoff-scripts` | Scan shift through every chain, four-state reset check, SLVT share, clock report, floorplan check, spare check and the withdrawn-macro check on the routed design, and for an ECO level the equivalence of its netlist with the patched RTL and the start-cell check |
-| `make spare-check`, `make start-check` | The spare check, and an ECO level's start-cell check, on the final database alone, building nothing |
+| `make spare-check`, `make start-check`, `make final-check` | The spare check, an ECO level's start-cell check, and the floorplan and scan check, on the final database alone, building nothing |
 | `make fault-edit FAULT_EDIT=tests/faults/X.tcl` | Edits the final database for a planted fault |
 | `make path-classes` | Setup paths of a stage by class (`CLASS_STAGE`, `SLACK_MAX`) |
 | `make model` | The two protocol models, outside CI |
@@ -225,7 +300,8 @@ from which `scripts/make_kit.sh` removes the withdrawn `fakeram_256x128`.
 ## Hand-off
 
 `make views` writes to `build/LEVEL/views/`: the GDS, an abstract LEF, Liberty timing models at the slow and fast
-corners (one corner a session), the netlist, SPEF, SDC and the list of spare cells. The views of all four levels describe the cell `heron_dir`
+corners (one corner a session), the netlist, SPEF, SDC and the list of spare cells, which on an eco2 level marks the
+used spares and the groups no longer complete. The views of all six levels describe the cell `heron_dir`
 with the same outline and pins, so any of the abstracts can stand in the chip. The script that trims the kit is
 `scripts/make_kit.sh`. The SRAM timing views are typical only, so every figure on a path through a macro is an
 estimate. `doc/integration.rst` is the integrator's guide to both grades and their ECO levels.
@@ -238,8 +314,8 @@ estimate. `doc/integration.rst` is the integrator's guide to both grades and the
 | `tb/` | Testbench, port checks, SRAM and clock-gate simulation models, pending items |
 | `model/` | Reference model and the protocol models (`model/murphi/`) |
 | `constraints/` | SDC of the functional mode of each grade and of the shift mode |
-| `designs/` | Design descriptions of the 1.25 GHz grade and the ECO levels (the 1.0 GHz grade's is `design.json`) |
-| `eco/eco1/` | The ECO's patches and its patch logic |
+| `designs/` | Design descriptions of the 1.25 GHz grade and the four ECO levels (the 1.0 GHz grade's is `design.json`) |
+| `eco/eco1/`, `eco/eco2/` | Each ECO's patches and its patch logic |
 | `flow/` | Layout stages, one script each |
 | `tools/` | Everything that names a tool: make include, synthesis script, hooks |
 | `scripts/` | Kit copy, checks, GDS merge, picture |
