@@ -190,7 +190,7 @@ Open, and weaknesses found:
 - The ECO levels' timing models differ from the grades' by up to 12.0 ps at the sample ports (setup of
   `rr_data[386]` at SS in the 1.0 GHz level), which was not traced to its wire. The worst clock slew of each ECO level
   is at a staging flop of the log, 43 and 36 ps against 60 ps.
-- Hold at FF is the thinnest margin: +3.6, +4.6, +3.2 and +3.4 ps in the four levels, set by the repair's 3 ps.
+- Hold at FF is the thinnest margin: +3.6, +4.6, +3.2, +3.4, +3.2 and +3.4 ps in the six levels, set by the repair's 3 ps.
 - The floorplan and scan check was seen failing on a functional flop off its chain by hand only; it is not planted,
   because its make target rebuilds the placed design first.
 - The log's bench derives the absolute cycle from the documented handshake latency, since no port shows the load
