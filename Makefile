@@ -115,7 +115,7 @@ STAMP := scripts/stamp.sh
 
 .PHONY: all kit synth floorplan scan place cts route eco eco1 eco1-source eco1-patch eco2 eco2-source gds views equivalence \
 	check-floorplan final-check check-views \
-	clock-report scan-shift reset-check vt-share spare-check start-check fault-edit path-classes picture spare-map model ci signoff signoff-grade signoff-scripts clean FORCE
+	clock-report scan-shift reset-check vt-share spare-check start-check fault-edit path-classes picture spare-map model ci ci-layout $(CI_FUNCTION) signoff signoff-grade signoff-scripts clean FORCE
 all: gds views
 
 # Run-time copy of the kit without the withdrawn macro
@@ -472,15 +472,25 @@ model:
 
 # Continuous integration: lock, design, bench, coverage and mutants, then each grade's flow through placement
 # The 1.25 GHz grade runs the same RTL, so its bench runs at its clocks while coverage and mutants run once. The ECO
-# levels run their lock, design and bench on the patched copy.
+# levels run their lock, design and bench on the patched copy. Three lanes run side by side, each on CI_THREADS
+# cores: the 1.0 GHz grade's checks with its ECO levels', the 1.25 GHz grade's with its ECO levels', and both
+# grades' flows in turn, since the 1.25 GHz grade takes its pins from the 1.0 GHz grade's floorplan. Each lane's
+# output is printed whole when it ends.
+CI_THREADS ?= 5
+COMMA := ,
+CI_FUNCTION := $(addprefix ci-function-,$(GRADES))
+
 ci: kit eco1-source eco2-source
-	signoff run signoff/heron_dir.toml --only lock,design,bench,coverage,mutants -j $(NUM_THREADS) \
-	    --out $(BUILD)/signoff/ci_function
-	signoff run signoff/heron_dir_1250.toml --only lock,design,bench -j $(NUM_THREADS) \
-	    --out $(BUILD)/signoff/ci_function_1250
-	for level in $(ECO_LEVELS); do \
+	$(MAKE) -j 3 --output-sync=target NUM_THREADS=$(CI_THREADS) $(CI_FUNCTION) ci-layout
+
+$(CI_FUNCTION): ci-function-%:
+	signoff run signoff/$*.toml --only lock,design,bench$(if $(filter heron_dir,$*),$(COMMA)coverage$(COMMA)mutants) \
+	    -j $(NUM_THREADS) --out $(BUILD)/signoff/ci_function_$*
+	for level in $(filter $*_eco%,$(ECO_LEVELS)); do \
 	    signoff run signoff/$$level.toml --only lock,design,bench -j $(NUM_THREADS) --out $(BUILD)/signoff/ci_function_$$level; \
 	done
+
+ci-layout:
 	for grade in $(filter $(GRADES),$(RUN_GRADES)); do \
 	    $(MAKE) GRADE=$$grade synth place check-floorplan equivalence; \
 	    signoff run signoff/$$grade.toml --early $(BUILD)/$$grade/4_place.def -j $(NUM_THREADS); \
