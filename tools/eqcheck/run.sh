@@ -51,9 +51,12 @@ if grep -qwE '^(x|undriven|full_case|parallel_case)' "$work/in/ref.findings"; th
 fi
 
 # Copy the netlist with scan_out turned into a plain wire
+# EQCHECK_RENAME, pairs of instance names 'OLD NEW' split by ';', renames instances in the copy alone: a used spare flop
+# keeps its spare name in the layout, and under the synthesized name of the register that it holds the synthesis
+# hints pair the two. The logic is not changed. Each OLD has to be found once and each NEW not at all.
 echo "eqcheck: copying $netlist without scan_out"
-python3 - "$netlist" "$work/in/netlist.v" <<'PYTHON'
-import re, sys
+EQCHECK_RENAME=${EQCHECK_RENAME:-} python3 - "$netlist" "$work/in/netlist.v" <<'PYTHON'
+import os, re, sys
 text = open(sys.argv[1]).read()
 start = text.index("module heron_dir")
 header_end = text.index(";", start)
@@ -64,6 +67,19 @@ body = text[header_end:]
 body, count = re.subn(r"\boutput(\s+\[16:0\]\s+)scan_out\s*;", r"wire\1scan_out;", body, count=1)
 if count != 1 or "scan_out" in header:
     sys.exit("eqcheck: scan_out was not found as a port of heron_dir")
+for pair in filter(None, (item.strip() for item in os.environ["EQCHECK_RENAME"].split(";"))):
+    words = pair.split()
+    if len(words) != 2:
+        sys.exit(f"eqcheck: the rename '{pair}' is not two names")
+    old, new = words
+    escaped = "\\" + new + " " if not re.fullmatch(r"[A-Za-z_][A-Za-z0-9_]*", new) else new
+    if re.search(r"(?<![\w$\\])" + re.escape(escaped.strip()) + r"(?![\w$])", body):
+        sys.exit(f"eqcheck: {new} already names something in the netlist")
+    body, count = re.subn(r"^(\s*\w+\s+)" + re.escape(old) + r"(\s*\()", lambda m: m.group(1) + escaped + m.group(2),
+                          body, flags=re.M)
+    if count != 1:
+        sys.exit(f"eqcheck: instance {old} was found {count} times, not once")
+    print(f"eqcheck: instance {old} is read as {new}")
 open(sys.argv[2], "w").write(text[:start] + header + body)
 PYTHON
 
@@ -73,13 +89,6 @@ cp -R "$stages" "$work/in/stages"
 # Fill in the job
 sed -e "s|@LIBERTY@|$liberty_list|" -e "s|@GOLDEN_X@|$golden_x|" -e "s|@THREADS@|$threads|" \
     -e "s|@BUDGET@|$budget|" "$root/tools/eqcheck/job.yaml.in" > "$work/job.yaml"
-
-# Start both designs from a reset where the caller names one
-# A used spare flop keeps its spare name, and without a common start the checker pairs no register with it.
-if [ -n "${EQCHECK_RESET:-}" ]; then
-    echo "eqcheck: both designs start from the reset {$EQCHECK_RESET}"
-    printf "reset: {%s}\nreset_cycles: 8\n" "$EQCHECK_RESET" >> "$work/job.yaml"
-fi
 
 # Prove, and pass on exit 0 alone
 echo "eqcheck: proving $netlist against the RTL, at most $budget s"
