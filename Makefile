@@ -376,13 +376,13 @@ endif
 equivalence: $(RESULTS)/equivalence.done
 
 $(RESULTS)/equivalence.hash: $(PROVED_DONE) FORCE
-	@$(STAMP) $@ $(PROVED_NETLIST) $(RESULTS)/synth_rtl $(EQUIVALENCE_INPUTS) $(if $(ECO2_LEVEL),$(EQUIVALENCE_FROM_RESET_INPUTS)) \
+	@$(STAMP) $@ $(PROVED_NETLIST) $(RESULTS)/synth_rtl $(EQUIVALENCE_INPUTS) $(if $(ECO2_LEVEL),$(EQUIVALENCE_ECO2_INPUTS) $(RESULTS)/eco2_used_spares.txt) \
 	    $(RESULTS)/synth.done
 
-# An eco2 level's armed flop is a spare under its spare name, which the proof pairs with the RTL's register only
-# when both designs start from a reset.
+# An eco2 level's armed flop is a spare under its spare name, which the proof reads under the armed register's
+# synthesized name.
 $(RESULTS)/equivalence.done: $(RESULTS)/equivalence.hash
-	$(TOOL_GRADE) $(if $(ECO2_LEVEL),$(EQUIVALENCE_FROM_RESET),$(EQUIVALENCE)) $(PROVED_NETLIST) $(RESULTS)/equivalence \
+	$(TOOL_GRADE) $(if $(ECO2_LEVEL),$(EQUIVALENCE_ECO2),$(EQUIVALENCE)) $(PROVED_NETLIST) $(RESULTS)/equivalence \
 	    2>&1 | tee $(LOGS)/equivalence.log
 	cp $< $@
 
