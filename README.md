@@ -104,7 +104,7 @@ power and IR drop are estimates, as for the grades.
 | Scan | core chains 0 and 3 of 789 flops, the rest 788, fabric chain 51, every chain shifts | the same |
 | Static IR drop, at most 3% per rail | 1.04% at 115.4 mW | 1.27% at 143.8 mW |
 | Spare groups left complete, largest distance from a row site to one | 102, 63.9 um | 102, 57.8 um |
-| Equivalence with the synthesized patched RTL | sign-off `equiv` from any state, the project's own proof from a reset of both domains | the same |
+| Equivalence with the synthesized patched RTL | sign-off `equiv` from any state; the project's own proof from a reset of both domains in the release run, and from any state since commit 4f0f6de | the same |
 | Register map | ID 0x48445233, ERROR_INJECT at 0x024 | the same |
 
 The change lives in `eco/eco2/` as patches of the eco1-patched RTL, testbench, reference model and reset bench, which
@@ -167,11 +167,17 @@ Closed:
   fault, which sign-off's faults check plants (`runs/2026-12-23-model-case-faults.rst`). Three of them print only after
   another check of the same case has failed, so they catch nothing that the bench would miss without them.
 
+- The eco2 levels' own equivalence proof holds from any state, as the other levels' does: the copy that the checker
+  reads gives the used spare flop the armed register's synthesized name, with the logic unchanged
+  (`tools/README.rst`, `runs/2026-12-25-eco2-proof.rst`). It was seen failing on a netlist whose armed flop takes the
+  write data and the kept value swapped.
+
 Open, and weaknesses found:
 
-- The eco2 levels' own equivalence proof starts both designs from a reset of both domains, because from any state the
-  checker found no partner for the armed flop under its spare name. Sign-off's equivalence check pairs it from any
-  matching state.
+- Release 1.4's own equivalence proof of the eco2 levels started both designs from a reset of both domains, because
+  from any state the checker found no partner for the armed flop under its spare name. Since commit 4f0f6de the proof
+  reads that flop under the armed register's synthesized name and holds from any state (closed above); the release
+  run did not run that version.
 - The eco2 patch used 9 spare groups in the south-east corner and on the return-stage valid's run, which raised the
   largest distance from a row site to a complete group to 63.9 and 57.8 um. A next metal-only fix in that corner has
   to reach further or use the broken groups' remaining cells.
@@ -182,7 +188,8 @@ Open, and weaknesses found:
 - The patch netlist was proved equal to its three next-state functions by an open solver outside the project, and
   that proof is not part of the build; the level's equivalence checks cover the netlist as placed.
 - The injected event at UNCORRECTABLE's saturation is not tested, because reaching 0xFFFFFFFF through the ports takes
-  2^32 events; the reference model saturates.
+  2^32 events and the bench may not reach inside the block to preset the counter (`signoff help function`, bench
+  rules); the reference model saturates.
 - The eco2 bench takes 849 and 986 s in sign-off's bench check, against about 170 s for the other levels, because the
   simulator copies each task body into every call of the injection run. A leaner version of the run passed the bench
   and caught the four faults, but had no coverage, mutant or gate-level run, so it is not in this release.
@@ -191,8 +198,8 @@ Open, and weaknesses found:
   `rr_data[386]` at SS in the 1.0 GHz level), which was not traced to its wire. The worst clock slew of each ECO level
   is at a staging flop of the log, 43 and 36 ps against 60 ps.
 - Hold at FF is the thinnest margin: +3.6, +4.6, +3.2, +3.4, +3.2 and +3.4 ps in the six levels, set by the repair's 3 ps.
-- The floorplan and scan check was seen failing on a functional flop off its chain by hand only; it is not planted,
-  because its make target rebuilds the placed design first.
+- The floorplan and scan check's fault (a functional flop off its chain) is planted by sign-off on the eco2 levels
+  alone, through `make final-check`; on the grades and eco1 levels it was seen failing by hand only.
 - The log's bench derives the absolute cycle from the documented handshake latency, since no port shows the load
   directly, and its mutant draw with another seed left a survivor on the ECO's path (`uncorrectable_event` losing its
   reset), which no bench can see while every consumer is held in reset for 16 cycles.
