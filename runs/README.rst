@@ -226,3 +226,12 @@ the cell area after layout in parentheses. The record of each run is in the file
      - 0
      - 39,509 (no cell added by eco2)
      - ``2026-12-24-release-1.4.rst``
+   * - eco2 levels' own equivalence proof from any state, commit 4f0f6de
+     - equivalence of both eco2 final netlists, PASS; seen failing on a swapped armed-flop input
+     - not timed (layout unchanged)
+     - not timed
+     - not timed
+     - layout unchanged
+     - layout unchanged
+     - layout unchanged
+     - ``2026-12-25-eco2-proof.rst``
