@@ -195,8 +195,10 @@ Open, and weaknesses found:
   and caught the four faults, but had no coverage, mutant or gate-level run, so it is not in this release.
 - CI took 25 minutes 4 seconds beside the release run, above the aim of 20, with the eco2 levels' two bench runs added.
 - The ECO levels' timing models differ from the grades' by up to 12.0 ps at the sample ports (setup of
-  `rr_data[386]` at SS in the 1.0 GHz level), which was not traced to its wire. The worst clock slew of each ECO level
-  is at a staging flop of the log, 43 and 36 ps against 60 ps.
+  `rr_data[386]` at SS in the 1.0 GHz level). Traced in `runs/2026-12-25-model-difference.rst`: the eco1 stage hung
+  four of the log's staging flops on the leaf that clocks the port's sample register, whose clock then comes 8.2 ps
+  later with a 4.7 ps shorter setup time, a looser arc. The worst clock slew of each ECO level is at a staging flop of
+  the log, 43 and 36 ps against 60 ps.
 - Hold at FF is the thinnest margin: +3.6, +4.6, +3.2, +3.4, +3.2 and +3.4 ps in the six levels, set by the repair's 3 ps.
 - The floorplan and scan check's fault (a functional flop off its chain) is planted by sign-off on the eco2 levels
   alone, through `make final-check`; on the grades and eco1 levels it was seen failing by hand only.
