@@ -113,3 +113,11 @@ build = "make fault-edit GRADE=heron_dir FAULT_EDIT=tests/faults/flop_off_chain.
 command = "scripts/scan_shift.sh build/heron_dir/6_final.v build/checks/heron_dir/fault_scan"
 says = "scan flops are on no chain"
 needs = ["build/heron_dir/6_final.odb", "build/heron_dir/6_final.v"]
+
+# Functional flop off its chain, seen by the floorplan and scan check on the final database
+[[fault]]
+name = "flop_off_chain_final_check"
+build = "make fault-edit GRADE=heron_dir FAULT_EDIT=tests/faults/flop_off_chain.tcl"
+command = "make final-check GRADE=heron_dir"
+says = "scan flops on no chain"
+needs = ["build/heron_dir/6_final.odb", "build/heron_dir/2_floorplan.def"]

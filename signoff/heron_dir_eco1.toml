@@ -115,6 +115,14 @@ command = "make spare-check GRADE=heron_dir_eco1"
 says = "spare_g20_nand_0/A is on rst_core_n"
 needs = ["build/heron_dir_eco1/6_final.odb"]
 
+# Functional flop off its chain, seen by the floorplan and scan check on the final database
+[[fault]]
+name = "flop_off_chain_final_check"
+build = "make fault-edit GRADE=heron_dir_eco1 FAULT_EDIT=tests/faults/flop_off_chain.tcl"
+command = "make final-check GRADE=heron_dir_eco1"
+says = "scan flops on no chain"
+needs = ["build/heron_dir_eco1/6_final.odb", "build/heron_dir/2_floorplan.def"]
+
 # Faults of the error log, planted in eco/eco1/rtl.patch since rtl/ is locked
 # Log loaded from the return stage without the one-cycle staging (finding E1)
 [[fault]]
