@@ -171,6 +171,9 @@ Closed:
   reads gives the used spare flop the armed register's synthesized name, with the logic unchanged
   (`tools/README.rst`, `runs/2026-12-25-eco2-proof.rst`). It was seen failing on a netlist whose armed flop takes the
   write data and the kept value swapped.
+- The floorplan and scan check's fault, a functional flop off its chain, is planted by sign-off on all six levels
+  through `make final-check`, and was caught on each (`runs/2026-12-25-final-check-faults.rst` for the grades and
+  eco1 levels, `--only faults`).
 
 Open, and weaknesses found:
 
@@ -200,8 +203,6 @@ Open, and weaknesses found:
   later with a 4.7 ps shorter setup time, a looser arc. The worst clock slew of each ECO level is at a staging flop of
   the log, 43 and 36 ps against 60 ps.
 - Hold at FF is the thinnest margin: +3.6, +4.6, +3.2, +3.4, +3.2 and +3.4 ps in the six levels, set by the repair's 3 ps.
-- The floorplan and scan check's fault (a functional flop off its chain) is planted by sign-off on the eco2 levels
-  alone, through `make final-check`; on the grades and eco1 levels it was seen failing by hand only.
 - The log's bench derives the absolute cycle from the documented handshake latency, since no port shows the load
   directly, and its mutant draw with another seed left a survivor on the ECO's path (`uncorrectable_event` losing its
   reset), which no bench can see while every consumer is held in reset for 16 cycles.
