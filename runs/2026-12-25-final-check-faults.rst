@@ -1,7 +1,7 @@
 Floorplan and scan check faults on the grades and eco1 levels
 =============================================================
 
-Development build, commit of this record's change (``signoff/heron_dir.toml``, ``heron_dir_1250.toml``,
+Development build, commit 294f407 (``signoff/heron_dir.toml``, ``heron_dir_1250.toml``,
 ``heron_dir_eco1.toml`` and ``heron_dir_1250_eco1.toml`` gain ``flop_off_chain_final_check``), whose layout inputs
 equal release 1.4's. Until then the floorplan and scan check's fault, a functional flop taken off its chain, was
 planted by sign-off on the eco2 levels alone, through ``make final-check``; on the other four levels it had been seen
