@@ -235,3 +235,12 @@ the cell area after layout in parentheses. The record of each run is in the file
      - layout unchanged
      - layout unchanged
      - ``2026-12-25-eco2-proof.rst``
+   * - Release 1.4, commit 4be8716, one run of all six levels from a clean checkout with the release bars
+     - sign-off, PASS for all six levels, every own script and the view check; all 48 hand-off files equal earlier records
+     - +57.9, +49.3, +58.0, +49.3, +39.7 and +45.7
+     - 0
+     - +3.6, +4.6, +3.2, +3.4, +3.2 and +3.4
+     - as in the runs before it
+     - 0
+     - 39,509 (no cell added by eco2)
+     - ``2026-12-25-release-1.4.rst``

@@ -21,12 +21,13 @@ the macros and pins the same way.
 
 ## Targets and results
 
-All figures come from the release 1.4 run (`runs/2026-12-24-release-1.4.rst`): `make signoff SIGNOFF_ARGS=--release`
-from a clean checkout of commit 7496ec6 built the four levels of release 1.3 and gave **SIGNOFF PASS** for each with
-the release bars, and in the same clone at commit bbc96d8, which only restores a make dependency of the eco2 stage,
-both eco2 levels gave **SIGNOFF PASS** with the release bars; every project script and the view check passed on all
-six builds. The grades' and eco1 levels' figures equal those of release 1.3 and of the spare-cell runs
-(`runs/2026-12-24-spares.rst`), which the record check held them to. Releases 1.0 to 1.3 are rebuilt from their own
+All figures come from the release 1.4 run (`runs/2026-12-25-release-1.4.rst`): one `make signoff
+SIGNOFF_ARGS=--release` from a clean checkout of commit 4be8716 built all six levels and gave **SIGNOFF PASS** for
+each with the release bars, and every project script and `make check-views` passed on all six builds. Every hand-off
+file of the four levels of release 1.3 has the SHA-256 that release 1.3's record gives, and the eco2 levels' files
+those of the first release 1.4 run (`runs/2026-12-24-release-1.4.rst`). The grades' and eco1 levels' figures equal
+those of release 1.3 and of the spare-cell runs (`runs/2026-12-24-spares.rst`), which the record check held them to.
+Releases 1.0 to 1.3 are rebuilt from their own
 commits (8f89fa2, 85476ab, 5f55e26 and ab3ad37), whose records give their figures. Paths through the SRAM macros, power and IR drop rest on the macros' typical-only timing and power
 views and are estimates.
 
@@ -57,8 +58,9 @@ views and are estimates.
 
 ## Functional ECO levels
 
-The figures come from the release 1.4 run, which made both eco1 levels again on the grades' bases with spare cells and
-gave **SIGNOFF PASS** for each with the release bars, with every hand-off file equal to release 1.3's. They equal the
+The figures come from the release 1.4 run (`runs/2026-12-25-release-1.4.rst`), which made both eco1 levels again on
+the grades' bases with spare cells and gave **SIGNOFF PASS** for each with the release bars, with every hand-off file
+equal to release 1.3's. They equal the
 eco1 levels' spare-cell runs
 (`runs/2026-12-24-spares.rst`). The first ECO run, on the bases without spares, is `runs/2026-12-24-eco1.rst`. Every
 target of the grade stands for its ECO level, and the ECO adds its own. Paths through the SRAM macros, power and IR
@@ -85,7 +87,7 @@ which make applies to a copy under `build/eco1/src`, and as the patch logic `eco
 
 ## Metal-only ECO levels
 
-The figures come from the release 1.4 run (`runs/2026-12-24-release-1.4.rst`), which made both eco2 levels on the
+The figures come from the release 1.4 run (`runs/2026-12-25-release-1.4.rst`), which made both eco2 levels on the
 eco1 levels' routed databases and gave **SIGNOFF PASS** for each with the release bars. They equal the eco2 runs'
 (`runs/2026-12-24-eco2.rst`). Every target of the grade stands for its eco2 level. Paths through the SRAM macros,
 power and IR drop are estimates, as for the grades.
@@ -121,6 +123,8 @@ by 154.980 um and a die of 251.424 by 157.140 um, and both grades' limits hold t
 
 Closed:
 
+- Release 1.4: one `make signoff SIGNOFF_ARGS=--release` from a clean checkout of 4be8716 signed off all six levels,
+  and the project's scripts and `make check-views` passed on each (`runs/2026-12-25-release-1.4.rst`).
 - The metal-only ECO eco2 on both eco1 levels: the injection's RTL, bench and reference-model change and the reset
   bench's new ID as patches, the gate-level patch of spare masters, the stage that maps it onto unused spares with
   their names kept, the used-spare list, and each eco2 level's sign-off with no cell added, removed, moved or resized,
@@ -167,6 +171,9 @@ Closed:
   fault, which sign-off's faults check plants (`runs/2026-12-23-model-case-faults.rst`). Three of them print only after
   another check of the same case has failed, so they catch nothing that the bench would miss without them.
 
+- CI runs in three lanes side by side (each grade's function checks with its ECO levels', and the two grades' flows)
+  and took 9 minutes 42 seconds alone from a clean clone of e2d6402, against 22 minutes 38 seconds for the last landed
+  CI run in one lane.
 - The eco2 levels' own equivalence proof holds from any state, as the other levels' does: the copy that the checker
   reads gives the used spare flop the armed register's synthesized name, with the logic unchanged
   (`tools/README.rst`, `runs/2026-12-25-eco2-proof.rst`). It was seen failing on a netlist whose armed flop takes the
@@ -193,10 +200,11 @@ Open, and weaknesses found:
 - The injected event at UNCORRECTABLE's saturation is not tested, because reaching 0xFFFFFFFF through the ports takes
   2^32 events and the bench may not reach inside the block to preset the counter (`signoff help function`, bench
   rules); the reference model saturates.
-- The eco2 bench takes 849 and 986 s in sign-off's bench check, against about 170 s for the other levels, because the
-  simulator copies each task body into every call of the injection run. A leaner version of the run passed the bench
-  and caught the four faults, but had no coverage, mutant or gate-level run, so it is not in this release.
-- CI took 25 minutes 4 seconds beside the release run, above the aim of 20, with the eco2 levels' two bench runs added.
+- The eco2 levels' bench is the slowest: in the release run its check ended 921 s into the 1.0 GHz eco2 sign-off,
+  against 404 to 755 s for the other levels (other checks running beside it), and in CI it took 186 and 190 s against
+  132 and 134 s for the eco1 levels. Its compile is longer because the simulator copies each task body into every
+  call of the injection run. A leaner version of that run passed the bench and caught the four faults in a trial outside the
+  repository, but had no coverage, mutant or gate-level run, so it is not in the repository.
 - The ECO levels' timing models differ from the grades' by up to 12.0 ps at the sample ports (setup of
   `rr_data[386]` at SS in the 1.0 GHz level). Traced in `runs/2026-12-25-model-difference.rst`: the eco1 stage hung
   four of the log's staging flops on the leaf that clocks the port's sample register, whose clock then comes 8.2 ps
@@ -216,13 +224,16 @@ Open, and weaknesses found:
 
 ## Release 1.4
 
-Release 1.4 is commit bbc96d8, which adds the two eco2 levels. All six levels pass sign-off with the release bars, the
-project's scripts and `make check-views`, but not from one run: the run from a clean checkout of 7496ec6 signed off
-the four levels of release 1.3 and stopped at the eco2 levels, whose sources had not been copied because the eco2
-stage had lost its dependency on the level's synthesis. bbc96d8 restores it, and the eco2 levels were built and signed
-off in the same clone (`runs/2026-12-24-release-1.4.rst`, with the SHA-256 of the eco2 levels' hand-off files). Every
-hand-off file of the four levels of release 1.3 has the SHA-256 that its record gives. One six-level run from a clean
-checkout of bbc96d8 is still to be made.
+Release 1.4 is commit 4be8716, which adds the two eco2 levels. One `make signoff SIGNOFF_ARGS=--release` from a
+clean checkout of it, with an empty `HOME`, built all six levels to GDS and hand-off views in 3 hours 9 minutes at 8
+threads and gave **SIGNOFF PASS** for `heron_dir`, `heron_dir_1250`, `heron_dir_eco1`, `heron_dir_1250_eco1`,
+`heron_dir_eco2` and `heron_dir_1250_eco2`; the project's scripts passed on each build and `make check-views` on all
+six (`runs/2026-12-25-release-1.4.rst`, with the SHA-256 of each level's hand-off files). All 48 hand-off files equal
+the earlier records: the four levels of release 1.3 rebuild to the same bytes. A first release 1.4 run, of 7496ec6,
+stopped at the eco2 levels on a missing make dependency, which bbc96d8 restored; that run's record stays as
+`runs/2026-12-24-release-1.4.rst`. The commits after 4be8716 run CI in three lanes, prove the eco2 levels from any
+state, plant the floorplan and scan check's fault on every level, and add records; they change no stage's input and
+no hand-off file.
 
 ## Release 1.3
 
@@ -270,15 +281,17 @@ longer do.
 
 ## Building and testing
 
-The test command is `make ci`. For the 1.0 GHz grade it runs the sign-off command on the lock, the design description,
-the testbench, coverage and mutants, for the 1.25 GHz grade on the lock, its design description and the testbench at its
-clocks, and for each ECO level on the lock, its design description and the patched testbench on the patched copy.
-Coverage and mutants run once, since both grades share the RTL and the bench. Then, for each grade, it runs synthesis,
-floorplan, scan swap and placement, the floorplan and scan check, equivalence of the placed netlist with the RTL, and
-the early sign-off of the placed design in both modes. It took 25 minutes 4 seconds on 8 threads in the last trial from a
-clean clone, with `.ci/run` and an empty `HOME` at commit 7496ec6, while the release run shared the machine. CI leaves
-out, for both grades, the clock tree, routing and the whole sign-off, and for the four ECO levels their coverage,
-mutants, ECO stage and whole sign-off.
+The test command is `make ci`. It runs three lanes side by side, each on `CI_THREADS` (5) cores, and prints each
+lane's output whole when the lane ends. The first runs the sign-off command on the 1.0 GHz grade's lock, design
+description, testbench, coverage and mutants, then on each of its ECO levels' lock, design description and patched
+testbench on the patched copy. The second does the same for the 1.25 GHz grade, whose bench runs at its clocks, and
+its ECO levels; coverage and mutants run once, since both grades share the RTL and the bench. The third runs, for
+each grade in turn, synthesis, floorplan, scan swap and placement, the floorplan and scan check, equivalence of the
+placed netlist with the RTL, and the early sign-off of the placed design in both modes; the 1.25 GHz grade takes its
+pins from the 1.0 GHz grade's floorplan, so the two cannot run side by side. It took 9 minutes 42 seconds in the last
+trial from a clean clone, with `.ci/run` and an empty `HOME` at commit e2d6402, alone on the machine. CI leaves out,
+for both grades, the clock tree, routing and the whole sign-off, and for the four ECO levels their coverage, mutants,
+ECO stage and whole sign-off.
 
 `GRADE=heron_dir` (the default), `heron_dir_1250`, `heron_dir_eco1`, `heron_dir_1250_eco1`, `heron_dir_eco2` or
 `heron_dir_1250_eco2` picks the level that a target builds, in `build/GRADE/`. An eco1 level builds its grade first,
