@@ -1,6 +1,9 @@
 Release 1.4
 ===========
 
+The one run of all six levels from a clean checkout, which this record left open, was made later of commit 4be8716
+(``2026-12-25-release-1.4.rst``), with the same hand-off files.
+
 Release 1.4 is commit bbc96d8, which adds the two eco2 levels, the metal-only error injection made with the spare
 cells on each eco1 level's routed database. It was not made by one run from a clean checkout, as planned. The release
 run took a clean clone of commit 7496ec6, with an empty build folder, and ran, with no step by hand::
