@@ -535,5 +535,6 @@ results of the runs in the last column are in ``runs/2026-12-24-eco2.rst``.
    * - M8
      - Two more bench runs bring CI from 17.6 minutes to about 19.
      - lesser
-     - No change. CI stays near 20 minutes, and the README gives its time.
-     - The CI run's time
+     - The eco2 runs were added. With them CI took 25 minutes beside the release run, so it now runs in three lanes
+       side by side, and the README gives its time.
+     - The CI trial from a clean clone of e2d6402: 9 minutes 42 seconds
