@@ -51,12 +51,12 @@ core chain on the grades and eco1 levels, 788 to 789 on the eco2 levels with the
 chain), the four-state reset check on the RTL copy and the routed netlist, the SLVT share, the clock report, the
 floorplan and scan check, the spare check (111 complete groups, largest distance 18.28 and 18.17 um, on the grades and
 eco1 levels; 102 complete groups, 63.91 and 57.75 um, on the eco2 levels) and the withdrawn-macro check, and on the ECO
-levels the start-cell check and the project's own equivalence proof. At this commit the eco2 levels' proof starts from a
-reset of both domains; commit 4f0f6de later made it from any state (``runs/2026-12-25-eco2-proof.rst``)::
+levels the start-cell check and the project's own equivalence proof (its output for the four ECO levels is in
+``tools/logs/2026-12-25-release-1.4.log``). At this commit the eco2 levels' proof starts from a reset of both domains;
+commit 4f0f6de later made it from any state (``runs/2026-12-25-eco2-proof.rst``)::
 
     scan: PASS, /var/cache/heron_release14b/heron_dir_eco2/6_final.v shifts through every chain
     xcheck: PASS, 2 design(s) free of X on control outputs
-    eqcheck: PASS, the netlist equals the RTL
     Spares (final): 34 used spares from .../heron_dir_eco2/eco2_used_spares.txt, groups no longer complete: 7, 16, 21, 29, 30, 32, 38, 39, 44
     PASS scan-chains: 17 chains from scan_in to scan_out, core chains of 788 to 789 flops, clk_fab chain of 51
 
