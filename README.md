@@ -27,8 +27,8 @@ each with the release bars, and every project script and `make check-views` pass
 file of the four levels of release 1.3 has the SHA-256 that release 1.3's record gives, and the eco2 levels' files
 those of the first release 1.4 run (`runs/2026-12-24-release-1.4.rst`). The grades' and eco1 levels' figures equal
 those of release 1.3 and of the spare-cell runs (`runs/2026-12-24-spares.rst`), which the record check held them to.
-Releases 1.0 to 1.3 are rebuilt from their own
-commits (8f89fa2, 85476ab, 5f55e26 and ab3ad37), whose records give their figures. Paths through the SRAM macros, power and IR drop rest on the macros' typical-only timing and power
+Releases 1.0 to 1.3 are rebuilt from their own commits (8f89fa2, 85476ab, 5f55e26 and ab3ad37), whose records give
+their figures. Paths through the SRAM macros, power and IR drop rest on the macros' typical-only timing and power
 views and are estimates.
 
 | Target (specification) | `heron_dir` bound | `heron_dir` result | `heron_dir_1250` bound | `heron_dir_1250` result |
