@@ -115,7 +115,7 @@ STAMP := scripts/stamp.sh
 
 .PHONY: all kit synth floorplan scan place cts route eco eco1 eco1-source eco1-patch eco2 eco2-source gds views equivalence \
 	check-floorplan final-check check-views \
-	clock-report scan-shift reset-check vt-share spare-check start-check fault-edit path-classes picture spare-map model ci ci-layout $(CI_FUNCTION) signoff signoff-grade signoff-scripts clean FORCE
+	clock-report scan-shift reset-check vt-share spare-check start-check fault-edit path-classes picture spare-map unit-counter model ci ci-layout $(CI_FUNCTION) signoff signoff-grade signoff-scripts clean FORCE
 all: gds views
 
 # Run-time copy of the kit without the withdrawn macro
@@ -466,11 +466,16 @@ spare-map: $(RESULTS)/views.done
 	python3 scripts/spare_map.py --def $(RESULTS)/6_final.def --spares $(RESULTS)/views/heron_dir.spares.csv \
 	    --lef $(KIT_DIR)/lef --out doc/images/spares.svg
 
+# Unit bench of the saturating event counter, at the top count that the block's bench cannot reach
+unit-counter:
+	scripts/unit_counter.sh
+
 # Protocol models, outside CI
 model:
 	model/murphi/run.sh
 
-# Continuous integration: lock, design, bench, coverage and mutants, then each grade's flow through placement
+# Continuous integration: the counter's unit bench; lock, design, bench, coverage and mutants; each grade's flow
+# through placement
 # The 1.25 GHz grade runs the same RTL, so its bench runs at its clocks while coverage and mutants run once. The ECO
 # levels run their lock, design and bench on the patched copy. Three lanes run side by side, each on CI_THREADS
 # cores: the 1.0 GHz grade's checks with its ECO levels', the 1.25 GHz grade's with its ECO levels', and both
@@ -480,7 +485,7 @@ CI_THREADS ?= 5
 COMMA := ,
 CI_FUNCTION := $(addprefix ci-function-,$(GRADES))
 
-ci: kit eco1-source eco2-source
+ci: kit eco1-source eco2-source unit-counter
 	$(MAKE) -j 3 --output-sync=target NUM_THREADS=$(CI_THREADS) $(CI_FUNCTION) ci-layout
 
 $(CI_FUNCTION): ci-function-%:
