@@ -197,9 +197,13 @@ Open, and weaknesses found:
   with it; the first mapping, at the nearest link across two leaves, missed scan hold by 2.0 ps at FF.
 - The patch netlist was proved equal to its three next-state functions by an open solver outside the project, and
   that proof is not part of the build; the level's equivalence checks cover the netlist as placed.
-- The injected event at UNCORRECTABLE's saturation is not tested, because reaching 0xFFFFFFFF through the ports takes
-  2^32 events and the bench may not reach inside the block to preset the counter (`signoff help function`, bench
-  rules); the reference model saturates.
+- The injected event at UNCORRECTABLE's top count is tested in two parts, not in one run: the block's bench cannot
+  reach 0xFFFFFFFF, which takes 2^32 events through the ports, and may not reach inside the block to preset the
+  counter (`signoff help function`, bench rules). The eco2 bench shows that an injected return raises the same event
+  input of UNCORRECTABLE's counter as a real double error, and the counter's unit bench
+  (`tests/unit/event_counter_tb.sv`, `make unit-counter`, in CI) presets the count by force and checks an event at
+  and below the top count, and a clear or reset in an event's cycle at the top count. It fails on a counter that
+  wraps and on a clear that drops the event in its cycle.
 - The eco2 levels' bench is the slowest: in the release run its check ended 921 s into the 1.0 GHz eco2 sign-off,
   against 404 to 755 s for the other levels (other checks running beside it), and in CI it took 186 and 190 s against
   132 and 134 s for the eco1 levels. Its compile is longer because the simulator copies each task body into every
@@ -281,17 +285,17 @@ longer do.
 
 ## Building and testing
 
-The test command is `make ci`. It runs three lanes side by side, each on `CI_THREADS` (5) cores, and prints each
-lane's output whole when the lane ends. The first runs the sign-off command on the 1.0 GHz grade's lock, design
-description, testbench, coverage and mutants, then on each of its ECO levels' lock, design description and patched
-testbench on the patched copy. The second does the same for the 1.25 GHz grade, whose bench runs at its clocks, and
-its ECO levels; coverage and mutants run once, since both grades share the RTL and the bench. The third runs, for
-each grade in turn, synthesis, floorplan, scan swap and placement, the floorplan and scan check, equivalence of the
-placed netlist with the RTL, and the early sign-off of the placed design in both modes; the 1.25 GHz grade takes its
-pins from the 1.0 GHz grade's floorplan, so the two cannot run side by side. It took 9 minutes 42 seconds in the last
-trial from a clean clone, with `.ci/run` and an empty `HOME` at commit e2d6402, alone on the machine. CI leaves out,
-for both grades, the clock tree, routing and the whole sign-off, and for the four ECO levels their coverage, mutants,
-ECO stage and whole sign-off.
+The test command is `make ci`. It runs the event counter's unit bench (`make unit-counter`), then three lanes side by
+side, each on `CI_THREADS` (5) cores, and prints each lane's output whole when the lane ends. The first runs the
+sign-off command on the 1.0 GHz grade's lock, design description, testbench, coverage and mutants, then on each of its
+ECO levels' lock, design description and patched testbench on the patched copy. The second does the same for the 1.25
+GHz grade, whose bench runs at its clocks, and its ECO levels; coverage and mutants run once, since both grades share
+the RTL and the bench. The third runs, for each grade in turn, synthesis, floorplan, scan swap and placement, the
+floorplan and scan check, equivalence of the placed netlist with the RTL, and the early sign-off of the placed design
+in both modes; the 1.25 GHz grade takes its pins from the 1.0 GHz grade's floorplan, so the two cannot run side by
+side. It took 9 minutes 42 seconds in the last trial from a clean clone, with `.ci/run` and an empty `HOME` at commit
+e2d6402, alone on the machine. CI leaves out, for both grades, the clock tree, routing and the whole sign-off, and for
+the four ECO levels their coverage, mutants, ECO stage and whole sign-off.
 
 `GRADE=heron_dir` (the default), `heron_dir_1250`, `heron_dir_eco1`, `heron_dir_1250_eco1`, `heron_dir_eco2` or
 `heron_dir_1250_eco2` picks the level that a target builds, in `build/GRADE/`. An eco1 level builds its grade first,
@@ -310,6 +314,7 @@ its pins from the 1.0 GHz grade's floorplan, which it builds first if needed.
 | `make spare-check`, `make start-check`, `make final-check` | The spare check, an ECO level's start-cell check, and the floorplan and scan check, on the final database alone, building nothing |
 | `make fault-edit FAULT_EDIT=tests/faults/X.tcl` | Edits the final database for a planted fault |
 | `make path-classes` | Setup paths of a stage by class (`CLASS_STAGE`, `SLACK_MAX`) |
+| `make unit-counter` | The saturating event counter's unit bench, at the top count (in CI) |
 | `make model` | The two protocol models, outside CI |
 | `make picture` | The layout picture |
 | `make spare-map` | The map of the spare groups in the specification |
