@@ -172,8 +172,8 @@ Closed:
   another check of the same case has failed, so they catch nothing that the bench would miss without them.
 
 - CI runs in three lanes side by side (each grade's function checks with its ECO levels', and the two grades' flows)
-  and took 9 minutes 42 seconds alone from a clean clone of e2d6402, against 22 minutes 38 seconds for the last landed
-  CI run in one lane.
+  and took 9 minutes 43 seconds alone from a clean clone of b2e843f, with the counter's unit bench, against 22
+  minutes 38 seconds for the last landed CI run in one lane.
 - The eco2 levels' own equivalence proof holds from any state, as the other levels' does: the copy that the checker
   reads gives the used spare flop the armed register's synthesized name, with the logic unchanged
   (`tools/README.rst`, `runs/2026-12-25-eco2-proof.rst`). It was seen failing on a netlist whose armed flop takes the
@@ -293,8 +293,8 @@ GHz grade, whose bench runs at its clocks, and its ECO levels; coverage and muta
 the RTL and the bench. The third runs, for each grade in turn, synthesis, floorplan, scan swap and placement, the
 floorplan and scan check, equivalence of the placed netlist with the RTL, and the early sign-off of the placed design
 in both modes; the 1.25 GHz grade takes its pins from the 1.0 GHz grade's floorplan, so the two cannot run side by
-side. It took 9 minutes 42 seconds in the last trial from a clean clone, with `.ci/run` and an empty `HOME` at commit
-e2d6402, alone on the machine. CI leaves out, for both grades, the clock tree, routing and the whole sign-off, and for
+side. It took 9 minutes 43 seconds in the last trial from a clean clone, with `.ci/run` and an empty `HOME` at commit
+b2e843f, alone on the machine. CI leaves out, for both grades, the clock tree, routing and the whole sign-off, and for
 the four ECO levels their coverage, mutants, ECO stage and whole sign-off.
 
 `GRADE=heron_dir` (the default), `heron_dir_1250`, `heron_dir_eco1`, `heron_dir_1250_eco1`, `heron_dir_eco2` or
