@@ -12,20 +12,24 @@ FLOW_HOME ?= /opt/orfs/flow
 # heron_dir is the 1.0 GHz grade and heron_dir_1250 the 1.25 GHz grade of the same block. Each grade has two ECO
 # levels: heron_dir_eco1 and heron_dir_1250_eco1 add the uncorrectable-error log to the grade's routed database, and
 # heron_dir_eco2 and heron_dir_1250_eco2 add error injection to the eco1 level's routed database in metal alone.
-# GRADE picks the level that a target builds; make signoff and make ci take all six unless GRADE is given.
+# heron_dir_compact is a new base with the eco2 function at the 1.0 GHz grade's clock, on the released width and 85% of
+# the released die area.
+# GRADE picks the level that a target builds; make signoff and make ci take all seven unless GRADE is given.
 GRADES := heron_dir heron_dir_1250
 ECO1_LEVELS := heron_dir_eco1 heron_dir_1250_eco1
 ECO2_LEVELS := heron_dir_eco2 heron_dir_1250_eco2
 ECO_LEVELS := $(ECO1_LEVELS) $(ECO2_LEVELS)
-LEVELS := $(GRADES) $(ECO_LEVELS)
+COMPACT_LEVELS := heron_dir_compact
+LEVELS := $(GRADES) $(ECO_LEVELS) $(COMPACT_LEVELS)
 GRADE ?= heron_dir
 ifeq ($(filter $(GRADE),$(LEVELS)),)
 $(error GRADE must be one of $(LEVELS))
 endif
 SIGNOFF_CONFIG := signoff/$(GRADE).toml
-BASE_GRADE := $(patsubst %_eco1,%,$(patsubst %_eco2,%,$(GRADE)))
 ECO_LEVEL := $(filter $(GRADE),$(ECO_LEVELS))
 ECO2_LEVEL := $(filter $(GRADE),$(ECO2_LEVELS))
+COMPACT_LEVEL := $(filter $(GRADE),$(COMPACT_LEVELS))
+BASE_GRADE := $(if $(COMPACT_LEVEL),heron_dir,$(patsubst %_eco1,%,$(patsubst %_eco2,%,$(GRADE))))
 
 # Build folders
 # Name build/ by its real path, because the equivalence checker refuses a path through a symbolic link.
@@ -35,8 +39,8 @@ LOGS := $(RESULTS)/logs
 KIT_DIR := $(BUILD)/kit/asap7
 export NUM_THREADS FLOW_HOME GRADE RESULTS KIT_DIR
 
-# The layout scripts and checks read the grade's constraints and cell rules from GRADE, so an ECO level hands them
-# its grade.
+# The layout scripts and checks read the grade's constraints and cell rules from GRADE, so an ECO level and the compact
+# derivative hand them their grade.
 TOOL_GRADE := GRADE=$(BASE_GRADE)
 
 include tools/tools.mk
@@ -46,7 +50,7 @@ include tools/eco2.mk
 # Stage inputs
 RTL := $(sort $(wildcard rtl/*.sv))
 FUNC_SDC := constraints/$(BASE_GRADE).func.sdc
-STAGE_SCRIPTS := flow/floorplan.tcl flow/scan.tcl flow/place.tcl flow/cts.tcl flow/route.tcl flow/eco.tcl flow/eco1.tcl \
+STAGE_SCRIPTS := flow/floorplan.tcl flow/floorplan_compact.tcl flow/scan.tcl flow/place.tcl flow/cts.tcl flow/route.tcl flow/eco.tcl flow/eco1.tcl \
 	flow/eco2.tcl flow/eco_common.tcl flow/views.tcl flow/edits.tcl
 LAYOUT_COMMON := $(filter-out $(STAGE_SCRIPTS),$(sort $(wildcard flow/*.tcl))) scripts/spares.py $(FUNC_SDC) $(LAYOUT_INPUTS)
 
@@ -64,20 +68,28 @@ $(REFERENCE)/eco.done: FORCE
 	$(MAKE) GRADE=heron_dir eco
 $(REFERENCE)/views.done: FORCE
 	$(MAKE) GRADE=heron_dir views
+else ifneq ($(COMPACT_LEVEL),)
+# The compact derivative keeps the 1.0 GHz grade's north and south pins and their order on every edge.
+PIN_SOURCE := $(REFERENCE)/2_floorplan.def
+export PIN_SOURCE
+VIEWS_REFERENCE :=
+$(PIN_SOURCE): FORCE
+	$(MAKE) GRADE=heron_dir floorplan
 else
 PIN_SOURCE :=
 unexport PIN_SOURCE
 VIEWS_REFERENCE :=
 endif
 
-# Patched copy that an ECO level reads
-ECO_COPY := $(if $(ECO2_LEVEL),eco2,eco1)
+# Patched copy that an ECO level or the compact derivative reads
+PATCHED_LEVEL := $(ECO_LEVEL)$(COMPACT_LEVEL)
+ECO_COPY := $(if $(ECO2_LEVEL)$(COMPACT_LEVEL),eco2,eco1)
 ECO_SOURCE := $(BUILD)/$(ECO_COPY)/src
 
 # Sources of the four-state reset check
 RESET_RTL := rtl
 RESET_CHECK_ENV :=
-ifneq ($(ECO_LEVEL),)
+ifneq ($(PATCHED_LEVEL),)
 RESET_RTL := rtl=$(ECO_SOURCE)/rtl
 RESET_CHECK_ENV := DESIGN_JSON=designs/$(GRADE).json RESET_BENCH=$(ECO_SOURCE)/tests/reset/reset_xcheck_tb.sv
 endif
@@ -115,7 +127,7 @@ STAMP := scripts/stamp.sh
 
 .PHONY: all kit synth floorplan scan place cts route eco eco1 eco1-source eco1-patch eco2 eco2-source gds views equivalence \
 	check-floorplan final-check check-views \
-	clock-report scan-shift reset-check vt-share spare-check start-check fault-edit path-classes picture spare-map unit-counter model ci ci-layout $(CI_FUNCTION) signoff signoff-grade signoff-scripts clean FORCE
+	clock-report scan-shift reset-check vt-share spare-check start-check fault-edit path-classes picture spare-map band-budget power-parts drop-regions unit-counter model ci ci-layout ci-layout-compact $(CI_FUNCTION) signoff signoff-grade signoff-scripts clean FORCE
 all: gds views
 
 # Run-time copy of the kit without the withdrawn macro
@@ -163,7 +175,7 @@ $(BUILD)/eco2/source.done: $(BUILD)/eco2/source.hash
 	done
 	cp $< $@
 
-ifeq ($(ECO_LEVEL),)
+ifeq ($(PATCHED_LEVEL),)
 # Synthesis
 synth: $(RESULTS)/synth.done
 
@@ -181,82 +193,8 @@ $(RESULTS)/synth.done: $(RESULTS)/synth.hash
 	scripts/vt_share.sh $(RESULTS)/1_synth.v | tee $(RESULTS)/reports/synth_vt.txt
 	cp $< $@
 
-# Floorplan: outline, macros, pins, taps and power grid
-floorplan: $(RESULTS)/floorplan.done
-
-$(RESULTS)/floorplan.hash: $(RESULTS)/synth.done $(PIN_SOURCE) FORCE
-	@$(STAMP) $@ flow/floorplan.tcl $(LAYOUT_COMMON) $(RESULTS)/1_synth.v $(KIT_DIR)/.made $(PIN_SOURCE)
-
-$(RESULTS)/floorplan.done: $(RESULTS)/floorplan.hash
-	@mkdir -p $(LOGS)
-	STAGE_IN=$(RESULTS)/1_synth.v STAGE_OUT=$(RESULTS)/2_floorplan.odb \
-	    $(LAYOUT) flow/floorplan.tcl 2>&1 | tee $(LOGS)/2_floorplan.log
-	cp $< $@
-
-# Scan flop swap
-scan: $(RESULTS)/scan.done
-
-$(RESULTS)/scan.hash: $(RESULTS)/floorplan.done FORCE
-	@$(STAMP) $@ flow/scan.tcl $(LAYOUT_COMMON) $(RESULTS)/2_floorplan.odb
-
-$(RESULTS)/scan.done: $(RESULTS)/scan.hash
-	STAGE_IN=$(RESULTS)/2_floorplan.odb STAGE_OUT=$(RESULTS)/3_scan.odb \
-	    $(LAYOUT) flow/scan.tcl 2>&1 | tee $(LOGS)/3_scan.log
-	cp $< $@
-
-# Global placement, scan stitching, repair and detailed placement
-place: $(RESULTS)/place.done
-
-$(RESULTS)/place.hash: $(RESULTS)/scan.done FORCE
-	@$(STAMP) $@ flow/place.tcl $(LAYOUT_COMMON) $(RESULTS)/3_scan.odb
-
-$(RESULTS)/place.done: $(RESULTS)/place.hash
-	STAGE_IN=$(RESULTS)/3_scan.odb STAGE_OUT=$(RESULTS)/4_place.odb \
-	    $(LAYOUT) flow/place.tcl 2>&1 | tee $(LOGS)/4_place.log
-	scripts/check_withdrawn.sh $(RESULTS)/4_place.def $(RESULTS)/4_place.v
-	scripts/vt_share.sh $(RESULTS)/4_place.v | tee $(RESULTS)/reports/place_vt.txt
-	cp $< $@
-
-# Clock trees, macro clock pins on the register tree, repair at SS and FF
-cts: $(RESULTS)/cts.done
-
-$(RESULTS)/cts.hash: $(RESULTS)/place.done FORCE
-	@$(STAMP) $@ flow/cts.tcl $(LAYOUT_COMMON) $(RESULTS)/4_place.odb
-
-$(RESULTS)/cts.done: $(RESULTS)/cts.hash
-	STAGE_IN=$(RESULTS)/4_place.odb STAGE_OUT=$(RESULTS)/5_cts.odb \
-	    $(LAYOUT) flow/cts.tcl 2>&1 | tee $(LOGS)/5_cts.log
-	STAGE_IN=$(RESULTS)/5_cts.odb $(LAYOUT) scripts/clock_report.tcl 2>&1 | tee $(LOGS)/5_cts_clocks.log
-	scripts/vt_share.sh $(RESULTS)/5_cts.v | tee $(RESULTS)/reports/cts_vt.txt
-	cp $< $@
-
-# Global and detailed routing, antennas, fill
-route: $(RESULTS)/route.done
-
-$(RESULTS)/route.hash: $(RESULTS)/cts.done FORCE
-	@$(STAMP) $@ flow/route.tcl $(LAYOUT_COMMON) $(RESULTS)/5_cts.odb
-
-$(RESULTS)/route.done: $(RESULTS)/route.hash
-	STAGE_IN=$(RESULTS)/5_cts.odb STAGE_OUT=$(RESULTS)/6_route.odb \
-	    $(LAYOUT) flow/route.tcl 2>&1 | tee $(LOGS)/6_route.log
-	scripts/vt_share.sh $(RESULTS)/6_route.v | tee $(RESULTS)/reports/route_vt.txt
-	cp $< $@
-
-# Repair on the extracted detailed routes, legalize and route the changes
-eco: $(RESULTS)/eco.done
-
-$(RESULTS)/eco.hash: $(RESULTS)/route.done FORCE
-	@$(STAMP) $@ flow/eco.tcl flow/edits.tcl $(LAYOUT_COMMON) $(RESULTS)/6_route.odb
-
-$(RESULTS)/eco.done: $(RESULTS)/eco.hash
-	STAGE_IN=$(RESULTS)/6_route.odb STAGE_OUT=$(RESULTS)/6_final.odb \
-	    $(LAYOUT) flow/eco.tcl 2>&1 | tee $(LOGS)/6_eco.log
-	scripts/check_withdrawn.sh $(RESULTS)/6_final.def $(RESULTS)/6_final.v
-	scripts/vt_share.sh $(RESULTS)/6_final.v | tee $(RESULTS)/reports/final_vt.txt
-	cp $< $@
-
 else
-# Synthesis of the patched RTL, which the ECO'd netlist is proved equal to
+# Synthesis of the patched RTL, which the ECO'd or compact netlist is proved equal to
 synth: $(RESULTS)/synth.done
 
 $(RESULTS)/synth.hash: $(KIT_DIR)/.made $(BUILD)/$(ECO_COPY)/source.done FORCE
@@ -269,8 +207,89 @@ $(RESULTS)/synth.done: $(RESULTS)/synth.hash
 	@echo "synth: synthesizing the patched RTL for $(GRADE) with $(NUM_THREADS) threads"
 	$(TOOL_GRADE) $(SYNTHESIZE) 2>&1 | tee $(LOGS)/1_synth.log
 	scripts/check_withdrawn.sh $(RESULTS)/1_synth.v
+	scripts/vt_share.sh $(RESULTS)/1_synth.v | tee $(RESULTS)/reports/synth_vt.txt
 	cp $< $@
 
+endif
+
+ifeq ($(ECO_LEVEL),)
+# Floorplan: outline, macros, pins, taps and power grid
+# The compact derivative has its own outline and band split, and so its own script.
+FLOORPLAN_SCRIPT := flow/$(if $(COMPACT_LEVEL),floorplan_compact,floorplan).tcl
+floorplan: $(RESULTS)/floorplan.done
+
+$(RESULTS)/floorplan.hash: $(RESULTS)/synth.done $(PIN_SOURCE) FORCE
+	@$(STAMP) $@ $(FLOORPLAN_SCRIPT) $(LAYOUT_COMMON) $(RESULTS)/1_synth.v $(KIT_DIR)/.made $(PIN_SOURCE)
+
+$(RESULTS)/floorplan.done: $(RESULTS)/floorplan.hash
+	@mkdir -p $(LOGS)
+	$(TOOL_GRADE) STAGE_IN=$(RESULTS)/1_synth.v STAGE_OUT=$(RESULTS)/2_floorplan.odb \
+	    $(LAYOUT) $(FLOORPLAN_SCRIPT) 2>&1 | tee $(LOGS)/2_floorplan.log
+	cp $< $@
+
+# Scan flop swap
+scan: $(RESULTS)/scan.done
+
+$(RESULTS)/scan.hash: $(RESULTS)/floorplan.done FORCE
+	@$(STAMP) $@ flow/scan.tcl $(LAYOUT_COMMON) $(RESULTS)/2_floorplan.odb
+
+$(RESULTS)/scan.done: $(RESULTS)/scan.hash
+	$(TOOL_GRADE) STAGE_IN=$(RESULTS)/2_floorplan.odb STAGE_OUT=$(RESULTS)/3_scan.odb \
+	    $(LAYOUT) flow/scan.tcl 2>&1 | tee $(LOGS)/3_scan.log
+	cp $< $@
+
+# Global placement, scan stitching, repair and detailed placement
+place: $(RESULTS)/place.done
+
+$(RESULTS)/place.hash: $(RESULTS)/scan.done FORCE
+	@$(STAMP) $@ flow/place.tcl $(LAYOUT_COMMON) $(RESULTS)/3_scan.odb
+
+$(RESULTS)/place.done: $(RESULTS)/place.hash
+	$(TOOL_GRADE) STAGE_IN=$(RESULTS)/3_scan.odb STAGE_OUT=$(RESULTS)/4_place.odb \
+	    $(LAYOUT) flow/place.tcl 2>&1 | tee $(LOGS)/4_place.log
+	scripts/check_withdrawn.sh $(RESULTS)/4_place.def $(RESULTS)/4_place.v
+	scripts/vt_share.sh $(RESULTS)/4_place.v | tee $(RESULTS)/reports/place_vt.txt
+	cp $< $@
+
+# Clock trees, macro clock pins on the register tree, repair at SS and FF
+cts: $(RESULTS)/cts.done
+
+$(RESULTS)/cts.hash: $(RESULTS)/place.done FORCE
+	@$(STAMP) $@ flow/cts.tcl $(LAYOUT_COMMON) $(RESULTS)/4_place.odb
+
+$(RESULTS)/cts.done: $(RESULTS)/cts.hash
+	$(TOOL_GRADE) STAGE_IN=$(RESULTS)/4_place.odb STAGE_OUT=$(RESULTS)/5_cts.odb \
+	    $(LAYOUT) flow/cts.tcl 2>&1 | tee $(LOGS)/5_cts.log
+	$(TOOL_GRADE) STAGE_IN=$(RESULTS)/5_cts.odb $(LAYOUT) scripts/clock_report.tcl 2>&1 | tee $(LOGS)/5_cts_clocks.log
+	scripts/vt_share.sh $(RESULTS)/5_cts.v | tee $(RESULTS)/reports/cts_vt.txt
+	cp $< $@
+
+# Global and detailed routing, antennas, fill
+route: $(RESULTS)/route.done
+
+$(RESULTS)/route.hash: $(RESULTS)/cts.done FORCE
+	@$(STAMP) $@ flow/route.tcl $(LAYOUT_COMMON) $(RESULTS)/5_cts.odb
+
+$(RESULTS)/route.done: $(RESULTS)/route.hash
+	$(TOOL_GRADE) STAGE_IN=$(RESULTS)/5_cts.odb STAGE_OUT=$(RESULTS)/6_route.odb \
+	    $(LAYOUT) flow/route.tcl 2>&1 | tee $(LOGS)/6_route.log
+	scripts/vt_share.sh $(RESULTS)/6_route.v | tee $(RESULTS)/reports/route_vt.txt
+	cp $< $@
+
+# Repair on the extracted detailed routes, legalize and route the changes
+eco: $(RESULTS)/eco.done
+
+$(RESULTS)/eco.hash: $(RESULTS)/route.done FORCE
+	@$(STAMP) $@ flow/eco.tcl flow/edits.tcl $(LAYOUT_COMMON) $(RESULTS)/6_route.odb
+
+$(RESULTS)/eco.done: $(RESULTS)/eco.hash
+	$(TOOL_GRADE) STAGE_IN=$(RESULTS)/6_route.odb STAGE_OUT=$(RESULTS)/6_final.odb \
+	    $(LAYOUT) flow/eco.tcl 2>&1 | tee $(LOGS)/6_eco.log
+	scripts/check_withdrawn.sh $(RESULTS)/6_final.def $(RESULTS)/6_final.v
+	scripts/vt_share.sh $(RESULTS)/6_final.v | tee $(RESULTS)/reports/final_vt.txt
+	cp $< $@
+
+else
 # Patch logic
 # The log, the requester's return stage and the merge into the read data are synthesized on their own, and the ECO
 # stage copies the cells into the grade's routed database.
@@ -387,20 +406,23 @@ $(RESULTS)/equivalence.done: $(RESULTS)/equivalence.hash
 	cp $< $@
 
 # Floorplan and scan targets on the placed design
+# The compact derivative is held to its own outline, with its pins compared with the 1.0 GHz grade's floorplan.
+OUTLINE_CHECK := $(if $(COMPACT_LEVEL),OUTLINE=compact OUTLINE_REFERENCE=$(REFERENCE)/2_floorplan.def)
 check-floorplan: $(PROVED_DONE)
-	$(TOOL_GRADE) $(if $(ECO_LEVEL),FLOORPLAN_DEF=$(GRADE_BUILD)/2_floorplan.def CHECK_PLACED=$(RESULTS)/6_final.odb) \
+	$(TOOL_GRADE) $(OUTLINE_CHECK) $(if $(ECO_LEVEL),FLOORPLAN_DEF=$(GRADE_BUILD)/2_floorplan.def CHECK_PLACED=$(RESULTS)/6_final.odb) \
 	    $(LAYOUT) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
 
 # Floorplan and scan targets on the final database
 # The target builds nothing, so that a planted fault can be checked on a copy of the build.
+FLOORPLAN_BUILD := $(if $(COMPACT_LEVEL),$(RESULTS),$(BUILD)/$(BASE_GRADE))
 final-check:
-	$(TOOL_GRADE) FLOORPLAN_DEF=$(BUILD)/$(BASE_GRADE)/2_floorplan.def CHECK_PLACED=$(RESULTS)/6_final.odb \
+	$(TOOL_GRADE) $(OUTLINE_CHECK) FLOORPLAN_DEF=$(FLOORPLAN_BUILD)/2_floorplan.def CHECK_PLACED=$(RESULTS)/6_final.odb \
 	    $(LAYOUT) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_final.log
 
 # Setup paths by class at one stage (CLASS_STAGE = 4_place, 5_cts or 6_final)
 CLASS_STAGE ?= 4_place
 path-classes:
-	STAGE_IN=$(RESULTS)/$(CLASS_STAGE).odb $(LAYOUT) scripts/path_classes.tcl 2>&1 | tee $(LOGS)/$(CLASS_STAGE)_classes.log
+	$(TOOL_GRADE) STAGE_IN=$(RESULTS)/$(CLASS_STAGE).odb $(LAYOUT) scripts/path_classes.tcl 2>&1 | tee $(LOGS)/$(CLASS_STAGE)_classes.log
 
 # Own sign-off scripts on the routed netlist
 scan-shift: $(FINAL_DONE)
@@ -431,7 +453,8 @@ fault-edit:
 	test -n "$(FAULT_EDIT)"
 	$(TOOL_GRADE) STAGE_IN=$(RESULTS)/6_final.odb STAGE_OUT=$(RESULTS)/6_final.odb $(LAYOUT) $(FAULT_EDIT)
 
-signoff-scripts: scan-shift reset-check vt-share clock-report $(if $(ECO_LEVEL),equivalence start-check) spare-check
+signoff-scripts: scan-shift reset-check vt-share clock-report $(if $(PATCHED_LEVEL),equivalence) $(if $(ECO_LEVEL),start-check) \
+	spare-check
 	$(MAKE) final-check
 	scripts/check_withdrawn.sh $(RESULTS)/1_synth.v $(RESULTS)/6_final.v $(RESULTS)/6_final.def $(RESULTS)/6_final.gds
 
@@ -453,7 +476,7 @@ signoff:
 	done; \
 	exit $$status
 
-signoff-grade: gds views $(if $(PIN_SOURCE),$(REFERENCE)/eco.done)
+signoff-grade: gds views $(if $(filter heron_dir_1250,$(GRADE)),$(REFERENCE)/eco.done)
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_THREADS) $(SIGNOFF_ARGS)
 	$(MAKE) signoff-scripts
 
@@ -466,6 +489,23 @@ spare-map: $(RESULTS)/views.done
 	python3 scripts/spare_map.py --def $(RESULTS)/6_final.def --spares $(RESULTS)/views/heron_dir.spares.csv \
 	    --lef $(KIT_DIR)/lef --out doc/images/spares.svg
 
+# Placed area by unit and band of one level's stage, against the rows of this level's floorplan
+# The compact derivative's budget sets the 1.0 GHz grade's routed cells against its own rows.
+BUDGET_LEVEL ?= $(GRADE)
+BUDGET_STAGE ?= 4_place
+band-budget:
+	BUDGET_CELLS=$(BUILD)/$(BUDGET_LEVEL)/$(BUDGET_STAGE).odb BUDGET_ROWS=$(RESULTS)/2_floorplan.def $(LAYOUT) \
+	    scripts/band_budget.tcl 2>&1 | tee $(LOGS)/band_budget_$(BUDGET_LEVEL)_$(BUDGET_STAGE).log
+
+# Power by part from sign-off's per-instance report, beside the levels named in POWER_BESIDE
+POWER_BESIDE ?=
+power-parts:
+	python3 scripts/power_parts.py $(addprefix $(BUILD)/signoff/,$(POWER_BESIDE) $(GRADE))
+
+# Largest static drop of each rail by band, from sign-off's voltage maps
+drop-regions:
+	python3 scripts/drop_by_region.py $(RESULTS)/6_final.def $(BUILD)/signoff/$(GRADE)/ir
+
 # Unit bench of the saturating event counter, at the top count that the block's bench cannot reach
 unit-counter:
 	scripts/unit_counter.sh
@@ -474,19 +514,21 @@ unit-counter:
 model:
 	model/murphi/run.sh
 
-# Continuous integration: the counter's unit bench; lock, design, bench, coverage and mutants; each grade's flow
+# Continuous integration: the counter's unit bench; lock, design, bench, coverage and mutants; each base's flow
 # through placement
 # The 1.25 GHz grade runs the same RTL, so its bench runs at its clocks while coverage and mutants run once. The ECO
-# levels run their lock, design and bench on the patched copy. Three lanes run side by side, each on CI_THREADS
-# cores: the 1.0 GHz grade's checks with its ECO levels', the 1.25 GHz grade's with its ECO levels', and both
-# grades' flows in turn, since the 1.25 GHz grade takes its pins from the 1.0 GHz grade's floorplan. Each lane's
-# output is printed whole when it ends.
-CI_THREADS ?= 5
+# levels run their lock, design and bench on the patched copy, and the compact derivative, whose bench is the eco2
+# levels', its lock and design. Four lanes run side by side, each on CI_THREADS cores: the 1.0 GHz grade's checks
+# with its ECO levels', the 1.25 GHz grade's with its ECO levels', both grades' flows in turn, and the compact
+# derivative's flow. The 1.0 GHz grade's floorplan, whose pins the other two bases take, is made before the lanes
+# start. Each lane's output is printed whole when it ends.
+CI_THREADS ?= 4
 COMMA := ,
 CI_FUNCTION := $(addprefix ci-function-,$(GRADES))
 
 ci: kit eco1-source eco2-source unit-counter
-	$(MAKE) -j 3 --output-sync=target NUM_THREADS=$(CI_THREADS) $(CI_FUNCTION) ci-layout
+	$(MAKE) GRADE=heron_dir NUM_THREADS=$(CI_THREADS) floorplan
+	$(MAKE) -j 4 --output-sync=target NUM_THREADS=$(CI_THREADS) $(CI_FUNCTION) ci-layout ci-layout-compact
 
 $(CI_FUNCTION): ci-function-%:
 	signoff run signoff/$*.toml --only lock,design,bench$(if $(filter heron_dir,$*),$(COMMA)coverage$(COMMA)mutants) \
@@ -500,6 +542,11 @@ ci-layout:
 	    $(MAKE) GRADE=$$grade synth place check-floorplan equivalence; \
 	    signoff run signoff/$$grade.toml --early $(BUILD)/$$grade/4_place.def -j $(NUM_THREADS); \
 	done
+
+ci-layout-compact:
+	signoff run signoff/heron_dir_compact.toml --only lock,design -j $(NUM_THREADS) --out $(BUILD)/signoff/ci_function_heron_dir_compact
+	$(MAKE) GRADE=heron_dir_compact synth place check-floorplan
+	signoff run signoff/heron_dir_compact.toml --early $(BUILD)/heron_dir_compact/4_place.def -j $(NUM_THREADS)
 
 clean:
 	rm -rf $(RESULTS)

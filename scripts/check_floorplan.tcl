@@ -74,21 +74,7 @@ while {[gets $handle line] >= 0} {
 }
 close $handle
 set utilization [expr {100.0 * $floorplan_area / $core_area}]
-set grade [expr {[info exists ::env(GRADE)] ? $::env(GRADE) : "heron_dir"}]
-if {$grade eq "heron_dir"} {
-  item [expr {abs($utilization - 53.0) <= 1.0}] utilization \
-    [format "%.2f%% at the floorplan (cells, taps and macros %.1f um2 over a core of %.1f um2), target 53%% within a point" \
-    $utilization $floorplan_area $core_area]
-} else {
-  # Hold the 1.25 GHz grade to the released outline's budget
-  # The outline was sized at 53.32% from the 1.0 GHz grade's 6,990 um2 of synthesized cells, and the grade may use up
-  # to 15% more synthesized cell area in the same core.
-  set released 53.32
-  set budget [expr {$released + 100.0 * 0.15 * 6990.0 / $core_area}]
-  item [expr {$utilization <= $budget}] utilization \
-    [format "%.2f%% at the floorplan (cells, taps and macros %.1f um2 over a core of %.1f um2), %+.2f points from the released %.2f%%, budget %.2f%%" \
-    $utilization $floorplan_area $core_area [expr {$utilization - $released}] $released $budget]
-}
+set outline [expr {[info exists ::env(OUTLINE)] ? $::env(OUTLINE) : "released"}]
 set placed_area 0.0
 set spare_area 0.0
 foreach inst [$block getInsts] {
@@ -102,23 +88,59 @@ foreach inst [$block getInsts] {
     set spare_area [expr {$spare_area + $area}]
   }
 }
-puts [format "INFO utilization after placement: %.2f%%, %.2f%% without the spares (%.1f um2)" \
-  [expr {100.0 * $placed_area / $core_area}] [expr {100.0 * ($placed_area - $spare_area) / $core_area}] $spare_area]
+if {$outline eq "compact"} {
+  # Hold the compact derivative to its own outline
+  # The derivative keeps the released width and margins and takes at most 486 rows of core height, which keeps the die
+  # within 85% of the released area. Its aspect ratio and utilization follow and are reported.
+  set die_ratio [expr {double([$die dx]) / [$die dy]}]
+  set core_ratio [expr {double([$core dx]) / [$core dy]}]
+  puts [format "INFO utilization at the floorplan: %.2f%% (cells, taps and macros %.1f um2 over a core of %.1f um2)" \
+    $utilization $floorplan_area $core_area]
+  puts [format "INFO utilization of %s: %.2f%%, %.2f%% without the spares (%.1f um2)" [file tail $placed] \
+    [expr {100.0 * $placed_area / $core_area}] [expr {100.0 * ($placed_area - $spare_area) / $core_area}] $spare_area]
+  puts [format "INFO aspect: die %.3f to 1, core %.3f to 1" $die_ratio $core_ratio]
+  set rows [expr {[$core dy] / (0.27 * $dbu)}]
+  set die_area [expr {[$die dx] * double([$die dy]) / $dbu / $dbu}]
+  set die_size [format "%.3f x %.3f" [expr {[$die dx] / $dbu}] [expr {[$die dy] / $dbu}]]
+  set core_size [format "%.3f x %.3f" [expr {[$core dx] / $dbu}] [expr {[$core dy] / $dbu}]]
+  item [expr {[$die dx] == round(251.424 * $dbu) && [$core dx] == round(247.968 * $dbu) && $rows <= 486.0 &&
+    $die_area <= 33582.0}] outline \
+    [format "die %s um (%.1f um2), core %s um (%.2f rows), held to a die 251.424 um wide, a core of at most 486 rows and a die of at most 33,582 um2" \
+    $die_size $die_area $core_size $rows]
+} else {
+  set grade [expr {[info exists ::env(GRADE)] ? $::env(GRADE) : "heron_dir"}]
+  if {$grade eq "heron_dir"} {
+    item [expr {abs($utilization - 53.0) <= 1.0}] utilization \
+      [format "%.2f%% at the floorplan (cells, taps and macros %.1f um2 over a core of %.1f um2), target 53%% within a point" \
+      $utilization $floorplan_area $core_area]
+  } else {
+    # Hold the 1.25 GHz grade to the released outline's budget
+    # The outline was sized at 53.32% from the 1.0 GHz grade's 6,990 um2 of synthesized cells, and the grade may use up
+    # to 15% more synthesized cell area in the same core.
+    set released 53.32
+    set budget [expr {$released + 100.0 * 0.15 * 6990.0 / $core_area}]
+    item [expr {$utilization <= $budget}] utilization \
+      [format "%.2f%% at the floorplan (cells, taps and macros %.1f um2 over a core of %.1f um2), %+.2f points from the released %.2f%%, budget %.2f%%" \
+      $utilization $floorplan_area $core_area [expr {$utilization - $released}] $released $budget]
+  }
+  puts [format "INFO utilization after placement: %.2f%%, %.2f%% without the spares (%.1f um2)" \
+    [expr {100.0 * $placed_area / $core_area}] [expr {100.0 * ($placed_area - $spare_area) / $core_area}] $spare_area]
 
-# Check the aspect ratio
-set die_ratio [expr {double([$die dx]) / [$die dy]}]
-set core_ratio [expr {double([$core dx]) / [$core dy]}]
-item [expr {abs($die_ratio - 1.6) <= 0.016 && abs($core_ratio - 1.6) <= 0.016}] aspect \
-  [format "die %.3f x %.3f um (%.3f to 1), core %.3f x %.3f um (%.3f to 1), target 1.6 within 1%%" \
-  [expr {[$die dx] / $dbu}] [expr {[$die dy] / $dbu}] $die_ratio \
-  [expr {[$core dx] / $dbu}] [expr {[$core dy] / $dbu}] $core_ratio]
+  # Check the aspect ratio
+  set die_ratio [expr {double([$die dx]) / [$die dy]}]
+  set core_ratio [expr {double([$core dx]) / [$core dy]}]
+  item [expr {abs($die_ratio - 1.6) <= 0.016 && abs($core_ratio - 1.6) <= 0.016}] aspect \
+    [format "die %.3f x %.3f um (%.3f to 1), core %.3f x %.3f um (%.3f to 1), target 1.6 within 1%%" \
+    [expr {[$die dx] / $dbu}] [expr {[$die dy] / $dbu}] $die_ratio \
+    [expr {[$core dx] / $dbu}] [expr {[$core dy] / $dbu}] $core_ratio]
 
-# Check the frozen outline
-# Both grades keep the outline fixed at RTL freeze, so that their abstracts can be exchanged.
-set die_size [format "%.3f x %.3f" [expr {[$die dx] / $dbu}] [expr {[$die dy] / $dbu}]]
-set core_size [format "%.3f x %.3f" [expr {[$core dx] / $dbu}] [expr {[$core dy] / $dbu}]]
-item [expr {$die_size eq "251.424 x 157.140" && $core_size eq "247.968 x 154.980"}] outline \
-  "die $die_size um, core $core_size um, frozen at die 251.424 x 157.140 um and core 247.968 x 154.980 um"
+  # Check the frozen outline
+  # Both grades keep the outline fixed at RTL freeze, so that their abstracts can be exchanged.
+  set die_size [format "%.3f x %.3f" [expr {[$die dx] / $dbu}] [expr {[$die dy] / $dbu}]]
+  set core_size [format "%.3f x %.3f" [expr {[$core dx] / $dbu}] [expr {[$core dy] / $dbu}]]
+  item [expr {$die_size eq "251.424 x 157.140" && $core_size eq "247.968 x 154.980"}] outline \
+    "die $die_size um, core $core_size um, frozen at die 251.424 x 157.140 um and core 247.968 x 154.980 um"
+}
 
 # Find the macros
 set macros [dict create]
@@ -286,6 +308,110 @@ if {$side ni {top bottom} || abs($x - $middle) > 0.1 * [$die dx]} {
 }
 item [expr {[llength $misplaced] == 0}] pin-sides \
   [expr {[llength $misplaced] ? "[llength $misplaced] misplaced, first [lrange $misplaced 0 2]" : "$counted prefixed pins on their edges, line data over its columns, clk_core mid-edge"}]
+
+# Compare the compact derivative's pins with the 1.0 GHz grade's
+# The line data keeps the grade's x and layer, every other pin its edge and its order along it, and the east pins stay
+# at least two M4 tracks apart.
+if {$outline eq "compact"} {
+  set reference [dict create]
+  set handle [open $::env(OUTLINE_REFERENCE)]
+  set in_pins 0
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^DIEAREA \( 0 0 \) \( (\d+) (\d+) \)} $line -> reference_width reference_height]} {
+    } elseif {[regexp {^PINS } $line]} {
+      set in_pins 1
+    } elseif {[regexp {^END PINS} $line]} {
+      break
+    } elseif {$in_pins && [regexp {^\s*- (\S+) \+ NET} $line -> name]} {
+      set layer ""
+    } elseif {$in_pins && [regexp {\+ LAYER (\S+)} $line -> layer]} {
+    } elseif {$in_pins && [regexp {\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \)} $line -> status x y]} {
+      if {$name ni {VDD VSS}} {
+        set distances [list [list left $x] [list right [expr {$reference_width - $x}]] [list bottom $y] \
+          [list top [expr {$reference_height - $y}]]]
+        dict set reference $name [list [lindex [lsort -integer -index 1 $distances] 0 0] $x $y $layer]
+      }
+    }
+  }
+  close $handle
+  puts "Check: [dict size $reference] signal pins read from $::env(OUTLINE_REFERENCE)"
+
+  set moved {}
+  set line_pins 0
+  set edge_order [dict create]
+  set reference_order [dict create]
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[[$bterm getNet] getSigType] in {POWER GROUND} || [llength [$bterm getBPins]] == 0} {
+      continue
+    }
+    if {![dict exists $reference $name]} {
+      lappend moved "$name is not in the reference"
+      continue
+    }
+    lassign [dict get $reference $name] reference_edge reference_x reference_y reference_layer
+    lassign [port_side $bterm $die] side x y
+    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    set layer [[$box getTechLayer] getName]
+    if {$side ne $reference_edge} {
+      lappend moved "$name on the $side edge, the reference's $reference_edge"
+      continue
+    }
+    if {[regexp {^(rsp_data|wr_data|wr_meta)\[} $name]} {
+      incr line_pins
+      if {abs($x - $reference_x) > 0 || $layer ne $reference_layer} {
+        lappend moved [format "%s at x %.3f on %s, the reference's x %.3f on %s" $name [expr {$x / $dbu}] $layer \
+          [expr {$reference_x / $dbu}] $reference_layer]
+      }
+    }
+    set along [expr {$side in {left right} ? $y : $x}]
+    set reference_along [expr {$side in {left right} ? $reference_y : $reference_x}]
+    dict lappend edge_order $side [list $name $along]
+    dict lappend reference_order $side [list $name $reference_along]
+  }
+  set order_faults {}
+  foreach side [dict keys $edge_order] {
+    set names {}
+    foreach pin [lsort -integer -index 1 [dict get $edge_order $side]] {
+      lappend names [lindex $pin 0]
+    }
+    set reference_names {}
+    foreach pin [lsort -integer -index 1 [dict get $reference_order $side]] {
+      lappend reference_names [lindex $pin 0]
+    }
+    for {set index 0} {$index < [llength $names]} {incr index} {
+      if {[lindex $names $index] ne [lindex $reference_names $index]} {
+        lappend order_faults "$side edge: [lindex $names $index] where the reference has [lindex $reference_names $index]"
+        break
+      }
+    }
+  }
+  item [expr {[llength $moved] == 0}] line-pins \
+    [expr {[llength $moved] ? "[llength $moved] pins moved, first [lrange $moved 0 2]" : "$line_pins line-data pins at the reference's x and layer, every pin on the reference's edge"}]
+  item [expr {[llength $order_faults] == 0}] pin-order \
+    [expr {[llength $order_faults] ? [join $order_faults "; "] : "every edge's pins in the reference's order"}]
+
+  # Check the east pins' spacing on M4 tracks
+  set m4 [[$db getTech] findLayer M4]
+  set m4_pitch [lindex [[$block findTrackGrid $m4] getGridY] 1]
+  set m4_pitch [expr {$m4_pitch - [lindex [[$block findTrackGrid $m4] getGridY] 0]}]
+  set east {}
+  foreach pin [dict get $edge_order right] {
+    lappend east [lindex $pin 1]
+  }
+  set east [lsort -integer $east]
+  set closest ""
+  for {set index 1} {$index < [llength $east]} {incr index} {
+    set gap [expr {[lindex $east $index] - [lindex $east [expr {$index - 1}]]}]
+    if {$closest eq "" || $gap < $closest} {
+      set closest $gap
+    }
+  }
+  item [expr {$closest ne "" && $closest >= 2 * $m4_pitch}] east-pins \
+    [format "%d east pins from %.3f to %.3f um, closest %.3f um apart, at least two M4 tracks (%.3f um)" [llength $east] \
+    [expr {[lindex $east 0] / $dbu}] [expr {[lindex $east end] / $dbu}] [expr {$closest eq "" ? 0 : $closest / $dbu}] \
+    [expr {2 * $m4_pitch / $dbu}]]
+}
 
 # Check the routing layers
 set handle [open $settings]
