@@ -122,14 +122,30 @@ foreach inst [$block getInsts] {
 }
 set units [lsort $units]
 
+# Add one row to the band totals
+# A row that crosses the west band's edge is split there, so each band gets the part that lies in it.
+proc add_row {rows x y width height bands dbu} {
+  set west_edge [lindex $bands 0]
+  set middle [expr {$y + $height / 2}]
+  set west_part [expr {max(0, min($x + $width, $west_edge) - $x)}]
+  set east_part [expr {$width - $west_part}]
+  if {$west_part > 0} {
+    dict set rows west [expr {[value $rows west] + $west_part * double($height) / $dbu / $dbu}]
+  }
+  if {$east_part > 0} {
+    set band [band_of [expr {$x + $west_part + $east_part / 2}] $middle $bands]
+    dict set rows $band [expr {[value $rows $band] + $east_part * double($height) / $dbu / $dbu}]
+  }
+  return $rows
+}
+
 # Add up the rows by band
 # Rows are cut around the macros and their halos, so their area is what each band keeps for cells.
 proc row_area {block bands dbu} {
   set rows [dict create]
   foreach row [$block getRows] {
     set box [$row getBBox]
-    set band [band_of [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $bands]
-    dict set rows $band [expr {[value $rows $band] + [$box dx] * double([$box dy]) / $dbu / $dbu}]
+    set rows [add_row $rows [$box xMin] [$box yMin] [$box dx] [$box dy] $bands $dbu]
   }
   return $rows
 }
@@ -167,8 +183,7 @@ if {[info exists ::env(BUDGET_ROWS)]} {
   set target_rows [dict create]
   foreach box $row_boxes {
     lassign $box x y width height
-    set band [band_of [expr {$x + $width / 2}] [expr {$y + $height / 2}] $target_bands]
-    dict set target_rows $band [expr {[value $target_rows $band] + $width * double($height) / $dbu / $dbu}]
+    set target_rows [add_row $target_rows $x $y $width $height $target_bands $dbu]
   }
   puts "Budget: rows from $::env(BUDGET_ROWS)"
 }
