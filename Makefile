@@ -127,7 +127,7 @@ STAMP := scripts/stamp.sh
 
 .PHONY: all kit synth floorplan scan place cts route eco eco1 eco1-source eco1-patch eco2 eco2-source gds views equivalence \
 	check-floorplan final-check check-views \
-	clock-report scan-shift reset-check vt-share spare-check start-check fault-edit path-classes picture spare-map band-budget power-parts drop-regions unit-counter model ci ci-layout ci-layout-compact $(CI_FUNCTION) signoff signoff-grade signoff-scripts clean FORCE
+	clock-report scan-shift reset-check vt-share spare-check start-check patch-proof fault-edit path-classes picture spare-map band-budget power-parts drop-regions unit-counter model ci ci-layout ci-layout-compact $(CI_FUNCTION) signoff signoff-grade signoff-scripts clean FORCE
 all: gds views
 
 # Run-time copy of the kit without the withdrawn macro
@@ -424,6 +424,13 @@ CLASS_STAGE ?= 4_place
 path-classes:
 	$(TOOL_GRADE) STAGE_IN=$(RESULTS)/$(CLASS_STAGE).odb $(LAYOUT) scripts/path_classes.tcl 2>&1 | tee $(LOGS)/$(CLASS_STAGE)_classes.log
 
+# Prove the eco2 patch netlist
+# The first proof cuts the armed flop and checks the next-state functions, and the second runs the flop from an
+# unknown state through a core reset and 24 free cycles.
+patch-proof: $(KIT_DIR)/.made
+	@mkdir -p $(BUILD)/checks
+	scripts/patch_proof.sh eco/eco2/inject_patch.v $(BUILD)/checks/patch_proof 2>&1 | tee $(BUILD)/checks/patch_proof.log
+
 # Own sign-off scripts on the routed netlist
 scan-shift: $(FINAL_DONE)
 	scripts/scan_shift.sh $(RESULTS)/6_final.v build/checks/scan $(USED_SPARES) 2>&1 | tee $(LOGS)/scan_shift.log
@@ -454,7 +461,7 @@ fault-edit:
 	$(TOOL_GRADE) STAGE_IN=$(RESULTS)/6_final.odb STAGE_OUT=$(RESULTS)/6_final.odb $(LAYOUT) $(FAULT_EDIT)
 
 signoff-scripts: scan-shift reset-check vt-share clock-report $(if $(PATCHED_LEVEL),equivalence) $(if $(ECO_LEVEL),start-check) \
-	spare-check
+	$(if $(ECO2_LEVEL),patch-proof) spare-check
 	$(MAKE) final-check
 	scripts/check_withdrawn.sh $(RESULTS)/1_synth.v $(RESULTS)/6_final.v $(RESULTS)/6_final.def $(RESULTS)/6_final.gds
 
@@ -514,7 +521,7 @@ unit-counter:
 model:
 	model/murphi/run.sh
 
-# Continuous integration: the counter's unit bench; lock, design, bench, coverage and mutants; each base's flow
+# Continuous integration: the counter's unit bench and the eco2 patch proof; lock, design, bench, coverage and mutants; each base's flow
 # through placement
 # The 1.25 GHz grade runs the same RTL, so its bench runs at its clocks while coverage and mutants run once. The ECO
 # levels run their lock, design and bench on the patched copy, and the compact derivative, whose bench is the eco2
@@ -526,7 +533,7 @@ CI_THREADS ?= 4
 COMMA := ,
 CI_FUNCTION := $(addprefix ci-function-,$(GRADES))
 
-ci: kit eco1-source eco2-source unit-counter
+ci: kit eco1-source eco2-source unit-counter patch-proof
 	$(MAKE) GRADE=heron_dir NUM_THREADS=$(CI_THREADS) floorplan
 	$(MAKE) -j 4 --output-sync=target NUM_THREADS=$(CI_THREADS) $(CI_FUNCTION) ci-layout ci-layout-compact
 
