@@ -9,7 +9,7 @@ fault in ``tests/faults/``, all four in ``rtl/pending_cam.sv``, and each is a ``
 are unchanged.
 
 The record was made by two commands. First, each patch was applied to a copy of ``rtl/``, ``tb/``, ``model/``,
-``tests/`` and ``design.json`` under ``/var/cache/heron_faults/``, built and run as the sign-off builds the bench::
+``tests/`` and ``design.json`` in a scratch folder outside the checkout (SCRATCH below), built and run as the sign-off builds the bench::
 
     patch -p1 < tests/faults/NAME.patch
     verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
@@ -20,9 +20,9 @@ The record was made by two commands. First, each patch was applied to a copy of 
 
 with design.json's ``files`` as RTL_FILES and its ``bench`` ``files`` as BENCH_FILES (the builds also passed
 ``-j``, ``--output-groups`` and ``-MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1"``, which change only the build time). The
-unpatched copy printed BENCH PASS (12 snoops, 0 errors). Second, from ``/work/main``::
+unpatched copy printed BENCH PASS (12 snoops, 0 errors). Second, from the checkout::
 
-    signoff run signoff/heron_dir.toml --only faults -j 4 --out /var/cache/heron_faults/signoff_faults
+    signoff run signoff/heron_dir.toml --only faults -j 4 --out SCRATCH/signoff_faults
 
 gave ``PASS faults 4 of 4 items passed, 342 s`` (5 min 43 s on the wall clock, with its clean bench run) and
 SIGNOFF PARTIAL for the checks left out. Sign-off planted each patch in a copy of the project, ran the whole bench

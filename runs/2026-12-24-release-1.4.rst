@@ -82,7 +82,7 @@ and on the ECO levels the start-cell check and the project's own equivalence pro
 the eco2 levels). ``make check-views`` passed on all six, and each eco2 level's abstract has the pins, supply pins and
 size of its grade's abstract. The eco2 spare check read 102 complete groups on each level::
 
-    scan: PASS, /var/cache/heron_release14/heron_dir_eco2/6_final.v shifts through every chain
+    scan: PASS, build/heron_dir_eco2/6_final.v shifts through every chain
     PASS scan-chains: 17 chains from scan_in to scan_out, core chains of 788 to 789 flops, clk_fab chain of 51
     views: same pins: PASS, the pins, supply pins and size equal those of .../heron_dir/views/heron_dir.lef
 

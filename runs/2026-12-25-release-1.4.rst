@@ -3,8 +3,8 @@ Release 1.4, one run from a clean checkout
 
 Release 1.4 is commit 4be8716. Its stage inputs equal those of bbc96d8, the commit that the first release 1.4 run
 (``runs/2026-12-24-release-1.4.rst``) ended at in two parts; the commits between them change only the README and the
-run records. This run made the release as planned, in one go: a clean clone of 4be8716 in ``/work/release14b``,
-its ``build`` a link to an empty folder, an empty ``HOME``, and with no step by hand::
+run records. This run made the release as planned, in one go: a clean clone of 4be8716, its ``build`` a link to an empty
+folder, an empty ``HOME``, and with no step by hand. Paths below are given relative to the clone::
 
     make signoff SIGNOFF_ARGS=--release NUM_THREADS=8
     make check-views GRADE=heron_dir NUM_THREADS=8
@@ -55,7 +55,7 @@ levels the start-cell check and the project's own equivalence proof (its output 
 ``tools/logs/2026-12-25-release-1.4.log``). At this commit the eco2 levels' proof starts from a reset of both domains;
 commit 4f0f6de later made it from any state (``runs/2026-12-25-eco2-proof.rst``)::
 
-    scan: PASS, /var/cache/heron_release14b/heron_dir_eco2/6_final.v shifts through every chain
+    scan: PASS, build/heron_dir_eco2/6_final.v shifts through every chain
     xcheck: PASS, 2 design(s) free of X on control outputs
     Spares (final): 34 used spares from .../heron_dir_eco2/eco2_used_spares.txt, groups no longer complete: 7, 16, 21, 29, 30, 32, 38, 39, 44
     PASS scan-chains: 17 chains from scan_in to scan_out, core chains of 788 to 789 flops, clk_fab chain of 51
