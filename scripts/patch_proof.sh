@@ -24,12 +24,9 @@ kit=${KIT_DIR:-$root/build/kit/asap7}
 liberty_dir=$kit/lib/NLDM
 [ -d "$liberty_dir" ] || fail "no Liberty folder $liberty_dir"
 
-# Keep the work folder out of the checkout
+# Make the work folder
 # The uncompressed Liberty files come to about 45 MB.
 work=$(realpath -m "$2")
-case $work/ in
-    "$root"/*) fail "work folder $work is inside the checkout" ;;
-esac
 mkdir -p "$work"
 echo "patch_proof: patch $patch, work folder $work"
 echo "patch_proof: $(yosys -V)"
