@@ -74,6 +74,24 @@ heron_dir_1250_eco2,setup_slack_ns,0.045711
 heron_dir_1250_eco2,synth_cells,45593
 heron_dir_1250_eco2,timed_endpoints,56757
 heron_dir_1250_eco2,wire_length_um,699858
+heron_dir_compact,bench_credit_to_write_cycles,4
+heron_dir_compact,bench_lines_per_kcycle,1000
+heron_dir_compact,bench_return_to_response_cycles,4
+heron_dir_compact,bench_waiting_line_wait_full_rate_cycles,548
+heron_dir_compact,bench_waiting_line_wait_peak_rate_cycles,286
+heron_dir_compact,cell_area_um2,9608.74
+heron_dir_compact,core_area_um2,32538.4
+heron_dir_compact,die_area_um2,33534.9
+heron_dir_compact,excepted_endpoints,988
+heron_dir_compact,exceptions,15
+heron_dir_compact,hold_slack_ns,0.003819
+heron_dir_compact,max_delays_ns,1
+heron_dir_compact,period_ns,1
+heron_dir_compact,power_mw,114.813
+heron_dir_compact,setup_slack_ns,0.060148
+heron_dir_compact,synth_cells,45571
+heron_dir_compact,timed_endpoints,56752
+heron_dir_compact,wire_length_um,651929
 heron_dir_eco1,bench_credit_to_write_cycles,4
 heron_dir_eco1,bench_lines_per_kcycle,1000
 heron_dir_eco1,bench_return_to_response_cycles,4
