@@ -538,3 +538,82 @@ results of the runs in the last column are in ``runs/2026-12-24-eco2.rst``.
      - The eco2 runs were added. With them CI took 25 minutes beside the release run, so it now runs in three lanes
        side by side, and the README gives its time.
      - The CI trial from a clean clone of e2d6402: 9 minutes 42 seconds
+
+Compact derivative heron_dir_compact
+====================================
+
+The plan of the compact derivative was reviewed in the same way by one reviewer, hunting faults against the budgets.
+The reviewer worked the outline in rows, the band heights against the corner macros, the pins of each edge against
+the M4 and M5 tracks, and the rows left for cells against the released placed area. The plan under review asked for a
+die of at most 80% of the released area. The results of the runs in the last column are in
+``runs/2026-12-25-compact.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - C1
+     - The derivative fails the released floorplan check on its first floorplan, which holds 1.6 to 1 and 53% within
+       a point, while the compact core is about 1.9 to 1 at about 63%.
+     - serious
+     - The requirements' outline targets stay with the six released levels, whose check is unchanged. The derivative
+       is held to its own outline: the released width, at most 486 rows, at most 33,582 um\ :sup:`2`, and the pin
+       rules. Its aspect ratio and utilization are reported.
+     - ``make final-check`` on all seven levels, whose released output is unchanged, and the planted fault
+       ``line_pin_moved`` on the derivative
+   * - C2
+     - Two of the three places offered for the snoop-queue macro cannot be built. No column can move east of it, and
+       the west band puts it 200 um from the snoop pins and the CAM, or cuts the ``rr_`` window under the read-context
+       macro below the 59.2 um that 617 pins need.
+     - serious
+     - The macro stays in the north-east corner over column 7. The north band is 24.00 um, at least the macro with a
+       halo on each side, and the south band takes the 70 whole rows below that.
+     - The first placement's density by band and the global route's congestion
+   * - C3
+     - The columns meet the east edge, so the east pins have only the stretches beside the bands. At 80% the south
+       band was about 11 um, and the 124 east pins need 11.9 um at two M4 tracks.
+     - serious
+     - The area goal is 85% of the released die. The south band is 18.90 um, and all east pins share the 17.82 um
+       beside it, in their released order.
+     - The floorplan check's east-pins and pin-order items, and the global route's congestion
+   * - C4
+     - The row budget counted halos as rows and put the whole cut on the bands, which at 80% fill to about 73%, above
+       the plan's own ceiling of 70%.
+     - serious
+     - At 85% each band's released cells, by unit, are set against the rows that it keeps, with the halos taken off,
+       before the first run (``make band-budget``). No band passes 70%, so no logic is moved.
+     - The budget table in the specification, and the placed density by band after the first placement
+   * - C5
+     - The static drop scales with cell power per row area, about 1.5 times the released figure in the bands, not
+       with the core area.
+     - lesser
+     - The grid keeps its pitches, and the drop is read by band on the first routed layout.
+     - Sign-off's drop check and ``make drop-regions``
+   * - C6
+     - The plan's power figures did not add up to the total.
+     - lesser
+     - The figures come from sign-off's per-instance power report (``make power-parts``).
+     - The power table of the run record
+   * - C7
+     - A north band exactly as tall as the snoop-queue macro leaves no rows above it for slice 7's ``rsp_data`` pins
+       and the snoop pins.
+     - lesser
+     - Their registers sit beside the macro, in the north band west of it and in the channel of the last pair, as on
+       the released outline.
+     - The placed layout's setup at SS
+   * - C8
+     - The plan gave the columns as about 210 um wide in one place and 215.3 um in another.
+     - lesser
+     - The specification uses 215.30 um, from the floorplan script.
+     - The floorplan stage's band report
+   * - C9
+     - The bands were given in um, although a 42 um macro is 155.6 rows.
+     - lesser
+     - The specification gives the south band in whole rows (70) and the north band as the height left above the
+       stack (24.00 um, 88 whole rows).
+     - The floorplan stage's band report

@@ -1928,6 +1928,255 @@ negative slack is 0. This figure is an estimate, because the macro paths rest on
 SRAM macros, derated by 10%.
 
 
+Compact derivative heron_dir_compact
+====================================
+
+The next chip that carries the block runs its channels at the 1.0 GHz grade's clock and gives the block a slot of the
+released width with 15% less area. ``heron_dir_compact`` is that derivative. It is a new base, laid out from synthesis,
+with the function of ``heron_dir_eco2``: the error log and the error injection, ID 0x48445233 ("HDR3"). The ECOs roll
+into its netlist, which is synthesized from the eco1- and eco2-patched copy with the 1.0 GHz grade's settings and
+constraints. Its register map and every port's cycle behaviour are the eco2 levels' (*Heron-DIR interface*, section
+Registers of the ECO levels), and its bench is the eco2-patched bench at the 1.0 GHz grade's clocks.
+
+Area is the target because power has little left to give. On the full-rate workload the 1.0 GHz grade takes 115.4 mW
+at the typical corner, and 86.6 mW of it is the macros, 57.6 mW from their timing views, which charge every clock edge
+whatever the enable, and 29 mW that the drop analysis adds. The standard cells take 28.8 mW, nearly all of it dynamic
+(scan flops 11.7, clock tree 6.3, other buffers 7.7, logic 2.7 and clock gates 0.4 mW), with 0.09 mW of leakage among
+them, so a change of threshold voltage could recover no more than that. The released outline, by contrast, was sized at
+53% and routes at 60%, and its north and south bands are mostly empty.
+
+The derivative keeps the clocks, modes, both SDC files, the port budgets, the scan structure, the macros and their
+orientation rules, the line-buffer columns with their channels and street, the spare-group cover rule, the layer rules,
+the power grid and every other target of the 1.0 GHz grade. Its locked limits are that grade's with the die area
+changed. The outline targets of the requirements, 1.6 to 1 and 53% starting utilization, stay with the six released
+levels, and the derivative's outline is its own target.
+
+Outline
+-------
+
+The width stays at the released 251.424 um, so that the line-data pins (``rsp_data``, ``wr_data`` and ``wr_meta``),
+which sit over their columns, keep their x positions and layers. The core height is cut to 486 rows, with the released
+margins of four rows above and below and 32 sites on each side.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - ``heron_dir`` (released)
+     - ``heron_dir_compact``
+   * - Core, in sites and rows
+     - 4,592 by 574
+     - 4,592 by 486
+   * - Core
+     - 247.968 by 154.980 um, 1.600 to 1
+     - 247.968 by 131.220 um, 1.890 to 1
+   * - Die
+     - 251.424 by 157.140 um, 39,508.8 um\ :sup:`2`
+     - 251.424 by 133.380 um, 33,534.9 um\ :sup:`2` (84.9%)
+   * - Synthesized cells and macros over the core
+     - 53.3%
+     - 62.6% (20,367.0 um\ :sup:`2` over 32,538.4 um\ :sup:`2`)
+
+The die is within the goal of 33,582 um\ :sup:`2`, 85.0% of the released die. The floorplan check holds the derivative
+to a die 251.424 um wide, a core of at most 486 rows and that area, and reports its aspect ratio and utilization at
+the floorplan, after placement and after routing.
+
+Bands
+-----
+
+The line-buffer stack keeps its 88.32 um (two 42 um banks and the 16-row street) and the columns their 215.30 um, so
+the west band keeps 32.67 um and the columns meet the east core edge, as released. The north and south bands share the
+42.90 um of height left. The snoop-queue macro (16.72 by 21.6 um) stays in the north-east corner over column 7, so the
+north band must hold it with a halo on each side, at least 21.6 + 0.054 + 2 x 1.08 = 23.81 um. The south band takes
+the whole rows below that, 70 rows (18.90 um), and the north band the remaining 24.00 um. The macros' halos then meet
+no other halo: bank 0 of column 7 ends 2.35 um below the snoop-queue macro.
+
+The macro stays where it is because no other place is better. Wherever it sits in the north band it overlaps a column
+in x, so it sets the north band's height in any position, and one column pitch west would take it away from the snoop
+pins and the CAM without freeing a row. The west band would put it about 200 um from the snoop pins and the CAM, and
+under the read-context macro it would cut the ``rr_`` window below the 59.2 um that 617 pins need at two tracks.
+
+No rows are left above the snoop-queue macro, so the registers of the pins over it sit beside it, as on the released
+outline: the snoop response registers in the north band just west of the macro, and slice 7's response registers in
+the channel of the last pair.
+
+The budget below was computed before the first placement. It sets the released 1.0 GHz grade's routed cells, by unit
+and band, against the rows that each band keeps in the derivative, which ``make band-budget`` reads from the floorplan
+DEFs. Rows are cut around every macro and its halo, so the row areas have the halos taken off. A gate is counted with
+the unit of the nearest register or macro that it drives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Released cells (um\ :sup:`2`)
+     - West
+     - South
+     - North
+     - Channels
+   * - Intake
+     - 2,009.0
+     - 26.8
+     - 164.6
+     - 238.2
+   * - Snoop queue and CAM
+     - 0.0
+     - 7.0
+     - 2,386.9
+     - 150.0
+   * - Line buffer
+     - 429.8
+     - 323.9
+     - 22.9
+     - 1,161.6
+   * - Mesh port
+     - 19.6
+     - 0.3
+     - 109.0
+     - 1,098.3
+   * - Write port
+     - 0.1
+     - 418.7
+     - 201.9
+     - 167.0
+   * - AHB registers, checker, resets
+     - 39.2
+     - 162.1
+     - 0.3
+     - 5.9
+   * - Clock tree, spares, taps
+     - 85.7
+     - 95.1
+     - 145.9
+     - 204.0
+   * - Total
+     - 2,583.4
+     - 1,033.9
+     - 3,032.9
+     - 3,025.0
+   * - Rows, released
+     - 4,655.0
+     - 6,972.1
+     - 6,576.8
+     - 4,773.9
+   * - Fill, released
+     - 55.5%
+     - 14.8%
+     - 46.1%
+     - 63.4%
+   * - Rows, derivative
+     - 3,878.7
+     - 3,891.2
+     - 4,547.0
+     - 4,773.9
+   * - Fill at the released share
+     - 66.6%
+     - 26.6%
+     - 66.7%
+     - 63.4%
+
+The cut falls on the north and south bands and, by 23.76 um of height, on the west band. No band passes 70% at the
+released share, so no logic has to be moved into the channels or the west band. The channels keep all their rows and
+their released fill. The north band, with the CAM and the mesh port's registers, comes nearest the ceiling at 66.7%,
+and the south band, with the write port's edge path and the fabric side, keeps most of its room.
+
+Pins
+----
+
+North and south pins keep the 1.0 GHz grade's x, layer and shape, since the width is the released one, and the north
+pins move down with the top edge by 23.76 um. West and east pins keep their edge, layer, shape and order from the
+1.0 GHz grade and are spread evenly over the window of each edge, on M4 tracks (0.048 um pitch) at least two apart.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 40 40
+
+   * - Edge
+     - Pins
+     - Window
+     - Tracks
+   * - West
+     - 617
+     - ``rr_``, from the core's bottom edge to two halos below the read-context macro, 1.116 to 88.044 um
+     - 2.94 tracks a pin on M4, against 1,811 tracks
+   * - North
+     - 582
+     - The released x positions, over the columns and the snoop-queue macro
+     - Unchanged on M5
+   * - South
+     - 659
+     - The released x positions
+     - Unchanged on M5
+   * - East
+     - 124
+     - ``ahb_``, ``clk_fab``, ``rst_fab_n`` and ``scan_``, beside the south band, 1.116 to 18.876 um
+     - 3.01 tracks a pin on M4, against 370 tracks
+
+The columns meet the east edge and the snoop-queue macro fills the north band's end, so the east pins have only the
+17.82 um beside the south band. They need 11.9 um at two tracks. The scan pins, which sat beside the north band in the
+released floorplan, join the fabric pins there, above them, so the east edge keeps its order. The south-east corner
+holds the fabric side (AHB slave, control registers, event counters, the eco1 log and the eco2 injection), the write
+port's credit and rewrite control under the last column pair, and the chain ends. The floorplan check compares every
+pin with the 1.0 GHz grade's floorplan DEF: the line-data pins at its x and layer, every pin on its edge in its order,
+and the east pins at least two M4 tracks apart.
+
+Placement, grid and spares
+--------------------------
+
+The stages after the floorplan are the 1.0 GHz grade's scripts, unchanged. Global placement runs at the same target
+density of 0.62.
+
+The power grid keeps the released layers, widths and pitches. The same cell and macro power sits on 85% of the core,
+about 1.5 times the released cell power per row area in the bands, so the drop was read by band on the first routed
+layout, and the pitches would have been tightened only if it had neared 3%.
+
+The spare cover places 94 groups of the released 15 cells, against 111 on the released outline, with every row site
+within 18.28 um of a complete group.
+
+Abstract
+--------
+
+The derivative's abstract differs from the grade's in its height (133.380 um instead of 157.140 um) and in the pins
+that moved, which *Heron-DIR integration guide*, section Compact derivative, lists by bus. The LEF, timing models,
+netlist and spare list are written by the same views stage.
+
+Results
+-------
+
+The figures come from the derivative's whole sign-off and the project's reports in ``runs/2026-12-25-compact.rst``,
+beside the 1.0 GHz eco2 level, which has the same function on the released outline.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - ``heron_dir_eco2``
+     - ``heron_dir_compact``
+   * - Die area
+     - 39,508.8 um\ :sup:`2`
+     - 33,534.9 um\ :sup:`2` (goal at most 33,582)
+   * - Utilization at the floorplan and routed
+     - 53.32% and 60.08%
+     - 62.99% and 70.97%
+   * - Worst setup at SS, hold at FF and SS
+     - +39.7, +3.2 and +16.5 ps
+     - +60.1, +3.8 and +17.9 ps
+   * - Wire length
+     - 672,094 um
+     - 651,929 um
+   * - Power at TT on the workload
+     - 115.4 mW
+     - 114.8 mW
+   * - Static drop, VDD and VSS (limit 3%)
+     - 1.04% and 0.94%
+     - 0.96% and 0.98%
+   * - Spare groups, largest distance to a complete one
+     - 102 complete of 111, 63.9 um
+     - 94, 18.28 um
+
+
 Size
 ====
 

@@ -244,3 +244,21 @@ the cell area after layout in parentheses. The record of each run is in the file
      - 0
      - 39,509 (no cell added by eco2)
      - ``2026-12-25-release-1.4.rst``
+   * - Compact derivative, first floorplan, commit b6aeee1
+     - placement
+     - +29.3 (layout tool, ideal clocks)
+     - 0
+     - not timed
+     - 44 edges by 44 tracks at global route
+     - not routed
+     - 33,535 (8,555 movable)
+     - ``2026-12-25-compact.rst``
+   * - Compact derivative, whole sign-off with ``--record`` on the same layout
+     - sign-off, PASS (29 checks), every own script and the view check
+     - +60.1
+     - 0
+     - +3.8
+     - 44 edges by 44 tracks
+     - 0
+     - 33,535 (9,609)
+     - ``2026-12-25-compact.rst``

@@ -10,7 +10,8 @@ grades of the same RTL, outline and pins: `heron_dir` at 1.0 GHz (64 GB/s) and `
 GB/s, for DDR5-8800 channels). Each grade has two ECO levels. `heron_dir_eco1` and `heron_dir_1250_eco1` add a log
 of the first uncorrectable directory error as a functional ECO on the grade's routed database. `heron_dir_eco2` and
 `heron_dir_1250_eco2` add a report-only error-injection register to the eco1 level as a metal-only ECO, made with the
-spare cells alone. The base of every level holds 111 groups of spare cells.
+spare cells alone. The base of every level holds 111 groups of spare cells. `heron_dir_compact` is a derivative
+with the eco2 function at 1.0 GHz on a die of the released width and 85% of its area, laid out as a new base.
 
 ![Routed layout](doc/images/layout.png)
 
@@ -115,14 +116,58 @@ written in spare masters alone. The stage `flow/eco2.tcl` maps it onto the neare
 and routes the changed nets with the fill in place. `scripts/route_diff.py` checks that no cell and no M8 or M9 strap
 changed. `rtl/`, `tb/`, `model/`, `tests/` and `eco/eco1/` stay as released.
 
+## Compact derivative
+
+The figures come from the derivative's whole sign-off with `--record` on its one layout, built at commit b6aeee1
+(`runs/2026-12-25-compact.rst`), which gave **SIGNOFF PASS** with 29 checks passed, and from the project's scripts
+and `make check-views`, which passed on that build. Every target of the 1.0 GHz grade but the outline stands for it,
+on the eco2-patched RTL and bench. Paths through the SRAM macros, power and IR drop are estimates, as for the grades.
+
+| Target | Bound | `heron_dir_compact` | `heron_dir_eco2`, same function on the released outline |
+|---|---|---|---|
+| Die | released width 251.424 um, at most 486 rows, at most 33,582 um2 | 251.424 x 133.380 um, 486 rows, 33,534.9 um2 (84.9%) | 251.424 x 157.140 um, 39,508.8 um2 |
+| Utilization (reported) | | 62.99% at the floorplan, 67.73% placed, 70.97% routed | 53.32%, 57.36%, 60.08% |
+| Core clock setup at SS, 5% OCV | 1.0 GHz, slack at least 0 | +60.1 ps | +39.7 ps |
+| Hold at FF and SS | slack at least 0 | +3.8 ps and +17.9 ps | +3.2 ps and +16.5 ps |
+| Port registers from the mean clock arrival | within 50 ps | 16.0 ps | 15.4 ps |
+| Clock slew | at most 60 ps | 24.2 ps | 42.9 ps |
+| Throughput, return to response, credit to write | 1000 lines per 1000 cycles, 5, 5 | 1000, 4, 4 | 1000, 4, 4 |
+| Pins | line data at the grade's x and layer, every pin on its edge in its order, east pins two M4 tracks apart | met (floorplan check); 740 west and east pins moved along their edges, and the 582 north pins with the top edge | the grade's |
+| Static IR drop | at most 3% per rail | 0.96% on VDD, 0.98% on VSS, at 114.8 mW | 1.04% and 0.94%, at 115.4 mW |
+| Wire length, router violations | signals M1 to M7 | 651,929 um, 0 | 672,094 um, 0 |
+| Scan | 16 balanced core chains and the fabric chain | 788 to 789 flops a core chain, 51 on the fabric chain, every chain shifts | 788 to 789, 51 |
+| Spare cells | every row site within 20 um of a complete group | 94 groups, 18.28 um | 102 complete of 111, 63.9 um |
+| Equivalence with the synthesized eco2-patched RTL | sign-off and the project's own proof | both pass, the own proof from any state | both pass |
+| SLVT share | at most 28% | 0% | 0% |
+
+The derivative synthesizes the eco2 copy with the 1.0 GHz grade's settings (45,571 cells, the eco2 level's count)
+and runs the grade's stages after its own floorplan script, `flow/floorplan_compact.tcl`, in `build/heron_dir_compact`.
+The snoop-queue macro stays in the north-east corner and sets the north band's height, the south band takes 70 rows,
+and every east pin sits beside the south band. The specification's section Compact derivative gives the outline, the
+band budget and the pins, and the integration guide lists every pin that moved.
+
+![Compact derivative, routed](doc/images/heron_dir_compact.png)
+
+The picture is the derivative's routed layout with wires hidden, drawn by `make picture GRADE=heron_dir_compact`
+from its final DEF (`PICTURE_RESOLUTION=0.2`).
+
 ## Status
 
 RTL freeze is declared, and the 1.25 GHz grade closed with the RTL unchanged. After freeze an RTL change needs a reason
 from a report, a review or a failing test, written in its commit message. The outline is fixed at a core of 247.968
-by 154.980 um and a die of 251.424 by 157.140 um, and both grades' limits hold the die area.
+by 154.980 um and a die of 251.424 by 157.140 um, and both grades' limits hold the die area. The compact derivative
+has its own outline, of the same width and 486 rows.
 
 Closed:
 
+- The compact derivative `heron_dir_compact`: its locked limits, design description and sign-off configuration, the
+  eco2 copy synthesized at the 1.0 GHz grade's settings, its own floorplan on 486 rows with the bands, macro places
+  and pin windows derived by query, the grade's later stages, a whole sign-off (PASS) with its faults (the line-data
+  pin moved among them) and rows in `runs/signoff.csv`, the project's scripts, its views and `make check-views`
+  (`runs/2026-12-25-compact.rst`). The floorplan and scan check holds it to its width, rows, area and pin rules and
+  reports its aspect ratio and utilization, while the six released levels' checks print as before.
+- The eco2 patch netlist's proof against its next-state functions is rerun by `make patch-proof` with Yosys, in CI
+  and in the eco2 levels' own checks. It fails on a wrong gate and on the armed flop's scan inputs swapped.
 - Release 1.4: one `make signoff SIGNOFF_ARGS=--release` from a clean checkout of 4be8716 signed off all six levels,
   and the project's scripts and `make check-views` passed on each (`runs/2026-12-25-release-1.4.rst`).
 - The metal-only ECO eco2 on both eco1 levels: the injection's RTL, bench and reference-model change and the reset
@@ -195,8 +240,6 @@ Open, and weaknesses found:
   clock gates, because that net gained the first repeater's input and was routed again.
 - The armed flop's scan input comes from a chain link 48 um away, the nearest one whose two flops share a free leaf
   with it; the first mapping, at the nearest link across two leaves, missed scan hold by 2.0 ps at FF.
-- The patch netlist was proved equal to its three next-state functions by an open solver outside the project, and
-  that proof is not part of the build; the level's equivalence checks cover the netlist as placed.
 - The injected event at UNCORRECTABLE's top count is tested in two parts, not in one run: the block's bench cannot
   reach 0xFFFFFFFF, which takes 2^32 events through the ports, and may not reach inside the block to preset the
   counter (`signoff help function`, bench rules). The eco2 bench shows that an injected return raises the same event
@@ -214,7 +257,10 @@ Open, and weaknesses found:
   four of the log's staging flops on the leaf that clocks the port's sample register, whose clock then comes 8.2 ps
   later with a 4.7 ps shorter setup time, a looser arc. The worst clock slew of each ECO level is at a staging flop of
   the log, 43 and 36 ps against 60 ps.
-- Hold at FF is the thinnest margin: +3.6, +4.6, +3.2, +3.4, +3.2 and +3.4 ps in the six levels, set by the repair's 3 ps.
+- Hold at FF is the thinnest margin: +3.6, +4.6, +3.2, +3.4, +3.2 and +3.4 ps in the six released levels and +3.8 ps
+  in the compact derivative, set by the repair's 3 ps.
+- The compact derivative was laid out on one floorplan, which met every target, so no second band split or pin plan
+  was tried against it. Its congestion was read from the global router's report, not drawn as a map.
 - The log's bench derives the absolute cycle from the documented handshake latency, since no port shows the load
   directly, and its mutant draw with another seed left a survivor on the ECO's path (`uncorrectable_event` losing its
   reset), which no bench can see while every consumer is held in reset for 16 cycles.
@@ -285,36 +331,43 @@ longer do.
 
 ## Building and testing
 
-The test command is `make ci`. It runs the event counter's unit bench (`make unit-counter`), then three lanes side by
-side, each on `CI_THREADS` (5) cores, and prints each lane's output whole when the lane ends. The first runs the
-sign-off command on the 1.0 GHz grade's lock, design description, testbench, coverage and mutants, then on each of its
-ECO levels' lock, design description and patched testbench on the patched copy. The second does the same for the 1.25
-GHz grade, whose bench runs at its clocks, and its ECO levels; coverage and mutants run once, since both grades share
-the RTL and the bench. The third runs, for each grade in turn, synthesis, floorplan, scan swap and placement, the
-floorplan and scan check, equivalence of the placed netlist with the RTL, and the early sign-off of the placed design
-in both modes; the 1.25 GHz grade takes its pins from the 1.0 GHz grade's floorplan, so the two cannot run side by
-side. It took 9 minutes 43 seconds in the last trial from a clean clone, with `.ci/run` and an empty `HOME` at commit
-b2e843f, alone on the machine. CI leaves out, for both grades, the clock tree, routing and the whole sign-off, and for
-the four ECO levels their coverage, mutants, ECO stage and whole sign-off.
+The test command is `make ci`. It runs the event counter's unit bench (`make unit-counter`) and the eco2 patch
+netlist's proof (`make patch-proof`), makes the 1.0 GHz grade's floorplan, whose pins the 1.25 GHz grade and the
+compact derivative take, and then runs four lanes side by side, each on `CI_THREADS` (4) cores, printing each lane's
+output whole when the lane ends. The first runs the sign-off command on the 1.0 GHz grade's lock, design description,
+testbench, coverage and mutants, then on each of its ECO levels' lock, design description and patched testbench on
+the patched copy. The second does the same for the 1.25 GHz grade, whose bench runs at its clocks, and its ECO levels;
+coverage and mutants run once, since both grades share the RTL and the bench. The third runs, for each grade in turn,
+synthesis, floorplan, scan swap and placement, the floorplan and scan check, equivalence of the placed netlist with
+the RTL, and the early sign-off of the placed design in both modes. The fourth runs the compact derivative's lock and
+design description, its synthesis, floorplan, scan swap and placement, its floorplan and scan check and its early
+sign-off; its bench is the eco2 levels' and runs in the first lane. It took 12 minutes 10 seconds in the last trial
+from a clean clone, with `.ci/run` and an empty `HOME` at commit 23c8d62, beside a whole sign-off of the compact
+derivative on 8 threads; the trial before the fourth lane, alone on the machine, took 9 minutes 43 seconds. CI leaves
+out, for both grades and the derivative, the clock tree, routing and the whole sign-off, and for the four ECO levels
+their coverage, mutants, ECO stage and whole sign-off.
 
-`GRADE=heron_dir` (the default), `heron_dir_1250`, `heron_dir_eco1`, `heron_dir_1250_eco1`, `heron_dir_eco2` or
-`heron_dir_1250_eco2` picks the level that a target builds, in `build/GRADE/`. An eco1 level builds its grade first,
-and an eco2 level its eco1 level. The 1.25 GHz grade's floorplan takes
-its pins from the 1.0 GHz grade's floorplan, which it builds first if needed.
+`GRADE=heron_dir` (the default), `heron_dir_1250`, `heron_dir_eco1`, `heron_dir_1250_eco1`, `heron_dir_eco2`,
+`heron_dir_1250_eco2` or `heron_dir_compact` picks the level that a target builds, in `build/GRADE/`. An eco1 level
+builds its grade first, and an eco2 level its eco1 level. The floorplans of the 1.25 GHz grade and of the compact
+derivative take their pins from the 1.0 GHz grade's floorplan, which they build first if needed.
 
 | Target | What it does |
 |---|---|
 | `make ci` | The checks above |
-| `make signoff` | Rebuilds the six levels to GDS and hand-off views, runs each level's whole sign-off, then the project's own scripts; `GRADE=` limits it to one level |
+| `make signoff` | Rebuilds the seven levels to GDS and hand-off views, runs each level's whole sign-off, then the project's own scripts; `GRADE=` limits it to one level |
 | `make synth`, `floorplan`, `scan`, `place`, `cts`, `route`, `eco`, `gds`, `views` | One stage each, redone when the content of its inputs changes; `eco` repairs timing on the extracted detailed routes |
 | `make eco1-source`, `eco1-patch`, `eco1` | The patched copy, the patch logic's synthesis and the ECO stage of an eco1 level |
 | `make eco2-source`, `eco2` | The eco2 copy (eco1's patches, then eco2's) and the metal-only ECO stage of an eco2 level |
 | `make check-views` | Reads the hand-off views back and compares the timing models with the block, and the 1.25 GHz grade's abstract pin by pin with the 1.0 GHz grade's, and an ECO level's with its grade's |
-| `make signoff-scripts` | Scan shift through every chain, four-state reset check, SLVT share, clock report, floorplan check, spare check and the withdrawn-macro check on the routed design, and for an ECO level the equivalence of its netlist with the patched RTL and the start-cell check |
+| `make signoff-scripts` | Scan shift through every chain, four-state reset check, SLVT share, clock report, floorplan check, spare check and the withdrawn-macro check on the routed design, for an ECO level and the compact derivative the equivalence of its netlist with the patched RTL, for an ECO level the start-cell check, and for an eco2 level the patch proof |
 | `make spare-check`, `make start-check`, `make final-check` | The spare check, an ECO level's start-cell check, and the floorplan and scan check, on the final database alone, building nothing |
-| `make fault-edit FAULT_EDIT=tests/faults/X.tcl` | Edits the final database for a planted fault |
+| `make fault-edit FAULT_EDIT=tests/faults/X.tcl` | Edits the final database for a planted fault (the compact derivative's pin fault is `scripts/faults/line_pin_moved.tcl`) |
 | `make path-classes` | Setup paths of a stage by class (`CLASS_STAGE`, `SLACK_MAX`) |
 | `make unit-counter` | The saturating event counter's unit bench, at the top count (in CI) |
+| `make patch-proof` | The eco2 patch netlist against its next-state functions, with Yosys (in CI) |
+| `make band-budget` | Placed area by unit and band of a level's stage (`BUDGET_LEVEL`, `BUDGET_STAGE`) against the rows of this level's floorplan |
+| `make power-parts`, `make drop-regions` | Power by part from sign-off's per-instance report (`POWER_BESIDE` adds levels), and the largest static drop of each rail by band |
 | `make model` | The two protocol models, outside CI |
 | `make picture` | The layout picture |
 | `make spare-map` | The map of the spare groups in the specification |
@@ -329,10 +382,12 @@ from which `scripts/make_kit.sh` removes the withdrawn `fakeram_256x128`.
 
 `make views` writes to `build/LEVEL/views/`: the GDS, an abstract LEF, Liberty timing models at the slow and fast
 corners (one corner a session), the netlist, SPEF, SDC and the list of spare cells, which on an eco2 level marks the
-used spares and the groups no longer complete. The views of all six levels describe the cell `heron_dir`
-with the same outline and pins, so any of the abstracts can stand in the chip. The script that trims the kit is
+used spares and the groups no longer complete. The views of the six released levels describe the cell `heron_dir`
+with the same outline and pins, so any of their abstracts can stand in the chip. The compact derivative's views
+describe the same cell 23.76 um lower, with the line-data pins in place and the west, east and north pins moved, so
+its abstract needs its own slot. The script that trims the kit is
 `scripts/make_kit.sh`. The SRAM timing views are typical only, so every figure on a path through a macro is an
-estimate. `doc/integration.rst` is the integrator's guide to both grades and their ECO levels.
+estimate. `doc/integration.rst` is the integrator's guide to both grades, their ECO levels and the compact derivative.
 
 ## Layout of the repository
 
@@ -342,11 +397,11 @@ estimate. `doc/integration.rst` is the integrator's guide to both grades and the
 | `tb/` | Testbench, port checks, SRAM and clock-gate simulation models, pending items |
 | `model/` | Reference model and the protocol models (`model/murphi/`) |
 | `constraints/` | SDC of the functional mode of each grade and of the shift mode |
-| `designs/` | Design descriptions of the 1.25 GHz grade and the four ECO levels (the 1.0 GHz grade's is `design.json`) |
+| `designs/` | Design descriptions of the 1.25 GHz grade, the four ECO levels and the compact derivative (the 1.0 GHz grade's is `design.json`) |
 | `eco/eco1/`, `eco/eco2/` | Each ECO's patches and its patch logic |
 | `flow/` | Layout stages, one script each |
 | `tools/` | Everything that names a tool: make include, synthesis script, hooks |
-| `scripts/` | Kit copy, checks, GDS merge, picture |
+| `scripts/` | Kit copy, checks, GDS merge, picture, reports, the eco2 patch proof and the compact derivative's pin fault |
 | `signoff/` | Sign-off configuration and locked limits of each grade |
 | `doc/` | Specification, interface, integration guide, review table |
 | `runs/` | Run table and the record of each run that decided something |
