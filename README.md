@@ -148,8 +148,8 @@ band budget and the pins, and the integration guide lists every pin that moved.
 
 ![Compact derivative, routed](doc/images/heron_dir_compact.png)
 
-The picture is the derivative's routed layout with wires hidden, drawn by `make picture GRADE=heron_dir_compact`
-from its final DEF (`PICTURE_RESOLUTION=0.2`).
+The picture is the derivative's routed layout with wires hidden, drawn by `make picture GRADE=heron_dir_compact` with
+`PICTURE_DEF` set to its final DEF, `PICTURE_PNG` to this file and `PICTURE_RESOLUTION=0.2`.
 
 ## Status
 
