@@ -1602,7 +1602,8 @@ Each eco2 level is configured in its own ``signoff/LEVEL.toml``, which includes 
 ``signoff/heron_dir_eco2.limits.toml`` or ``signoff/heron_dir_1250_eco2.limits.toml``. These hold the grade's limits
 unchanged, so every target of the grade stands. The level's ``[frozen]`` table starts from the eco1 level's routed DEF
 and keeps the base layers, pins, pin order and outline, and the layers M8, V8 and M9. Equivalence is proved between
-the final netlist and the synthesized eco2-patched RTL. ``make signoff`` builds and signs off every level, the eco2 levels among them.
+the final netlist and the synthesized eco2-patched RTL. ``make signoff`` builds and signs off every level, the eco2
+levels among them.
 
 .. list-table::
    :header-rows: 1
