@@ -2130,7 +2130,31 @@ density of 0.62.
 
 The power grid keeps the released layers, widths and pitches. The same cell and macro power sits on 85% of the core,
 about 1.5 times the released cell power per row area in the bands, so the drop was read by band on the first routed
-layout, and the pitches would have been tightened only if it had neared 3%.
+layout (``make drop-regions``), and the pitches would have been tightened only if it had neared 3%. It stayed under
+1% on both rails in every band.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Largest drop
+     - West
+     - South
+     - North
+     - Channels
+   * - VDD
+     - 0.65%
+     - 0.49%
+     - 0.85%
+     - 0.96%
+   * - VSS
+     - 0.65%
+     - 0.50%
+     - 0.92%
+     - 0.98%
+
+The peak of both rails is in the channel of slices 2 and 3, at the leaf buffer ``clkbuf_leaf_2_clk_core``, and the
+north band's at the snoop-queue macro.
 
 The spare cover places 94 groups of the released 15 cells, against 111 on the released outline, with every row site
 within 18.28 um of a complete group.
