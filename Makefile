@@ -127,7 +127,7 @@ STAMP := scripts/stamp.sh
 
 .PHONY: all kit synth floorplan scan place cts route eco eco1 eco1-source eco1-patch eco2 eco2-source gds views equivalence \
 	check-floorplan final-check check-views \
-	clock-report scan-shift reset-check vt-share spare-check start-check patch-proof fault-edit path-classes picture spare-map band-budget power-parts drop-regions unit-counter model ci ci-layout ci-layout-compact $(CI_FUNCTION) signoff signoff-grade signoff-scripts clean FORCE
+	clock-report scan-shift reset-check vt-share spare-check start-check patch-proof fault-edit path-classes picture spare-map band-budget power-parts drop-regions congestion-map unit-counter model ci ci-layout ci-layout-compact $(CI_FUNCTION) signoff signoff-grade signoff-scripts clean FORCE
 all: gds views
 
 # Run-time copy of the kit without the withdrawn macro
@@ -508,6 +508,11 @@ band-budget:
 POWER_BESIDE ?=
 power-parts:
 	python3 scripts/power_parts.py $(addprefix $(BUILD)/signoff/,$(POWER_BESIDE) $(GRADE))
+
+# Map of the route stage's congestion markers, for the run records
+congestion-map:
+	python3 scripts/congestion_map.py build/$(GRADE)/2_floorplan.def build/$(GRADE)/6_congestion.rpt \
+	    --out doc/images/$(GRADE)_congestion.svg
 
 # Largest static drop of each rail by band, from sign-off's voltage maps
 drop-regions:

@@ -81,7 +81,11 @@ west band where the ``rr_`` fan-out meets the metadata channel::
 
     [INFO GRT-9011] Tightest area (27.4, 69.5) (29.6, 71.8) um: 106% of what detailed routing can fill; 0.1% of the die is above 100%.
 
-against 111% and 0.8% of the die on the released outline. Detailed routing ended with 0 violations, so the layout went
+against 111% and 0.8% of the die on the released outline. The incremental global route after the port buffers left
+33 edges by 33 tracks, and its report's 32 markers are drawn in ``doc/images/heron_dir_compact_congestion.svg``
+(``make congestion-map``): 24 of them lie in the metadata column's west channel and the street beside it, where the
+512 ``rr_data`` bits turn east into the columns, and none is more than 2 tracks over. The released grade's report
+holds 67 markers, 32 of them in the same place. Detailed routing ended with 0 violations, so the layout went
 on to the repair stage, which found no setup or hold violation: setup +59.9 ps at SS, hold +3.9 ps at FF and +18.0 ps
 at SS on its extraction.
 
@@ -240,6 +244,5 @@ pitches were kept.
 What was not done
 -----------------
 
-Only one floorplan was laid out, since it met every target. The congestion was read from the global router's report
-and not drawn as a map. The power and drop are estimates, as on every level, because the macros have typical-only
+Only one floorplan was laid out, since it met every target. The power and drop are estimates, as on every level, because the macros have typical-only
 views.

@@ -260,7 +260,7 @@ Open, and weaknesses found:
 - Hold at FF is the thinnest margin: +3.6, +4.6, +3.2, +3.4, +3.2 and +3.4 ps in the six released levels and +3.8 ps
   in the compact derivative, set by the repair's 3 ps.
 - The compact derivative was laid out on one floorplan, which met every target, so no second band split or pin plan
-  was tried against it. Its congestion was read from the global router's report, not drawn as a map.
+  was tried against it.
 - The log's bench derives the absolute cycle from the documented handshake latency, since no port shows the load
   directly, and its mutant draw with another seed left a survivor on the ECO's path (`uncorrectable_event` losing its
   reset), which no bench can see while every consumer is held in reset for 16 cycles.
