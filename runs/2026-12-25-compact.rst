@@ -83,9 +83,9 @@ west band where the ``rr_`` fan-out meets the metadata channel::
 
 against 111% and 0.8% of the die on the released outline. The incremental global route after the port buffers left
 33 edges by 33 tracks, and its report's 32 markers are drawn in ``doc/images/heron_dir_compact_congestion.svg``
-(``make congestion-map``): 24 of them lie in the metadata column's west channel and the street beside it, where the
-512 ``rr_data`` bits turn east into the columns, and none is more than 2 tracks over. The released grade's report
-holds 67 markers, 32 of them in the same place. Detailed routing ended with 0 violations, so the layout went
+(``make congestion-map``): 24 of them lie between x 30 and 50 um, at the west band's east edge and in the metadata column's
+channel, where the 512 ``rr_data`` bits turn east into the columns, and none is more than 2 tracks over. The released
+grade's report holds 67 markers, at most 3 tracks over, 32 of them between the same x. Detailed routing ended with 0 violations, so the layout went
 on to the repair stage, which found no setup or hold violation: setup +59.9 ps at SS, hold +3.9 ps at FF and +18.0 ps
 at SS on its extraction.
 
