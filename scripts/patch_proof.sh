@@ -54,20 +54,23 @@ for group in SEQ SIMPLE AO OA INVBUF; do
     esac
 done
 
+# Write the commands that read the cells and the patch
+# FLOP_OPTION is -lib to read the scan flop as a black box, or -ignore_miss_func to read its function.
+read_patch() {
+    echo "read_liberty $1 ${liberty[SEQ]}"
+    for group in SIMPLE AO OA INVBUF; do
+        echo "read_liberty -ignore_miss_func ${liberty[$group]}"
+    done
+    echo "read_verilog $patch"
+    echo "hierarchy -check -top inject_patch"
+}
+
 # Write the combinational proof
 cat > "$work/combinational.ys" <<EOF
 # Next-state proof with the armed flop cut
 
-# Read the cells, the flop as a black box
-read_liberty -lib ${liberty[SEQ]}
-read_liberty -ignore_miss_func ${liberty[SIMPLE]}
-read_liberty -ignore_miss_func ${liberty[AO]}
-read_liberty -ignore_miss_func ${liberty[OA]}
-read_liberty -ignore_miss_func ${liberty[INVBUF]}
-
-# Read the patch
-read_verilog $patch
-hierarchy -check -top inject_patch
+# Read the cells, the flop as a black box, and the patch
+$(read_patch -lib)
 
 # Cut the armed flop
 # Its QN becomes a free input and its D an output, so every other cell must be combinational.
@@ -97,16 +100,8 @@ EOF
 cat > "$work/sequential.ys" <<EOF
 # Sequential proof with the armed flop
 
-# Read the cells, the flop included
-read_liberty -ignore_miss_func ${liberty[SEQ]}
-read_liberty -ignore_miss_func ${liberty[SIMPLE]}
-read_liberty -ignore_miss_func ${liberty[AO]}
-read_liberty -ignore_miss_func ${liberty[OA]}
-read_liberty -ignore_miss_func ${liberty[INVBUF]}
-
-# Read the patch
-read_verilog $patch
-hierarchy -check -top inject_patch
+# Read the cells, the flop included, and the patch
+$(read_patch -ignore_miss_func)
 flatten
 opt_clean
 select -assert-none inject_patch/t:*_ASAP7_75t_*
