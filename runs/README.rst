@@ -262,3 +262,12 @@ the cell area after layout in parentheses. The record of each run is in the file
      - 0
      - 33,535 (9,609)
      - ``2026-12-25-compact.rst``
+   * - Release 1.5, ``make signoff SIGNOFF_ARGS=--release`` of fc50db9 from a clean clone
+     - sign-off, PASS for all seven levels, every own script and the view check; the 48 released hand-off files equal release 1.4's
+     - +57.9, +49.3, +58.0, +49.3, +39.7, +45.7 and +60.1
+     - 0
+     - +3.6, +4.6, +3.2, +3.4, +3.2, +3.4 and +3.8
+     - as in the runs before it
+     - 0
+     - 39,509 for the six released levels, 33,535 for the derivative
+     - ``2026-12-25-release-1.5.rst``

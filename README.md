@@ -22,14 +22,14 @@ the macros and pins the same way.
 
 ## Targets and results
 
-All figures come from the release 1.4 run (`runs/2026-12-25-release-1.4.rst`): one `make signoff
-SIGNOFF_ARGS=--release` from a clean checkout of commit 4be8716 built all six levels and gave **SIGNOFF PASS** for
-each with the release bars, and every project script and `make check-views` passed on all six builds. Every hand-off
-file of the four levels of release 1.3 has the SHA-256 that release 1.3's record gives, and the eco2 levels' files
-those of the first release 1.4 run (`runs/2026-12-24-release-1.4.rst`). The grades' and eco1 levels' figures equal
+All figures come from the release 1.5 run (`runs/2026-12-25-release-1.5.rst`): one `make signoff
+SIGNOFF_ARGS=--release` from a clean checkout of commit fc50db9 built all seven levels and gave **SIGNOFF PASS** for
+each with the release bars, and every project script and `make check-views` passed on all seven builds. Every hand-off
+file of the six released levels has the SHA-256 that release 1.4's record gives (`runs/2026-12-25-release-1.4.rst`),
+so their figures equal release 1.4's. The grades' and eco1 levels' figures equal
 those of release 1.3 and of the spare-cell runs (`runs/2026-12-24-spares.rst`), which the record check held them to.
-Releases 1.0 to 1.3 are rebuilt from their own commits (8f89fa2, 85476ab, 5f55e26 and ab3ad37), whose records give
-their figures. Paths through the SRAM macros, power and IR drop rest on the macros' typical-only timing and power
+Releases 1.0 to 1.4 are rebuilt from their own commits (8f89fa2, 85476ab, 5f55e26, ab3ad37 and 4be8716), whose
+records give their figures. Paths through the SRAM macros, power and IR drop rest on the macros' typical-only timing and power
 views and are estimates.
 
 | Target (specification) | `heron_dir` bound | `heron_dir` result | `heron_dir_1250` bound | `heron_dir_1250` result |
@@ -59,9 +59,9 @@ views and are estimates.
 
 ## Functional ECO levels
 
-The figures come from the release 1.4 run (`runs/2026-12-25-release-1.4.rst`), which made both eco1 levels again on
+The figures come from the release 1.5 run (`runs/2026-12-25-release-1.5.rst`), which made both eco1 levels again on
 the grades' bases with spare cells and gave **SIGNOFF PASS** for each with the release bars, with every hand-off file
-equal to release 1.3's. They equal the
+equal to release 1.3's and 1.4's. They equal the
 eco1 levels' spare-cell runs
 (`runs/2026-12-24-spares.rst`). The first ECO run, on the bases without spares, is `runs/2026-12-24-eco1.rst`. Every
 target of the grade stands for its ECO level, and the ECO adds its own. Paths through the SRAM macros, power and IR
@@ -88,8 +88,9 @@ which make applies to a copy under `build/eco1/src`, and as the patch logic `eco
 
 ## Metal-only ECO levels
 
-The figures come from the release 1.4 run (`runs/2026-12-25-release-1.4.rst`), which made both eco2 levels on the
-eco1 levels' routed databases and gave **SIGNOFF PASS** for each with the release bars. They equal the eco2 runs'
+The figures come from the release 1.5 run (`runs/2026-12-25-release-1.5.rst`), which made both eco2 levels on the
+eco1 levels' routed databases and gave **SIGNOFF PASS** for each with the release bars, with every hand-off file equal
+to release 1.4's. They equal the eco2 runs'
 (`runs/2026-12-24-eco2.rst`). Every target of the grade stands for its eco2 level. Paths through the SRAM macros,
 power and IR drop are estimates, as for the grades.
 
@@ -107,7 +108,7 @@ power and IR drop are estimates, as for the grades.
 | Scan | core chains 0 and 3 of 789 flops, the rest 788, fabric chain 51, every chain shifts | the same |
 | Static IR drop, at most 3% per rail | 1.04% at 115.4 mW | 1.27% at 143.8 mW |
 | Spare groups left complete, largest distance from a row site to one | 102, 63.9 um | 102, 57.8 um |
-| Equivalence with the synthesized patched RTL | sign-off `equiv` from any state; the project's own proof from a reset of both domains in the release run, and from any state since commit 4f0f6de | the same |
+| Equivalence with the synthesized patched RTL | sign-off `equiv` and the project's own proof, both from any state | the same |
 | Register map | ID 0x48445233, ERROR_INJECT at 0x024 | the same |
 
 The change lives in `eco/eco2/` as patches of the eco1-patched RTL, testbench, reference model and reset bench, which
@@ -118,9 +119,10 @@ changed. `rtl/`, `tb/`, `model/`, `tests/` and `eco/eco1/` stay as released.
 
 ## Compact derivative
 
-The figures come from the derivative's whole sign-off with `--record` on its one layout, built at commit b6aeee1
-(`runs/2026-12-25-compact.rst`), which gave **SIGNOFF PASS** with 29 checks passed, and from the project's scripts
-and `make check-views`, which passed on that build. Every target of the 1.0 GHz grade but the outline stands for it,
+The figures come from the release 1.5 run (`runs/2026-12-25-release-1.5.rst`), which built the derivative from a
+clean checkout and gave **SIGNOFF PASS** with the release bars, and in which the project's scripts and `make
+check-views` passed. They equal those of the derivative's first layout and its whole sign-off with `--record`
+(`runs/2026-12-25-compact.rst`), where the power by part and the drop by band come from. Every target of the 1.0 GHz grade but the outline stands for it,
 on the eco2-patched RTL and bench. Paths through the SRAM macros, power and IR drop are estimates, as for the grades.
 
 | Target | Bound | `heron_dir_compact` | `heron_dir_eco2`, same function on the released outline |
@@ -160,6 +162,9 @@ has its own outline, of the same width and 486 rows.
 
 Closed:
 
+- Release 1.5: one `make signoff SIGNOFF_ARGS=--release` from a clean checkout of fc50db9 signed off all seven levels,
+  and the project's scripts and `make check-views` passed on each (`runs/2026-12-25-release-1.5.rst`). The six
+  released levels' 48 hand-off files equal release 1.4's.
 - The compact derivative `heron_dir_compact`: its locked limits, design description and sign-off configuration, the
   eco2 copy synthesized at the 1.0 GHz grade's settings, its own floorplan on 486 rows with the bands, macro places
   and pin windows derived by query, the grade's later stages, a whole sign-off (PASS) with its faults (the line-data
@@ -168,8 +173,6 @@ Closed:
   reports its aspect ratio and utilization, while the six released levels' checks print as before.
 - The eco2 patch netlist's proof against its next-state functions is rerun by `make patch-proof` with Yosys, in CI
   and in the eco2 levels' own checks. It fails on a wrong gate and on the armed flop's scan inputs swapped.
-- Release 1.4: one `make signoff SIGNOFF_ARGS=--release` from a clean checkout of 4be8716 signed off all six levels,
-  and the project's scripts and `make check-views` passed on each (`runs/2026-12-25-release-1.4.rst`).
 - The metal-only ECO eco2 on both eco1 levels: the injection's RTL, bench and reference-model change and the reset
   bench's new ID as patches, the gate-level patch of spare masters, the stage that maps it onto unused spares with
   their names kept, the used-spare list, and each eco2 level's sign-off with no cell added, removed, moved or resized,
@@ -229,10 +232,6 @@ Closed:
 
 Open, and weaknesses found:
 
-- Release 1.4's own equivalence proof of the eco2 levels started both designs from a reset of both domains, because
-  from any state the checker found no partner for the armed flop under its spare name. Since commit 4f0f6de the proof
-  reads that flop under the armed register's synthesized name and holds from any state (closed above); the release
-  run did not run that version.
 - The eco2 patch used 9 spare groups in the south-east corner and on the return-stage valid's run, which raised the
   largest distance from a row site to a complete group to 63.9 and 57.8 um. A next metal-only fix in that corner has
   to reach further or use the broken groups' remaining cells.
@@ -247,7 +246,7 @@ Open, and weaknesses found:
   (`tests/unit/event_counter_tb.sv`, `make unit-counter`, in CI) presets the count by force and checks an event at
   and below the top count, and a clear or reset in an event's cycle at the top count. It fails on a counter that
   wraps and on a clear that drops the event in its cycle.
-- The eco2 levels' bench is the slowest: in the release run its check ended 921 s into the 1.0 GHz eco2 sign-off,
+- The eco2 levels' bench is the slowest: in the release 1.4 run its check ended 921 s into the 1.0 GHz eco2 sign-off,
   against 404 to 755 s for the other levels (other checks running beside it), and in CI it took 186 and 190 s against
   132 and 134 s for the eco1 levels. Its compile is longer because the simulator copies each task body into every
   call of the injection run. A leaner version of that run passed the bench and caught the four faults in a trial outside the
@@ -261,6 +260,10 @@ Open, and weaknesses found:
   in the compact derivative, set by the repair's 3 ps.
 - The compact derivative was laid out on one floorplan, which met every target, so no second band split or pin plan
   was tried against it.
+- `flow/floorplan_compact.tcl` repeats the released floorplan script's macro search, column placement and power grid,
+  and its reader of the reference DEF's pins is repeated in the floorplan and scan check. Sharing them would change
+  the released levels' floorplan script, a stage input that they must keep byte-equal.
+- The CI time with the fourth lane was measured beside a whole sign-off on 8 threads, not alone.
 - The log's bench derives the absolute cycle from the documented handshake latency, since no port shows the load
   directly, and its mutant draw with another seed left a survivor on the ECO's path (`uncorrectable_event` losing its
   reset), which no bench can see while every consumer is held in reset for 16 cycles.
@@ -271,6 +274,17 @@ Open, and weaknesses found:
 - The SRAM macros have typical-only timing and power views, so every figure on a macro path, the power and the IR drop
   are estimates.
 - The reset pins are timed by a 1.0 ns maximum delay alone, with no port budget, which sign-off accepts.
+
+## Release 1.5
+
+Release 1.5 is commit fc50db9, which adds the compact derivative `heron_dir_compact`. One `make signoff
+SIGNOFF_ARGS=--release` from a clean checkout of it, with an empty `HOME`, built all seven levels to GDS and hand-off
+views in 4 hours 8 minutes at 8 threads and gave **SIGNOFF PASS** for `heron_dir`, `heron_dir_1250`, `heron_dir_eco1`,
+`heron_dir_1250_eco1`, `heron_dir_eco2`, `heron_dir_1250_eco2` and `heron_dir_compact`; the project's scripts passed
+on each build and `make check-views` on all seven (`runs/2026-12-25-release-1.5.rst`, with the SHA-256 of each
+level's hand-off files). The 48 hand-off files of the six released levels equal release 1.4's, and the derivative's
+eight are new. The commits after fc50db9 add documents, records, report scripts and a shorter form of the patch
+proof's script; they change no stage's input and no hand-off file.
 
 ## Release 1.4
 
