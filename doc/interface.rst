@@ -532,7 +532,8 @@ for a tag. The block grants exactly one tag for each request it takes, in the or
 cycle. A grant is made either at the launch of a response, which releases that response's tag, or in a cycle without a
 launch, from the free tags. A request taken in cycle 0 is granted on ``tg_`` in cycle 3 at the earliest. The choice of
 tag is free, and you must accept any tag value. A tag released at a launch is granted again whenever one of its two
-slots is free and a request waits, so a changed line does not keep its tag out of use while its rewrite waits.
+slots is free (for a launch by bypass, as the slots stood in the return's cycle 1) and a request waits, so a changed
+line does not keep its tag out of use while its rewrite waits.
 
 The block holds at most four requests that are taken and not yet granted. ``rq_ready`` is high in a cycle only if a
 request taken in it still fits, counting the requests queued, the one in the input register and one more taken while
@@ -555,7 +556,8 @@ Responses
 Every return gets exactly one response with its data, the requester and transaction ID of its request, and
 ``rsp_dir_error``. While the mesh keeps ``rsp_ready`` high and no line waits for the mesh, a response is presented in
 cycle 4, within the bound of 5 cycles. The order of responses is free. With ``rsp_ready`` high in every cycle the block
-sustains one response per cycle.
+sustains one response per cycle while returns and rewrites together stay within the channel's peak (0.8 lines per
+cycle at 1.0 GHz, 0.88 at 1.25 GHz).
 
 A line that could not be launched when it returned waits for the mesh in its slot, and waiting lines go ahead of new
 returns. A launched waiting line is presented two cycles after its launch, and a return that a waiting line overtakes
@@ -599,12 +601,12 @@ low. *Heron-DIR specification*, section Snoop side, gives each condition exactly
   after the line's ``wr_valid`` has been presented.
 
 Misses are answered in the order in which the snoops were taken. The waiting snoops of one line are answered in the
-order in which they were taken, at one per cycle as ``sr_ready`` allows. With ``sr_ready`` high, the first of them is
-presented in cycle G+4, where G is the cycle of the line's ``wr_valid``, and a line without waiting snoops frees its
-entry for a new allocation from G+2. The answers to waiting snoops have priority over misses on ``sr_``. Lines are
-answered in the order of their grants. A snoop that misses because it was looked up in or after its line's grant cycle
-is answered after the snoops that waited on that line, since no lookup is made while their walk runs. Any other order
-between answers is free.
+order in which they were taken, at one per cycle as ``sr_ready`` allows. With ``sr_ready`` high and the walker done
+with the lists of earlier grants, the first of them is presented in cycle G+4, where G is the cycle of the line's
+``wr_valid``, and a line without waiting snoops frees its entry for a new allocation from G+2. The answers to waiting
+snoops have priority over misses on ``sr_``. Lines are answered in the order of their grants. A snoop that misses
+because it was looked up in or after its line's grant cycle is answered after the snoops that waited on that line, since
+no lookup is made while their walk runs. Any other order between answers is free.
 
 
 Where requests meet
@@ -749,7 +751,8 @@ The scheduler must keep these rules.
   outstanding.
 * It keeps the same-line rule, using ``tg_done`` and ``tg_done_changed``.
 * It takes every ``wr_valid`` into its write queue and writes a rewrite by tag to the address it holds for that tag.
-* It returns one credit for each write-queue entry it frees and never has more than 63 credits outstanding at the block.
+* It returns one credit for each write-queue entry it frees and never has more than 63 credits outstanding, counting
+  the credits it has sent less the rewrites it has taken.
 * After a core reset it sends credits and requests only after it has seen ``rq_ready`` high.
 
 The mesh and the home agent keep valid and the fields stable on ``sn_`` until the transfer. They must expect no answer
@@ -827,7 +830,7 @@ Register map
      - [6:0] CAM entries in use, PENDING and DRAINING. [14:8] waiting snoops, at most 128 minus ``PENDING_ENTRIES``,
        which is 72. The tail words reserved for the lists are not counted. [21:16] write credits held, without a credit
        still in the credit input register. [24] a rewrite by tag is pending, from the cycle after the failed allocation
-       until the cycle after the last rewrite by tag is presented. Other bits read 0.
+       through the cycle in which the last rewrite by tag is presented. Other bits read 0.
    * - 0x00C
      - CORRECTED
      - read, write clears

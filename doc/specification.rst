@@ -11,8 +11,9 @@ is still pending waits until that write is granted.
 
 The block is one flat level, ``heron_dir``, built on ASAP7 with a 1.0 GHz core clock, and a speed grade of the same
 block, ``heron_dir_1250``, closes at 1.25 GHz. It has about 46,000 synthesized cells and 20 SRAM macros. Read returns arrive out of order at up to one per cycle, each with 512 data bits, 64 metadata
-bits and an 8-bit read tag, and the block sustains one line per cycle. That is 64 GB/s, above the 51.2 GB/s peak of a
-DDR5-6400 channel.
+bits and an 8-bit read tag. One line per cycle is 64 GB/s, above the 51.2 GB/s peak of a DDR5-6400 channel, and the
+block sustains one line per cycle while returns and rewrites together stay within the channel's peak (0.8 lines per
+cycle at 1.0 GHz, 0.88 at 1.25 GHz).
 
 You will find every port, handshake and register in *Heron-DIR interface*. This document explains how the block works,
 how it is laid out and where its sizes come from. Figures that rest on the typical-only timing model of the SRAM macros
@@ -678,7 +679,7 @@ Overflow
 A changed line that finds no free CAM entry keeps its tag held and is queued for a rewrite by tag (``wr_by_tag``), and
 its response is launched as usual. OVERFLOWS counts one. ``cam_has_free`` is registered, so an allocation in cycle t
 that takes the last free entry makes it low in t+1. The by-tag pending flag (STATUS bit 24) is high from the cycle after
-a failed allocation until the cycle after the last rewrite by tag is presented.
+the failed allocation through the cycle in which the last rewrite by tag is presented.
 
 No snoop may be looked up in or after the cycle in which an allocation fails, until the line's rewrite by tag has been
 presented, or it would miss the line. Two rules ensure this.
@@ -871,7 +872,8 @@ Clocks
 
 Setup is checked at the SS corner and hold at SS and FF. The two clocks are asynchronous. The only crossings are the AHB
 register handshake and the resets. The handshake passes a request toggle and an acknowledge toggle through ``sync_2ff``
-and holds the address, write data and read data stable while they cross.
+and holds the address, write data and read data stable while they cross. ``clk_fab`` may stop outside a reset, between
+AHB accesses. The core domain is not affected.
 
 Constraints
 -----------
@@ -2209,8 +2211,10 @@ The planned size is about 50,000 cells, as the synthesized count. Hold buffers t
 zero-minimum-delay inputs and at the macro pins, the port buffers and the scan-enable tree come on top of it. The locked
 ceiling on synthesized cells is 100,000.
 
-The CAM moves the size most, and throughput does not depend on it. ``PENDING_ENTRIES`` may be set from 32 to 56, and it
-was chosen from trial synthesis at the SS corner with LVT cells only.
+The CAM moves the size most, and throughput does not depend on it while returns and rewrites together stay within the
+channel's peak (0.8 lines per cycle at 1.0 GHz, 0.88 at 1.25 GHz). Above that load the response rate falls, and it
+falls more with fewer entries. ``PENDING_ENTRIES`` may be set from 32 to 56, and it was chosen from trial synthesis at
+the SS corner with LVT cells only.
 
 .. list-table::
    :header-rows: 1
