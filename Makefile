@@ -127,7 +127,7 @@ STAMP := scripts/stamp.sh
 
 .PHONY: all kit synth floorplan scan place cts route eco eco1 eco1-source eco1-patch eco2 eco2-source gds views equivalence \
 	check-floorplan final-check check-views \
-	clock-report scan-shift reset-check vt-share spare-check start-check patch-proof fault-edit path-classes picture spare-map band-budget power-parts drop-regions congestion-map unit-counter model ci ci-layout ci-layout-compact $(CI_FUNCTION) signoff signoff-grade signoff-scripts clean FORCE
+	clock-report scan-shift reset-check vt-share spare-check start-check patch-proof fault-edit path-classes picture spare-map band-budget power-parts drop-regions congestion-map unit-counter unit-reset model ci ci-layout ci-layout-compact $(CI_FUNCTION) signoff signoff-grade signoff-scripts clean FORCE
 all: gds views
 
 # Run-time copy of the kit without the withdrawn macro
@@ -522,11 +522,17 @@ drop-regions:
 unit-counter:
 	scripts/unit_counter.sh
 
+# Unit bench of the register block's reset crossings, on the released RTL and on each ECO copy
+unit-reset: eco1-source eco2-source
+	scripts/unit_reset.sh rtl
+	scripts/unit_reset.sh $(BUILD)/eco1/src/rtl
+	scripts/unit_reset.sh $(BUILD)/eco2/src/rtl
+
 # Protocol models, outside CI
 model:
 	model/murphi/run.sh
 
-# Continuous integration: the counter's unit bench and the eco2 patch proof; lock, design, bench, coverage and mutants; each base's flow
+# Continuous integration: the unit benches and the eco2 patch proof; lock, design, bench, coverage and mutants; each base's flow
 # through placement
 # The 1.25 GHz grade runs the same RTL, so its bench runs at its clocks while coverage and mutants run once. The ECO
 # levels run their lock, design and bench on the patched copy, and the compact derivative, whose bench is the eco2
@@ -538,7 +544,7 @@ CI_THREADS ?= 4
 COMMA := ,
 CI_FUNCTION := $(addprefix ci-function-,$(GRADES))
 
-ci: kit eco1-source eco2-source unit-counter patch-proof
+ci: kit eco1-source eco2-source unit-counter unit-reset patch-proof
 	$(MAKE) GRADE=heron_dir NUM_THREADS=$(CI_THREADS) floorplan
 	$(MAKE) -j 4 --output-sync=target NUM_THREADS=$(CI_THREADS) $(CI_FUNCTION) ci-layout ci-layout-compact
 

@@ -55,7 +55,12 @@ module ahb_regs (
   logic [31:0] read_data;
 
   // See the core reset in the fabric domain
+  // The synchronizer asserts its output without a clock edge, so two registers alone take the assertion:
+  // core_reset_seen, which every later decision reads, and ahb_hreadyout at the edge that would end a waiting access.
+  // Whichever of the two takes it first, the access ends with ERROR or completes, and the bus is left free. The release
+  // comes from the synchronizer at its own edge, so it is not delayed by the register.
   logic core_reset_fab_n;
+  logic core_reset_seen;
   logic core_in_reset;
   logic link_reset;
 
@@ -66,7 +71,11 @@ module ahb_regs (
     .rst_n_out(core_reset_fab_n)
   );
 
-  assign core_in_reset = !core_reset_fab_n;
+  always_ff @(posedge clk_fab) begin
+    core_reset_seen <= !core_reset_fab_n;
+  end
+
+  assign core_in_reset = core_reset_seen && !core_reset_fab_n;
   assign link_reset    = rst_fab || core_in_reset;
 
   // Address phase
@@ -77,28 +86,25 @@ module ahb_regs (
   // Bus side of the transfer
   always_ff @(posedge clk_fab) begin
     if (rst_fab) begin
-      bus_state      <= BUS_IDLE;
-      ahb_hreadyout  <= 1'b1;
-      ahb_hresp      <= 1'b0;
-      ahb_hrdata     <= '0;
-      request_offset <= '0;
-      request_write  <= 1'b0;
-      request_wdata  <= 1'b0;
+      bus_state     <= BUS_IDLE;
+      ahb_hreadyout <= 1'b1;
+      ahb_hresp     <= 1'b0;
+      ahb_hrdata    <= '0;
     end else begin
       case (bus_state)
         BUS_IDLE: begin
           ahb_hresp <= 1'b0;
-          if (accept) begin
-            request_offset <= ahb_haddr[11:2];
-            request_write  <= ahb_hwrite;
-            ahb_hreadyout  <= 1'b0;
-            ahb_hresp      <= core_in_reset;
-            bus_state      <= core_in_reset ? BUS_ERROR : BUS_ISSUE;
+          if (!ahb_hreadyout) begin
+            // End with ERROR an access whose completion met the core reset's assertion
+            ahb_hresp <= 1'b1;
+            bus_state <= BUS_ERROR;
+          end else if (accept) begin
+            ahb_hreadyout <= 1'b0;
+            ahb_hresp     <= core_in_reset;
+            bus_state     <= core_in_reset ? BUS_ERROR : BUS_ISSUE;
           end
         end
         BUS_ISSUE: begin
-          // Only CONTROL bit 0 keeps written data, so only that bit crosses.
-          request_wdata <= ahb_hwdata[0];
           if (core_in_reset) begin
             ahb_hresp <= 1'b1;
             bus_state <= BUS_ERROR;
@@ -112,7 +118,7 @@ module ahb_regs (
             bus_state <= BUS_ERROR;
           end else if (acknowledge_sync == request_toggle) begin
             ahb_hrdata    <= read_data;
-            ahb_hreadyout <= 1'b1;
+            ahb_hreadyout <= core_reset_fab_n;
             bus_state     <= BUS_IDLE;
           end
         end
@@ -121,6 +127,20 @@ module ahb_regs (
           bus_state     <= BUS_IDLE;
         end
       endcase
+    end
+  end
+
+  // Fields of the held request
+  // The core end may take them until it has seen the fabric reset, so no reset clears them. They load only in an
+  // address phase and in the following cycle, while no request is crossing. Only CONTROL bit 0 keeps written data, so
+  // only that bit crosses.
+  always_ff @(posedge clk_fab) begin
+    if (!rst_fab && bus_state == BUS_IDLE && accept) begin
+      request_offset <= ahb_haddr[11:2];
+      request_write  <= ahb_hwrite;
+    end
+    if (!rst_fab && bus_state == BUS_ISSUE) begin
+      request_wdata <= ahb_hwdata[0];
     end
   end
 

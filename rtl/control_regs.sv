@@ -30,7 +30,10 @@ module control_regs (
   localparam logic [31:0] IdValue = 32'h4844_5231;
 
   // See the fabric reset in the core domain
+  // The synchronizer asserts its output without a clock edge, so its assertion is registered once before any core
+  // register reads it: every register that reads fab_in_reset takes it at the same clk_core edge.
   logic fab_reset_core_n;
+  logic fab_in_reset;
   logic link_reset;
 
   reset_sync u_fab_reset_core (
@@ -40,7 +43,11 @@ module control_regs (
     .rst_n_out(fab_reset_core_n)
   );
 
-  assign link_reset = rst_core || !fab_reset_core_n;
+  always_ff @(posedge clk_core) begin
+    fab_in_reset <= !fab_reset_core_n;
+  end
+
+  assign link_reset = rst_core || fab_in_reset;
 
   // Detect a new request
   logic request_sync;
@@ -53,7 +60,8 @@ module control_regs (
     .q  (request_sync)
   );
 
-  assign access = request_sync != acknowledge_toggle;
+  // No request is taken while either reset is seen, so a request held from before a fabric reset is not taken again.
+  assign access = !link_reset && request_sync != acknowledge_toggle;
 
   // Decode the word offset
   logic write_control;
@@ -134,14 +142,19 @@ module control_regs (
     endcase
   end
 
-  // Answer and hold the read data until the next request
+  // Answer, and hold the read data until the next request
+  // The fabric side may take the read data until it has seen the core reset, so no reset clears it.
   always_ff @(posedge clk_core) begin
     if (link_reset) begin
       acknowledge_toggle <= 1'b0;
-      read_data          <= '0;
     end else if (access) begin
       acknowledge_toggle <= request_sync;
-      read_data          <= selected;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (access) begin
+      read_data <= selected;
     end
   end
 
