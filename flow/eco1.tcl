@@ -202,7 +202,14 @@ proc tap {net label} {
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $output
   lappend ::new_cells $buffer
-  dict set ::targets [$buffer getName] [[[net_driver $net] getInst] getLocation]
+  set driver [net_driver $net]
+  if {$driver ne ""} {
+    dict set ::targets [$buffer getName] [[$driver getInst] getLocation]
+  } else {
+    # A port that drives a gate other than a buffer is tapped at its pin
+    set box [[lindex [$net getBTerms] 0] getBBox]
+    dict set ::targets [$buffer getName] [list [$box xMin] [$box yMin]]
+  }
   return $output
 }
 
@@ -210,12 +217,12 @@ proc tap {net label} {
 # Each port bit names the net of the grade that it reads or the pin that it drives. Register outputs are QN, so the
 # patch takes their complements.
 set port_nets [dict create]
-foreach port {rst_core_n rst_fab_n scan_mode} {
+foreach port {rst_core_n scan_mode} {
   dict set port_nets $port [tap [port_net $port] $port]
 }
 foreach {port register} {
   core_reset_second_n u_core_reset.second
-  fab_reset_core_second_n u_ahb_regs.u_control.u_fab_reset_core.second
+  fab_in_reset_n u_ahb_regs.u_control.fab_in_reset
   uncorrectable_event_n u_intake.uncorrectable_event
   request_sync_n u_ahb_regs.u_control.u_request_sync.q
   acknowledge_toggle_n u_ahb_regs.u_control.acknowledge_toggle

@@ -40,8 +40,8 @@ puts "ECO2: [llength $patch_cells] cells in the patch"
 # The eco1 stage's tap buffers already carry the resets, scan mode and the held request in the south-east corner, so
 # the patch loads them rather than the registers themselves.
 set port_nets [dict create]
-foreach port {scan_mode rst_core_n rst_fab_n core_reset_second_n fab_reset_core_second_n request_sync_n
-              acknowledge_toggle_n request_write_n} {
+foreach port {scan_mode rst_core_n core_reset_second_n fab_in_reset_n request_sync_n acknowledge_toggle_n
+              request_write_n} {
   dict set port_nets $port [$block findNet eco1_tap_${port}_out]
 }
 for {set bit 0} {$bit < 10} {incr bit} {

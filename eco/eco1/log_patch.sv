@@ -8,10 +8,9 @@ module log_patch (
 
   // Core and fabric resets as the released logic sees them
   input  logic        rst_core_n,
-  input  logic        rst_fab_n,
   input  logic        scan_mode,
   input  logic        core_reset_second_n,
-  input  logic        fab_reset_core_second_n,
+  input  logic        fab_in_reset_n,
 
   // Intake return stages
   input  logic [1:0]  tag_table_requester_n,
@@ -32,12 +31,10 @@ module log_patch (
 
   // Rebuild the domain resets
   logic rst_core;
-  logic fab_reset_core_n;
   logic link_reset;
 
-  assign rst_core         = !(scan_mode ? rst_core_n : !core_reset_second_n);
-  assign fab_reset_core_n = scan_mode ? rst_fab_n : !fab_reset_core_second_n;
-  assign link_reset       = rst_core || !fab_reset_core_n;
+  assign rst_core   = !(scan_mode ? rst_core_n : !core_reset_second_n);
+  assign link_reset = rst_core || !fab_in_reset_n;
 
   // Decode the held request
   logic       access;
@@ -47,12 +44,12 @@ module log_patch (
   logic       read_address;
   logic       read_info;
 
-  assign access         = request_sync_n != acknowledge_toggle_n;
+  assign access         = !link_reset && request_sync_n != acknowledge_toggle_n;
   assign request_offset = ~request_offset_n;
   assign write_log      = access && !request_write_n && (request_offset == 10'h007 || request_offset == 10'h008);
-  assign read_id        = access && !link_reset && request_offset == 10'h000;
-  assign read_address   = access && !link_reset && request_offset == 10'h007;
-  assign read_info      = access && !link_reset && request_offset == 10'h008;
+  assign read_id        = access && request_offset == 10'h000;
+  assign read_address   = access && request_offset == 10'h007;
+  assign read_info      = access && request_offset == 10'h008;
 
   // Complete the intake's return stage with the requester
   logic [1:0] return2_requester;

@@ -1,6 +1,6 @@
 diff -ruN a/rtl/ahb_regs.sv b/rtl/ahb_regs.sv
---- a/rtl/ahb_regs.sv	2026-12-23 23:48:08.269855134 +0000
-+++ b/rtl/ahb_regs.sv	2026-12-23 23:48:59.691558740 +0000
+--- a/rtl/ahb_regs.sv
++++ b/rtl/ahb_regs.sv
 @@ -25,6 +25,11 @@
    // Control out
    output logic        scrub,
@@ -13,7 +13,7 @@ diff -ruN a/rtl/ahb_regs.sv b/rtl/ahb_regs.sv
    // Status in
    input  logic [6:0]  cam_in_use,
    input  logic [6:0]  queue_words,
-@@ -153,6 +158,9 @@
+@@ -173,6 +178,9 @@
      .acknowledge_toggle (acknowledge_toggle),
      .read_data          (read_data),
      .scrub              (scrub),
@@ -24,8 +24,8 @@ diff -ruN a/rtl/ahb_regs.sv b/rtl/ahb_regs.sv
      .queue_words        (queue_words),
      .credits            (credits),
 diff -ruN a/rtl/control_regs.sv b/rtl/control_regs.sv
---- a/rtl/control_regs.sv	2026-12-23 23:48:08.270112546 +0000
-+++ b/rtl/control_regs.sv	2026-12-23 23:48:59.691267624 +0000
+--- a/rtl/control_regs.sv
++++ b/rtl/control_regs.sv
 @@ -16,6 +16,11 @@
  
    output logic        scrub,
@@ -46,8 +46,8 @@ diff -ruN a/rtl/control_regs.sv b/rtl/control_regs.sv
 +  localparam logic [31:0] IdValue = 32'h4844_5232;
  
    // See the fabric reset in the core domain
-   logic fab_reset_core_n;
-@@ -61,12 +66,14 @@
+   // The synchronizer asserts its output without a clock edge, so its assertion is registered once before any core
+@@ -69,12 +74,14 @@
    logic write_uncorrectable;
    logic write_overflows;
    logic write_protocol;
@@ -62,7 +62,7 @@ diff -ruN a/rtl/control_regs.sv b/rtl/control_regs.sv
  
    // Control
    always_ff @(posedge clk_core) begin
-@@ -115,6 +122,22 @@
+@@ -123,6 +130,22 @@
      .count (protocol_count)
    );
  
@@ -85,7 +85,7 @@ diff -ruN a/rtl/control_regs.sv b/rtl/control_regs.sv
    // Read mux
    logic [31:0] status_word;
    logic [31:0] selected;
-@@ -130,6 +153,8 @@
+@@ -138,6 +161,8 @@
        10'h004: selected = uncorrectable_count;
        10'h005: selected = overflow_count;
        10'h006: selected = protocol_count;
@@ -95,8 +95,8 @@ diff -ruN a/rtl/control_regs.sv b/rtl/control_regs.sv
      endcase
    end
 diff -ruN a/rtl/error_log.sv b/rtl/error_log.sv
---- a/rtl/error_log.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/rtl/error_log.sv	2026-12-23 23:48:59.499195839 +0000
+--- a/rtl/error_log.sv
++++ b/rtl/error_log.sv
 @@ -0,0 +1,75 @@
 +// Uncorrectable-error log
 +
@@ -174,8 +174,8 @@ diff -ruN a/rtl/error_log.sv b/rtl/error_log.sv
 +
 +endmodule
 diff -ruN a/rtl/heron_dir.sv b/rtl/heron_dir.sv
---- a/rtl/heron_dir.sv	2026-12-23 23:48:08.270271453 +0000
-+++ b/rtl/heron_dir.sv	2026-12-23 23:48:59.691773582 +0000
+--- a/rtl/heron_dir.sv
++++ b/rtl/heron_dir.sv
 @@ -109,6 +109,7 @@
    logic         return_valid;
    logic         return_bank;
@@ -203,8 +203,8 @@ diff -ruN a/rtl/heron_dir.sv b/rtl/heron_dir.sv
      .queue_words         (queue_words),
      .credits             (credits),
 diff -ruN a/rtl/intake.sv b/rtl/intake.sv
---- a/rtl/intake.sv	2026-12-23 23:48:08.270405645 +0000
-+++ b/rtl/intake.sv	2026-12-23 23:54:03.058596441 +0000
+--- a/rtl/intake.sv
++++ b/rtl/intake.sv
 @@ -38,6 +38,7 @@
    output logic         return_valid,
    output logic         return_bank,

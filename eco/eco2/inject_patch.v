@@ -6,9 +6,8 @@ module inject_patch (
   input        scan_in,
   input        scan_mode,
   input        rst_core_n,
-  input        rst_fab_n,
   input        core_reset_second_n,
-  input        fab_reset_core_second_n,
+  input        fab_in_reset_n,
   input        request_sync_n,
   input        acknowledge_toggle_n,
   input        request_write_n,
@@ -23,8 +22,8 @@ module inject_patch (
 
   wire core_sync_released_net;
   wire rst_core_net;
-  wire fab_sync_released_net;
-  wire fab_reset_core_net;
+  wire core_released_net;
+  wire link_reset_net;
   wire access_net;
   wire offset_9_8_nonzero_net;
   wire offset_7_6_nonzero_net;
@@ -58,9 +57,9 @@ module inject_patch (
   NOR2x1_ASAP7_75t_L core_sync_released (.A(scan_mode), .B(core_reset_second_n), .Y(core_sync_released_net));
   AOI22x1_ASAP7_75t_L rst_core (.A1(scan_mode), .A2(rst_core_n), .B1(core_sync_released_net), .B2(core_sync_released_net), .Y(rst_core_net));
 
-  // Rebuild !fab_reset_core_n = !(scan_mode ? rst_fab_n : !fab_reset_core_second_n)
-  NOR2x1_ASAP7_75t_L fab_sync_released (.A(scan_mode), .B(fab_reset_core_second_n), .Y(fab_sync_released_net));
-  AOI22x1_ASAP7_75t_L fab_reset_core (.A1(scan_mode), .A2(rst_fab_n), .B1(fab_sync_released_net), .B2(fab_sync_released_net), .Y(fab_reset_core_net));
+  // Rebuild link_reset = rst_core || fab_in_reset
+  INVx2_ASAP7_75t_L core_released (.A(rst_core_net), .Y(core_released_net));
+  NAND2x1_ASAP7_75t_L link_reset (.A(core_released_net), .B(fab_in_reset_n), .Y(link_reset_net));
 
   // Detect access = request_sync != acknowledge_toggle
   XOR2x1_ASAP7_75t_L access (.A(request_sync_n), .B(acknowledge_toggle_n), .Y(access_net));
@@ -77,15 +76,15 @@ module inject_patch (
   XOR2x1_ASAP7_75t_L offset_3_0_differ (.A(request_offset_n[3]), .B(request_offset_n[0]), .Y(offset_3_0_differ_net));
   NOR2x1_ASAP7_75t_L offset_0_or_9 (.A(offset_other_nonzero_net), .B(offset_3_0_differ_net), .Y(offset_0_or_9_net));
 
-  // Qualify access && !rst_core for both offsets
+  // Qualify access && !link_reset for both offsets
   NAND2x1_ASAP7_75t_L access_0_or_9_n (.A(access_net), .B(offset_0_or_9_net), .Y(access_0_or_9_n_net));
-  NOR2x1_ASAP7_75t_L core_access_0_or_9 (.A(access_0_or_9_n_net), .B(rst_core_net), .Y(core_access_0_or_9_net));
+  NOR2x1_ASAP7_75t_L core_access_0_or_9 (.A(access_0_or_9_n_net), .B(link_reset_net), .Y(core_access_0_or_9_net));
 
   // Flip read bit 0 for access && !link_reset && (request_offset == 0 || request_offset == 9 && inject_armed)
   NAND2x1_ASAP7_75t_L id_access_n (.A(core_access_0_or_9_net), .B(request_offset_n[3]), .Y(id_access_n_net));
   NOR2x1_ASAP7_75t_L offset_3_and_armed (.A(request_offset_n[3]), .B(inject_armed_n_net), .Y(offset_3_and_armed_net));
   NAND2x1_ASAP7_75t_L armed_access_n (.A(core_access_0_or_9_net), .B(offset_3_and_armed_net), .Y(armed_access_n_net));
-  AOI22x1_ASAP7_75t_L read_data0_flip (.A1(id_access_n_net), .A2(armed_access_n_net), .B1(fab_reset_core_net), .B2(fab_reset_core_net), .Y(read_data0_flip_net));
+  NAND2x1_ASAP7_75t_L read_data0_flip (.A(id_access_n_net), .B(armed_access_n_net), .Y(read_data0_flip_net));
   XOR2x1_ASAP7_75t_L read_data_patch0 (.A(read_data_next0), .B(read_data0_flip_net), .Y(read_data_patched0));
 
   // Decode write_inject = access && request_write && request_offset == 9, held off in a core reset

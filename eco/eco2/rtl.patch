@@ -1,6 +1,6 @@
 diff -ruN a/rtl/ahb_regs.sv b/rtl/ahb_regs.sv
---- a/rtl/ahb_regs.sv	2026-12-24 17:15:54.779439916 +0000
-+++ b/rtl/ahb_regs.sv	2026-12-24 17:16:02.158500731 +0000
+--- a/rtl/ahb_regs.sv
++++ b/rtl/ahb_regs.sv
 @@ -30,6 +30,10 @@
    input  logic [7:0]  return_tag,
    input  logic [1:0]  return_requester,
@@ -12,7 +12,7 @@ diff -ruN a/rtl/ahb_regs.sv b/rtl/ahb_regs.sv
    // Status in
    input  logic [6:0]  cam_in_use,
    input  logic [6:0]  queue_words,
-@@ -161,6 +165,8 @@
+@@ -181,6 +185,8 @@
      .return_addr        (return_addr),
      .return_tag         (return_tag),
      .return_requester   (return_requester),
@@ -22,8 +22,8 @@ diff -ruN a/rtl/ahb_regs.sv b/rtl/ahb_regs.sv
      .queue_words        (queue_words),
      .credits            (credits),
 diff -ruN a/rtl/control_regs.sv b/rtl/control_regs.sv
---- a/rtl/control_regs.sv	2026-12-24 17:15:54.778279654 +0000
-+++ b/rtl/control_regs.sv	2026-12-24 17:16:02.160554888 +0000
+--- a/rtl/control_regs.sv
++++ b/rtl/control_regs.sv
 @@ -21,6 +21,10 @@
    input  logic [7:0]  return_tag,
    input  logic [1:0]  return_requester,
@@ -43,8 +43,8 @@ diff -ruN a/rtl/control_regs.sv b/rtl/control_regs.sv
 +  localparam logic [31:0] IdValue = 32'h4844_5233;
  
    // See the fabric reset in the core domain
-   logic fab_reset_core_n;
-@@ -67,6 +71,7 @@
+   // The synchronizer asserts its output without a clock edge, so its assertion is registered once before any core
+@@ -75,6 +79,7 @@
    logic write_overflows;
    logic write_protocol;
    logic write_log;
@@ -52,7 +52,7 @@ diff -ruN a/rtl/control_regs.sv b/rtl/control_regs.sv
  
    assign write_control       = access && request_write && request_offset == 10'h001;
    assign write_corrected     = access && request_write && request_offset == 10'h003;
-@@ -74,6 +79,7 @@
+@@ -82,6 +87,7 @@
    assign write_overflows     = access && request_write && request_offset == 10'h005;
    assign write_protocol      = access && request_write && request_offset == 10'h006;
    assign write_log           = access && request_write && (request_offset == 10'h007 || request_offset == 10'h008);
@@ -60,7 +60,7 @@ diff -ruN a/rtl/control_regs.sv b/rtl/control_regs.sv
  
    // Control
    always_ff @(posedge clk_core) begin
-@@ -138,6 +144,19 @@
+@@ -146,6 +152,19 @@
      .error_info      (error_info)
    );
  
@@ -80,7 +80,7 @@ diff -ruN a/rtl/control_regs.sv b/rtl/control_regs.sv
    // Read mux
    logic [31:0] status_word;
    logic [31:0] selected;
-@@ -155,6 +174,7 @@
+@@ -163,6 +182,7 @@
        10'h006: selected = protocol_count;
        10'h007: selected = error_address;
        10'h008: selected = error_info;
@@ -89,8 +89,8 @@ diff -ruN a/rtl/control_regs.sv b/rtl/control_regs.sv
      endcase
    end
 diff -ruN a/rtl/heron_dir.sv b/rtl/heron_dir.sv
---- a/rtl/heron_dir.sv	2026-12-24 17:15:54.779511691 +0000
-+++ b/rtl/heron_dir.sv	2026-12-24 17:16:02.157939710 +0000
+--- a/rtl/heron_dir.sv
++++ b/rtl/heron_dir.sv
 @@ -155,6 +155,7 @@
    logic [5:0]   credits;
    logic         corrected_event;
@@ -119,8 +119,8 @@ diff -ruN a/rtl/heron_dir.sv b/rtl/heron_dir.sv
      .queue_words         (queue_words),
      .credits             (credits),
 diff -ruN a/rtl/intake.sv b/rtl/intake.sv
---- a/rtl/intake.sv	2026-12-24 17:15:54.778639638 +0000
-+++ b/rtl/intake.sv	2026-12-24 17:15:57.690839265 +0000
+--- a/rtl/intake.sv
++++ b/rtl/intake.sv
 @@ -68,7 +68,10 @@
    // Event pulses
    output logic         corrected_event,

@@ -7,9 +7,8 @@ module inject_next_reference (
   input        scan_in,
   input        scan_mode,
   input        rst_core_n,
-  input        rst_fab_n,
   input        core_reset_second_n,
-  input        fab_reset_core_second_n,
+  input        fab_in_reset_n,
   input        request_sync_n,
   input        acknowledge_toggle_n,
   input        request_write_n,
@@ -30,7 +29,6 @@ module inject_next_reference (
   wire       request_wdata;
   wire       return2_valid;
   wire       rst_core;
-  wire       fab_reset_core_n;
   wire       link_reset;
   wire       access;
   wire       write_inject;
@@ -44,13 +42,13 @@ module inject_next_reference (
   assign return2_valid  = !return2_valid_n;
 
   // Rebuild the resets
-  // Each synchronizer's second stage arrives as its QN, and scan mode takes the reset pin instead.
-  assign rst_core         = !(scan_mode ? rst_core_n : !core_reset_second_n);
-  assign fab_reset_core_n = scan_mode ? rst_fab_n : !fab_reset_core_second_n;
-  assign link_reset       = rst_core || !fab_reset_core_n;
+  // The core synchronizer's second stage and the registered fabric reset arrive as their QN, and scan mode takes the
+  // core reset pin instead.
+  assign rst_core   = !(scan_mode ? rst_core_n : !core_reset_second_n);
+  assign link_reset = rst_core || !fab_in_reset_n;
 
   // Decode the write strobe
-  assign access       = request_sync_n != acknowledge_toggle_n;
+  assign access       = !link_reset && request_sync_n != acknowledge_toggle_n;
   assign write_inject = access && request_write && request_offset == 10'd9;
 
   // Select the armed next state
@@ -61,7 +59,7 @@ module inject_next_reference (
 
   // Patch read data bit 0
   // The patch flips the bit where the RTL ORs it. The two agree because the eco1 bit is 0 at offsets 0 and 9.
-  assign read_flip          = access && !link_reset && (request_offset == 10'd0 || (request_offset == 10'd9 && armed));
+  assign read_flip          = access && (request_offset == 10'd0 || (request_offset == 10'd9 && armed));
   assign read_data_patched0 = read_data_next0 ^ read_flip;
 
 endmodule
@@ -73,9 +71,8 @@ module inject_reference (
   input        scan_in,
   input        scan_mode,
   input        rst_core_n,
-  input        rst_fab_n,
   input        core_reset_second_n,
-  input        fab_reset_core_second_n,
+  input        fab_in_reset_n,
   input        request_sync_n,
   input        acknowledge_toggle_n,
   input        request_write_n,
@@ -98,9 +95,8 @@ module inject_reference (
     .scan_in                    (scan_in),
     .scan_mode                  (scan_mode),
     .rst_core_n                 (rst_core_n),
-    .rst_fab_n                  (rst_fab_n),
     .core_reset_second_n        (core_reset_second_n),
-    .fab_reset_core_second_n    (fab_reset_core_second_n),
+    .fab_in_reset_n             (fab_in_reset_n),
     .request_sync_n             (request_sync_n),
     .acknowledge_toggle_n       (acknowledge_toggle_n),
     .request_write_n            (request_write_n),
