@@ -52,7 +52,7 @@ reason = "scan flops are swapped in after the floorplan and chained by placement
 scheme = "reset"
 from = ["rst_core_n", "rst_fab_n"]
 modes = ["func"]
-reason = "asynchronous reset pins, released through reset_sync in each domain that they clear"
+reason = "asynchronous reset pins, released through reset_sync in each domain; in the other domain the assertion acts through one register (core_reset_seen, fab_in_reset), and ahb_hreadyout alone also takes it at an edge that would end an access"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -62,7 +62,7 @@ reason = "request and acknowledge toggles of the AHB handshake, each through syn
 [[crossing]]
 scheme = "qualified"
 from = ["u_ahb_regs.request_offset", "u_ahb_regs.request_write", "u_ahb_regs.request_wdata", "u_ahb_regs.u_control.read_data"]
-reason = "held stable from the request toggle until the acknowledge returns"
+reason = "cleared by no reset and held stable from the request toggle until the acknowledge returns; the core end takes no request while it sees either reset"
 
 # Bus fields the slave does not decode
 [[allow]]
