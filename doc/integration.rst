@@ -318,7 +318,7 @@ is found in the netlist only.
    * - Chains
      - 17. Chains 0 to 15 on ``clk_core``, chain 16 on ``clk_fab``.
    * - Chain lengths
-     - 782 or 783 flops on chains 0 to 15 and 51 on chain 16
+     - 782 or 783 flops on chains 0 to 15 and 52 on chain 16
    * - Flops left off the chains
      - The eight flops of the four reset synchronizers, which have asynchronous resets
    * - Shift rate

@@ -717,13 +717,17 @@ AHB and the resets
 
    * - Case
      - Outcome
-   * - Access whose address phase is taken while the fabric side sees the core domain in reset, from the assertion of
-       ``rst_core_n`` until two ``clk_fab`` edges after it rises
-     - ERROR response in two cycles, the first with ``ahb_hreadyout`` low and ``ahb_hresp`` 1, the second with both high.
-       A write has no effect.
-   * - Access still waiting for the core domain when the fabric side sees the core reset
-     - Ended with the same ERROR response. The core registers are reset anyway.
-   * - First access after the fabric side sees the core domain out of reset
+   * - Address phase taken at any edge from A2 through R2
+     - ERROR response in the two cycles after that edge, the first with ``ahb_hreadyout`` low and ``ahb_hresp`` 1, the
+       second with both high. A write has no effect.
+   * - Address phase taken at A1
+     - One wait cycle, then the ERROR response in the two cycles after A2. A write has no effect.
+   * - Access waiting for the core domain whose ``ahb_hreadyout`` would rise at A1 or at a later edge
+     - ``ahb_hreadyout`` stays low, and the access is ended with the ERROR response in the two cycles after A2. The core
+       registers are reset anyway.
+   * - Access whose ``ahb_hreadyout`` rose at an edge before A1
+     - OKAY, with the value read before the reset.
+   * - Address phase taken at R3 or later
      - OKAY, with the register values after reset.
    * - ``rst_fab_n`` low
      - The slave is in reset. From the first ``clk_fab`` edge it drives ``ahb_hreadyout`` high and ``ahb_hresp`` 0, and
@@ -734,6 +738,21 @@ AHB and the resets
      - The fabric domain's reset ends two ``clk_fab`` cycles after the rise, when the slave's reset synchronizer has
        released. The fabric starts no access before then. An access in the first cycle after that, and in any later
        cycle, completes normally.
+
+In the table, A1 and A2 are the first two ``clk_fab`` edges after ``rst_core_n`` falls, and R1 to R3 the first three
+after it rises. The fabric side sees the core domain in reset from A1 through R2, so an access ends with ERROR exactly
+when its ``ahb_hreadyout`` would otherwise rise, or its address phase would be taken, at an edge from A1 through R2. An
+assertion that falls within the setup time of the edge after it can be taken at the next edge instead, which then
+counts as A1. Two registers take the assertion, ``ahb_hreadyout`` at an edge where it would rise and the slave's view
+of the core reset, and in that window they can take it one edge apart. The access then ends with OKAY or with the
+two-cycle ERROR, and the bus is free afterwards.
+
+A fabric reset alone stops the core end of the handshake at the second ``clk_core`` edge after ``rst_fab_n`` falls. A
+request that the core end has seen before the first edge is applied at that edge with the address, data and write
+flag that the fabric side held for it. An assertion within the setup time of the first edge can be taken at the next
+one instead, which then counts as the first. From the second edge no request is taken and the core end is held
+cleared, through the third ``clk_core`` edge after ``rst_fab_n`` rises. From the fourth edge the core end takes the
+request toggle again.
 
 Each reset is held low for at least 16 ``clk_core`` cycles and 8 ``clk_fab`` cycles, with both clocks running. The
 derivation is in *Heron-DIR specification*, section Resets.
@@ -798,8 +817,9 @@ access crosses, and a write takes effect in the core domain before the access en
 
 An ERROR response takes two cycles, the first with ``ahb_hreadyout`` low and ``ahb_hresp`` 1, the second with both
 high. It is given to an access whose address phase is taken while the fabric side sees the core domain in reset, and
-to an access still waiting for the core domain when that reset appears. A write answered with ERROR has no effect. The
-address phase of the next transfer can be taken in the second cycle.
+to an access still waiting for the core domain when that reset appears. The ``clk_fab`` edges of each case are given in
+AHB and the resets. A write answered with ERROR has no effect. The address phase of the next transfer can be taken in
+the second cycle.
 
 Register map
 ------------

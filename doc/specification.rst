@@ -993,10 +993,20 @@ Resets
 ``rst_core_n`` and ``rst_fab_n`` are active low and asserted asynchronously. Each is released through ``reset_sync`` in
 its own domain two edges after the pin rises, and is also synchronized into the other domain, where it resets that
 domain's end of the AHB handshake. The ready outputs ``rq_ready`` and ``sn_ready`` are ANDed with the ``rst_core_n``
-pin, so they fall at the assertion and not at the next edge. All other registers reset synchronously from the
+pin, so they fall at the assertion and not at the next edge. The other registers reset synchronously from the
 synchronized reset, so that each can be a scan flop, because ASAP7 has no scan flop with an asynchronous reset. The
 synchronous reset is ORed into every ``clock_gate`` enable, so that gated registers reset too. The macros are not
 reset, and their contents are ignored until written again.
+
+A synchronizer asserts its output without a clock edge, so in the other domain, which keeps running, the assertion is
+taken by one register before the handshake reads it: ``core_reset_seen`` in ``clk_fab`` and ``fab_in_reset`` in
+``clk_core``. Registers that read the assertion directly could take it at different edges when it lands just before
+one. The only other register that takes it is ``ahb_hreadyout``, at an edge that would end a waiting access. If it
+takes the assertion there, it stays low, and the slave ends the access with ERROR at the next edge, whatever
+``core_reset_seen`` took. The fabric side's release comes from the synchronizer alone, at the same edge as without the
+register. The fields of the held request and the read data are cleared by no reset, because the other
+end can take them until it sees the reset. The core end takes no request while ``fab_in_reset`` or its own reset is
+high.
 
 The table gives what a reset of one domain alone does.
 
@@ -1013,7 +1023,8 @@ The table gives what a reset of one domain alone does.
    * - Fabric logic
      - The AHB slave keeps running. It answers with ERROR every transfer that it accepts while it sees the core domain
        in reset, and a transfer still waiting when that reset appears.
-     - The AHB slave is reset. ``ahb_hreadyout`` is 1 and ``ahb_hresp`` 0 while it is in reset.
+     - The AHB slave is reset. From the first ``clk_fab`` edge of the reset, ``ahb_hreadyout`` is 1 and ``ahb_hresp``
+       0.
    * - AHB handshake
      - Both ends cleared.
      - Both ends cleared. A register write that was crossing may or may not take effect, and nothing is replayed.
@@ -1025,8 +1036,18 @@ The table gives what a reset of one domain alone does.
        are discarded. Snoops accepted before the reset get no response.
      - The AHB access in progress is abandoned.
 
-The fabric side sees the core domain in reset from the assertion of ``rst_core_n`` until two ``clk_fab`` edges after it
-rises.
+The fabric side sees the core domain in reset from the first ``clk_fab`` edge after ``rst_core_n`` falls through the
+second ``clk_fab`` edge after it rises. An assertion within the setup time of the first edge can be taken at the next
+one instead. An address phase taken at the first edge waits one cycle and is then ended with ERROR, one taken at any
+later edge through the second edge after the rise is answered with ERROR at once, and one taken at the third edge after
+the rise completes. An access waiting for the core domain at the second edge after the fall is ended with ERROR, and so
+is one whose wait would have ended at the first edge. *Heron-DIR interface*, section AHB and the resets, gives each
+case.
+
+A fabric reset alone stops the core end of the handshake at the second ``clk_core`` edge after ``rst_fab_n`` falls. At
+the first edge ``fab_in_reset`` takes the assertion, and a request already seen is applied whole at that edge. At the
+second edge the request synchronizer and the acknowledge are cleared, and from then no request is taken and they are
+held cleared, through the third ``clk_core`` edge after ``rst_fab_n`` rises.
 
 No port accepts a transfer while the logic behind it is in reset. The ports that the scheduler and the home agent drive
 are closed by ``rq_ready`` and ``sn_ready``, which first rise in the second cycle after the synchronized core reset
@@ -1041,8 +1062,9 @@ figures are 16 ns. The derivation follows.
 * Every register of the reset's own domain must see the synchronous reset at an edge. The assertion is asynchronous and
   can miss the first edge, and the clock gates pass the reset enable at the next one, so two edges of the domain's clock
   are needed (2 ns for the core, 4 ns for the fabric).
-* The other domain's end of the AHB handshake is reset through that domain's synchronizer, which asserts at once and
-  needs the same two edges of the other clock.
+* The other domain's end of the AHB handshake is reset through that domain's synchronizer and one register. The
+  register can miss the first edge, and the end is cleared at the edge after the one that takes it, so three edges of
+  the other clock are needed (3 ns in the core, 6 ns in the fabric).
 * No toggle launched before the assertion may still be in a synchronizer when either end leaves reset. The longest
   crossing is an AHB access: one ``clk_fab`` edge to launch the request toggle, two ``clk_core`` stages to synchronize
   it, at most two ``clk_core`` cycles for the register access and the acknowledge toggle, two ``clk_fab`` stages to
@@ -1083,7 +1105,7 @@ reset pins act directly in test.
 
 The chains are stitched after global placement, by location, along a serpentine over strips of 20 rows from the south
 edge. With 56 CAM entries there are 12,574 scan flops, in 16 chains of 782 or 783 flops on ``clk_core`` and one chain of
-51 flops on ``clk_fab`` (chain 16). No chain ends on a flop that takes its D input from the other clock, so no scan
+52 flops on ``clk_fab`` (chain 16). No chain ends on a flop that takes its D input from the other clock, so no scan
 output follows an asynchronous input. ``scan_en`` reaches every scan flop and clock gate through a buffer tree.
 
 Clock gates on the slice registers, the response and skid registers, the tag-table rows, the CAM entries and the slot
