@@ -1227,8 +1227,8 @@ low bits are inverted when ID is read.
 How the ECO is made
 -------------------
 
-The released RTL, testbench, reference model and scripts stay as they are, so that make rebuilds each grade's routed
-database exactly. ``eco/eco1/`` holds the change:
+The grade's RTL, testbench, reference model and scripts do not carry the change, so that make rebuilds each grade's
+routed database as the grade alone makes it. ``eco/eco1/`` holds the change:
 
 .. list-table::
    :header-rows: 1
@@ -1485,8 +1485,8 @@ The patch adds one flop, 30 gates and three repeaters to the eco1 logic, 34 spar
 The OR sits at the event register's D input and not where the counter and the log take the event. The counter and the
 log take it on two nets (the released net and eco1's tap), no register by the south-east corner holds the return in
 cycle 3, and the counter paths were a tight class at 1.25 GHz. The OR follows the synchronous reset that the event
-register's D cone already holds, so the inject term is gated by the core reset too, and so is the term into
-``read_data[0]``.
+register's D cone already holds, so the inject term is gated by the core reset too. The term into ``read_data[0]`` is
+gated by ``access``, which the link reset holds low, as the register's load is.
 
 eco1 inverts ID bits 1 and 0 when ID is read, which turns "HDR1" into "HDR2". For "HDR3" bit 1 keeps that inversion and
 bit 0 returns to its released value, so the offset 0 term sets bit 0 of the read data again.
@@ -1494,8 +1494,8 @@ bit 0 returns to its released value, so the offset 0 term sets bit 0 of the read
 How the ECO is made
 -------------------
 
-The released RTL, testbench, reference model and scripts stay as they are, and so does ``eco/eco1/``, so that make
-still rebuilds all four released levels exactly. ``eco/eco2/`` holds the change:
+The grades' RTL, testbench, reference model and scripts do not carry the change, and neither does ``eco/eco1/``, so
+that make rebuilds the grades and the eco1 levels as they alone make them. ``eco/eco2/`` holds the change:
 
 .. list-table::
    :header-rows: 1

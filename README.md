@@ -345,8 +345,9 @@ longer do.
 
 ## Building and testing
 
-The test command is `make ci`. It runs the event counter's unit bench (`make unit-counter`) and the eco2 patch
-netlist's proof (`make patch-proof`), makes the 1.0 GHz grade's floorplan, whose pins the 1.25 GHz grade and the
+The test command is `make ci`. It runs the event counter's unit bench (`make unit-counter`), the register block's
+reset crossing bench on the RTL and both ECO copies (`make unit-reset`) and the eco2 patch netlist's proof
+(`make patch-proof`), makes the 1.0 GHz grade's floorplan, whose pins the 1.25 GHz grade and the
 compact derivative take, and then runs four lanes side by side, each on `CI_THREADS` (4) cores, printing each lane's
 output whole when the lane ends. The first runs the sign-off command on the 1.0 GHz grade's lock, design description,
 testbench, coverage and mutants, then on each of its ECO levels' lock, design description and patched testbench on
@@ -379,6 +380,7 @@ derivative take their pins from the 1.0 GHz grade's floorplan, which they build 
 | `make fault-edit FAULT_EDIT=tests/faults/X.tcl` | Edits the final database for a planted fault (the compact derivative's pin fault is `scripts/faults/line_pin_moved.tcl`) |
 | `make path-classes` | Setup paths of a stage by class (`CLASS_STAGE`, `SLACK_MAX`) |
 | `make unit-counter` | The saturating event counter's unit bench, at the top count (in CI) |
+| `make unit-reset` | The register block's reset crossing bench: skew between the registers that take a reset's assertion, and the response edges of each reset case, on the RTL and both ECO copies (in CI) |
 | `make patch-proof` | The eco2 patch netlist against its next-state functions, with Yosys (in CI) |
 | `make band-budget` | Placed area by unit and band of a level's stage (`BUDGET_LEVEL`, `BUDGET_STAGE`) against the rows of this level's floorplan |
 | `make power-parts`, `make drop-regions` | Power by part from sign-off's per-instance report (`POWER_BESIDE` adds levels), and the largest static drop of each rail by band |
@@ -419,4 +421,4 @@ estimate. `doc/integration.rst` is the integrator's guide to both grades, their 
 | `signoff/` | Sign-off configuration and locked limits of each grade |
 | `doc/` | Specification, interface, integration guide, review table |
 | `runs/` | Run table and the record of each run that decided something |
-| `tests/` | Directed cases from the protocol models, seeded faults, scan and reset benches |
+| `tests/` | Directed cases from the protocol models, seeded faults, scan and reset benches, unit benches of the event counter and the reset crossings |
