@@ -1000,13 +1000,12 @@ reset, and their contents are ignored until written again.
 
 A synchronizer asserts its output without a clock edge, so in the other domain, which keeps running, the assertion is
 taken by one register before the handshake reads it: ``core_reset_seen`` in ``clk_fab`` and ``fab_in_reset`` in
-``clk_core``. Registers that read the assertion directly could take it at different edges when it lands just before
-one. The only other register that takes it is ``ahb_hreadyout``, at an edge that would end a waiting access. If it
-takes the assertion there, it stays low, and the slave ends the access with ERROR at the next edge, whatever
-``core_reset_seen`` took. The fabric side's release comes from the synchronizer alone, at the same edge as without the
-register. The fields of the held request and the read data are cleared by no reset, because the other
-end can take them until it sees the reset. The core end takes no request while ``fab_in_reset`` or its own reset is
-high.
+``clk_core``. Registers that read the assertion directly could take it at different edges when it lands just before one.
+The only other register that takes it is ``ahb_hreadyout``, at an edge that would end a waiting access. If it takes the
+assertion there, it stays low, and the slave ends the access with ERROR at the next edge, whatever ``core_reset_seen``
+took. The fabric side's release comes from the synchronizer alone, so the register adds no edge to it. The fields of the
+held request and the read data are cleared by no reset, because the other end can take them until it sees the reset. The
+core end takes no request while ``fab_in_reset`` or its own reset is high.
 
 The table gives what a reset of one domain alone does.
 
