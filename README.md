@@ -162,6 +162,16 @@ has its own outline, of the same width and 486 rows.
 
 Closed:
 
+- The reset crossings between the clock domains: each reset's assertion reaches the other domain's handshake through
+  one register (`core_reset_seen`, `fab_in_reset`), `ahb_hreadyout` also takes it at an edge that would end a waiting
+  access, the core end takes no request while it sees either reset, and the held request fields and the read data
+  have no reset. Every level is laid out again from the repaired RTL, with both ECOs' patches, patch logic and faults
+  carried over (`runs/2026-12-25-reset-crossing.rst`). The interface's AHB and the resets table and the
+  specification's Resets section give the exact edges of each case, and the reset crossing bench (`make unit-reset`,
+  in CI) checks them and the skew between registers that take an assertion. It fails on the RTL before the repair.
+- Six document cases: STATUS bit 24 through the cycle of the last rewrite by tag, the scheduler's credit count, tag
+  re-grant at a launch by bypass, walker timing behind earlier lists, the load under which the block sustains one line
+  per cycle, and stopping `clk_fab` between accesses.
 - Release 1.5: one `make signoff SIGNOFF_ARGS=--release` from a clean checkout of fc50db9 signed off all seven levels,
   and the project's scripts and `make check-views` passed on each (`runs/2026-12-25-release-1.5.rst`). The six
   released levels' 48 hand-off files equal release 1.4's.
@@ -232,6 +242,16 @@ Closed:
 
 Open, and weaknesses found:
 
+- The reset crossing bench moves one whole register at a time between two instances. It models no skew between bits
+  of a register, between two registers at once or on combinational fanout, and no skew of a release, and it never
+  copies the registers that only the repaired RTL has, because it also runs on the RTL before the repair.
+- On the fabric side two registers take the core reset's assertion, `core_reset_seen` and `ahb_hreadyout` at an edge
+  where it would rise. Within the setup window they can take it one edge apart. The access then ends with OKAY or
+  with the two-cycle ERROR, and the bus is free, but its edges can differ by one from the interface's table.
+- The specification's Size section gives the trial synthesis's registers by unit, from before the repair, which added
+  two registers to the register block.
+- `duplicates` flags the reset crossing bench's two pairs of reset synchronizers, one for the block and one for its
+  shadow copy.
 - The eco2 patch used 9 spare groups in the south-east corner and on the return-stage valid's run, which raised the
   largest distance from a row site to a complete group to 63.9 and 57.8 um. A next metal-only fix in that corner has
   to reach further or use the broken groups' remaining cells.
