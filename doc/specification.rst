@@ -1187,8 +1187,9 @@ would have missed at that period (the return-stage valid to the tag-table row cl
 lookup to the snoop append) placed with 66 ps or more to spare, and the mesh port's skid-valid fan-out and the scan
 ports, which missed after placement, met after the repair that follows the clock tree. No chain end was moved and no
 clock skew was scheduled. The run record ``runs/2026-12-23-grade-1250-first-layout.rst`` has the paths by class at each
-stage. The worst setup path at sign-off is still a tag-table row clock gate, at +41.9 ps, and the worst hold is a data
-macro's write data at FF, at +2.4 ps.
+stage. In the release 1.6 run the worst setup path at sign-off is the input ``rq_valid`` into
+``u_intake.request_valid``, at +27.7 ps, and the worst hold is ``scan_in[16]`` into the scan input of an AHB read data
+register at FF, at +3.2 ps.
 
 The testbench derives the fabric period from the core period unless it is given, and would run ``clk_fab`` at 1.6 ns
 with a 0.8 ns core clock. Every run of the 1.25 GHz grade therefore sets the fabric period to 2.003 ns, 0.15% slower
@@ -1271,8 +1272,10 @@ The ECO stage, ``flow/eco1.tcl``, runs on the grade's ``6_final.odb`` as make re
 #. The requester's return stage is placed at the tag-table read, in the west band, and the rest beside the core-side
    control registers in the south-east corner, so that the hop from the intake's return registers to the staging
    flops is one register-to-register path. The new cells are legalized on free sites with every start cell locked.
-#. Each new flop is clocked from the nearest free leaf of the ``clk_core`` tree, at most four to a leaf, and takes
-   its scan enable from the same neighbour. Leaves behind clock gates, on ``clk_fab`` and clocking a port register are
+#. Each new flop is clocked from a free leaf of the ``clk_core`` tree and takes its scan enable from the leaf's
+   nearest sink. The leaf is the one whose nearest sink is closest, with 5 um added for each new flop that it already
+   holds, and a leaf takes at most eight, so that the log's flops stay near the south-east corner's leaves and no
+   clock stub grows long enough to reach the slew limit. Leaves behind clock gates, on ``clk_fab`` and clocking a port register are
    passed over, and so are the spare flops, which are on no leaf and are never used by this ECO.
 #. The new flops are shared out over the 16 core chains so that the chains stay within one flop of each other. Each
    chain takes its share at the link nearest the log, never after its last flop, through a buffer beside the entry
@@ -1295,15 +1298,16 @@ Budgets
 
 Every target of the grade stands for its ECO level, since each ECO level's locked limits include its grade's. The
 ECO's own targets are that no start cell moves and none is removed, and that at most 600 cells are added, 1% of the
-placed cells. The chains must stay within one flop of each other, so the core chains hold 788 flops, one of them 789,
+placed cells. The chains must stay within one flop of each other, so the core chains hold 788 flops, two of them 789,
 against 782 and 783 before.
 
-On the bases with spare cells (``runs/2026-12-24-spares.rst``) the stage added 388 cells to the 1.0 GHz grade and
-374 to the 1.25 GHz grade, and moved, resized or removed no start cell, spares included. Sign-off timed the 1.0 GHz
-level at +58.0 ps of setup and +3.2 ps of hold at FF, and the 1.25 GHz level at +49.3 ps and +3.4 ps, the grades'
-figures within 0.5 ps of setup and 1.2 ps of hold. Power in the workload rose by 0.3 and 0.4 mW, and the static drop
-is unchanged to 0.01 points. The first ECO run, on the bases without spares, is recorded in
-``runs/2026-12-24-eco1.rst``.
+In the release 1.6 run (``runs/2026-12-25-release-1.6.rst``) the stage added 394 cells to the 1.0 GHz grade and 381
+to the 1.25 GHz grade, and moved, resized or removed no start cell, spares included. Sign-off timed the 1.0 GHz level
+at +69.9 ps of setup and +3.2 ps of hold at FF, and the 1.25 GHz level at +26.6 ps and +3.2 ps, the grades' figures
+within 1.1 ps of setup and 0.1 ps of hold. Power in the workload rose by 0.3 and 0.4 mW, and the static drop is
+unchanged to 0.01 points. The clock slew at TT of the 1.0 GHz level reached 60.7 ps at the log's flop
+``u_ahb_regs.u_control.u_error_log.logged_valid``, over the 60 ps limit, so that level failed sign-off's ``clocks``
+check. The first ECO run, on the bases without spares, is recorded in ``runs/2026-12-24-eco1.rst``.
 
 The new flops are clocked from free leaves only. A leaf that clocks a port register takes none, because the new sinks
 delay the leaf's edge and would move that port's timing. The level's timing models therefore differ from the grade's
@@ -1446,7 +1450,7 @@ field of a rewrite instead was rejected. The block never rewrites a line whose f
 corrupted line would keep its error on the DIMM, and the home agent would lose the directory state of whichever line
 happened to change next.
 
-The change is made in the metal and via layers alone, with the spare cells of release 1.3. The eco1 levels' base
+The change is made in the metal and via layers alone, with the spare cells in the grades' bases. The eco1 levels' base
 layers are taken as made.
 
 Logic
@@ -1547,13 +1551,13 @@ Clock and scan of the armed flop
 
 The armed flop is clocked from a free leaf of the ``clk_core`` tree. The leaf must not be behind a clock gate, and it
 must not clock a port register, because a new sink delays the leaf's edge and would move that port's timing. The
-stage also passes over every leaf that took an eco1 flop, because the eco1 levels' worst clock slew is at a staging
-flop of the log, so the leaf takes one new sink in all. The stage reports the leaf and its slew at SS, and the clock
+stage also passes over every leaf that took an eco1 flop, because the eco1 levels' worst clock slew is at a flop of
+the log, so the leaf takes one new sink in all. The stage reports the leaf and its slew at SS, and the clock
 report counts the armed flop among the sinks.
 
-In both eco1 levels 15 core chains hold 788 flops and chain 0 holds 789, and chains 0 to 3 pass the south-east
+In both eco1 levels 14 core chains hold 788 flops and chains 0 and 1 hold 789, and chains 0 to 3 pass the south-east
 corner. The armed flop joins the nearest of the chains that hold 788 flops, so that the core chains stay within one
-flop of each other. Joining chain 0 would make it 790 long, which the floorplan and scan check fails. The armed flop
+flop of each other. Joining chain 0 or 1 would make it 790 long, which the floorplan and scan check fails. The armed flop
 never follows a chain's last flop, because its D input comes from the fabric clock's held write data and no chain may
 end on a flop fed from the other clock. The leaf and the link are chosen together: the two flops of the link must sit
 on one free leaf, and the armed flop takes that leaf and the first flop's scan enable, so neither scan hop crosses a
@@ -1671,9 +1675,10 @@ The nets that the stage edits are counted as E = P + T + D + C + S + G:
      - one per group used
 
 A repair that uses a spare buffer or inverter adds its nets to the count. The margin lets the router move one neighbour
-for every net that the stage edits, so the bound is twice the count. The stage reports E as the nets that it routes
-(68 at both levels), so the bound in each level's configuration is 136. Sign-off counts every net whose wiring
-differs from the start, the new nets included.
+for every net that the stage edits, so the bound is twice the count. The stage reports E as the nets that it routes.
+The bound in each level's configuration is 136, twice the 68 nets that both levels routed in the first eco2 runs
+(``runs/2026-12-24-eco2.rst``). In the release 1.6 run the stage routed 67 nets at 1.0 GHz and 69 at 1.25 GHz, so
+2 E is 134 and 138 there. Sign-off counts every net whose wiring differs from the start, the new nets included.
 
 The spare check on an eco2 level knows the used spares from the stage's list. It fails on any other spare that moved
 or lost its tie or protection, and on a used spare that moved. It reports the groups left complete and the largest
@@ -1682,8 +1687,10 @@ distance from a row site to a complete group, which the ECO may raise above 20 u
 Results
 -------
 
-The figures come from the eco2 stage's reports, ``scripts/route_diff.py`` and the whole sign-off of each eco2 level
-in ``runs/2026-12-24-eco2.rst``.
+The figures come from the eco2 stage's reports and ``scripts/route_diff.py`` in the release 1.6 run
+(``runs/2026-12-25-release-1.6.rst``). The whole sign-off of neither eco2 level finished in that run, so the nets
+rerouted are ``route_diff.py``'s count and the level's timing is the eco2 stage's, on an extraction equal to
+sign-off's.
 
 .. list-table::
    :header-rows: 1
@@ -1693,38 +1700,38 @@ in ``runs/2026-12-24-eco2.rst``.
      - ``heron_dir_eco2``
      - ``heron_dir_1250_eco2``
    * - Spares used, by master
-     - NAND2x1 10, NOR2x1 9, AOI22x1 4, XOR2x1 3, INVx2 3, BUFx4 3, OAI22x1 1, SDFHx1 1, from 9 groups
-     - the same, from 9 groups
+     - NAND2x1 12, NOR2x1 8, INVx2 4, XOR2x1 3, BUFx4 3, AOI22x1 2, OAI22x1 1, SDFHx1 1, from 9 groups
+     - the same, from 11 groups
    * - Nets edited by the stage (E)
-     - 68
-     - 68
-   * - Bound on nets rerouted (2 E)
-     - 136
-     - 136
-   * - Nets rerouted (sign-off frozen check)
-     - 89 (34 new, 55 existing)
-     - 100 (34 new, 66 existing)
+     - 67
+     - 69
+   * - Bound on nets rerouted (sign-off configuration), and 2 E
+     - 136, and 134
+     - 136, and 138
+   * - Nets rerouted (``route_diff.py``)
+     - 83 (34 new, 49 existing)
+     - 76 (34 new, 42 existing)
    * - Cells added, removed, moved and resized
      - 0, 0, 0, 0
      - 0, 0, 0, 0
    * - Long hop, setup slack at SS
-     - +594.2 ps
-     - +424.7 ps
-   * - Level, worst setup at SS and hold at FF and SS
-     - +39.7, +3.2 and +16.5 ps
-     - +45.7, +3.4 and +14.4 ps
-   * - Armed flop's clock leaf, and its worst clock slew at SS
-     - ``clknet_leaf_170_clk_core``, 44.2 ps
-     - ``clknet_leaf_365_clk_core``, 40.9 ps
+     - +609.4 ps
+     - +415.4 ps
+   * - Level, worst setup at SS and hold at FF and SS (eco2 stage)
+     - +69.1, +3.0 and +8.7 ps
+     - +28.7, +3.2 and +11.3 ps
+   * - Armed flop, its clock leaf, and the leaf's worst clock slew at SS
+     - ``spare_g21_flop_1``, ``clknet_leaf_304_clk_core``, 64.3 ps
+     - ``spare_g32_flop_0``, ``clknet_leaf_280_clk_core``, 62.6 ps
    * - Core chain lengths
-     - 789 on chains 0 and 3, 788 on the rest
+     - 789 on chains 0, 1 and 8, 788 on the rest
      - the same
    * - Spare groups left complete
      - 102 of 111
-     - 102 of 111
+     - 100 of 111
    * - Largest distance from a row site to a complete group
-     - 63.9 um
-     - 57.8 um
+     - 64.2 um
+     - 73.9 um
 
 
 Floorplan

@@ -406,23 +406,38 @@ foreach inst [$block getInsts] {
     }
   }
 }
-# At most four new flops join one leaf, so that no leaf's load and skew move by much.
-set leaf_limit 4
+# Each new flop joins the leaf whose nearest sink is closest, counting 5 um more for each new flop that the leaf
+# already holds, and a leaf takes at most eight. A cap of four without the count sent the last log flops to leaves
+# 90 um away, whose stubs reached 60.7 ps of clock slew at TT.
+set leaf_limit 8
+set leaf_penalty [expr {5 * $dbu}]
 set leaves [dict create]
 foreach inst $new_flops {
   lassign [$inst getLocation] x y
-  set ranked {}
+  set nearest [dict create]
   foreach candidate $leaf_flops {
     lassign [$candidate getLocation] cx cy
-    lappend ranked [list [expr {abs($cx - $x) + abs($cy - $y)}] $candidate]
-  }
-  foreach item [lsort -integer -index 0 $ranked] {
-    set neighbour [lindex $item 1]
-    set clock [[$neighbour findITerm CLK] getNet]
-    if {![dict exists $leaves [$clock getName]] || [dict get $leaves [$clock getName]] < $leaf_limit} {
-      break
+    set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+    set leaf [[$candidate findITerm CLK] getNet]
+    set name [$leaf getName]
+    if {![dict exists $nearest $name] || $distance < [lindex [dict get $nearest $name] 0]} {
+      dict set nearest $name [list $distance $candidate]
     }
   }
+  set best_cost ""
+  dict for {name item} $nearest {
+    set count [expr {[dict exists $leaves $name] ? [dict get $leaves $name] : 0}]
+    if {$count >= $leaf_limit} {
+      continue
+    }
+    set cost [expr {[lindex $item 0] + $leaf_penalty * $count}]
+    if {$best_cost eq "" || $cost < $best_cost || ($cost == $best_cost && [string compare $name $best_name] < 0)} {
+      set best_cost $cost
+      set best_name $name
+      set neighbour [lindex $item 1]
+    }
+  }
+  set clock [[$neighbour findITerm CLK] getNet]
   [$inst findITerm CLK] connect $clock
   [$inst findITerm SE] connect [[$neighbour findITerm SE] getNet]
   dict incr leaves [$clock getName]
