@@ -86,6 +86,19 @@ set hold_margin 3
 repair_timing -setup -setup_margin 30 -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin -hold_missed_only -max_buffer_percent 10 -max_utilization 80
 
+# Repair slew and load where a pin is over its limit on the extracted wires
+# The case analysis on scan_en is lifted, because sign-off judges the slew of its tree in both modes. On the compact
+# derivative's routed wires the tree's last stage reached 332 ps at clock gates' test enables, where placement's
+# estimate had met the limit of 320 ps.
+unset_case_analysis [get_ports scan_en]
+set slew_violations [sta::max_slew_violation_count]
+set load_violations [sta::max_capacitance_violation_count]
+puts "ECO: $slew_violations pins over their slew limit and $load_violations over their load limit"
+if {$slew_violations > 0 || $load_violations > 0} {
+  repair_design
+}
+set_case_analysis 0 [get_ports scan_en]
+
 # Legalize the new and resized cells only
 set movable {}
 foreach inst [$block getInsts] {
