@@ -10,8 +10,9 @@ sits at the south edge and the fabric reaches its registers over AHB-Lite at the
 
 This guide is for you if you place the block in the chip. Every port, handshake and register is specified in
 *Heron-DIR interface*, and the working of the block in *Heron-DIR specification*. Figures quoted here come from the
-sign-off runs of the four levels with spare cells in their base (``runs/2026-12-24-spares.rst``), which the release
-1.3 run rebuilt and signed off again, unless a section names an earlier run.
+release 1.6 run (``runs/2026-12-25-release-1.6.rst``), which built every level from commit 8e2f529, unless a section
+names an earlier run. Both grades passed sign-off in that run, and the sections on the other levels say where they
+did not.
 
 
 Hand-off views
@@ -204,9 +205,9 @@ the drop of your grid and the block's own drop add.
    * - Limit from your supply to the block's cells
      - 3%
    * - The block's own drop from its pins, at 114.9 mW (an estimate)
-     - 0.95% on VDD (6.6 mV) and 0.97% on VSS (6.8 mV) of 0.7 V
+     - 0.95% on VDD (6.6 mV) and 0.94% on VSS (6.5 mV) of 0.7 V
    * - Left for your grid at the block's pins
-     - 2.03%, about 14.2 mV of 0.7 V
+     - 2.05%, about 14.4 mV of 0.7 V
 
 The block's drop was analysed at the typical corner with every macro active and the cells at the activity of the
 testbench's workload run. The macros' power was assumed as follows.
@@ -252,16 +253,16 @@ that it arrives with the registers around it.
      - Insertion delay at SS
      - Insertion delay at FF
    * - ``clk_core``
-     - 245.9 ps
-     - 152.1 ps
+     - 233.0 ps
+     - 139.6 ps
    * - ``clk_fab``
-     - 51.6 ps
-     - 31.3 ps
+     - 52.4 ps
+     - 31.9 ps
 
 The insertion delay is the mean clock arrival at the block's register clock pins, counted from the clock pin, with
 each arrival taken midway between its early and late value. Clock gates and macros are left out of the mean. ``make
 clock-report`` measures it on the routed design and writes ``build/heron_dir/6_final_clocks.rpt``. The skew over the
-``clk_core`` registers was 30.8 ps at SS and 23.2 ps at FF.
+``clk_core`` registers was 37.4 ps at SS and 26.1 ps at FF.
 
 The port budgets in *Heron-DIR interface* are delays outside the block, counted from this mean arrival, and every
 minimum delay is zero. At each corner, balance your tree so that the neighbour's registers at each port are clocked
@@ -269,7 +270,7 @@ at the arrival of your clock at the block's clock pin plus the insertion delay a
 later than that loses the difference from the budget of the inputs it drives and needs as much minimum delay outside
 on the outputs it captures. One clocked earlier loses the difference from the outputs it captures and needs it as
 minimum delay on the inputs it drives. The block holds its own port registers within 30 ps or 5% of the period of
-the mean, whichever is larger, which is 50 ps on ``clk_core`` and 100 ps on ``clk_fab``. They lay within 18.0 ps at
+the mean, whichever is larger, which is 50 ps on ``clk_core`` and 100 ps on ``clk_fab``. They lay within 19.3 ps at
 SS.
 
 
@@ -333,8 +334,8 @@ is found in the netlist only.
 Every scan flop has an inverted output, and repair may add inverters to a chain, so take each chain's length and
 inversion from the netlist you receive. ``scripts/scan_shift.sh NETLIST WORK_DIR`` traces every chain from its scan
 output to its scan input, prints its length and whether it inverts, and simulates a shift through all of them. It
-ends with ``scan: PASS`` when every chain shifts. Give it the netlist explicitly. The shift mode kept +458 ps of
-setup at SS and +5.0 ps of hold at FF, and the shift simulation passed on all 17 chains of the routed netlist.
+ends with ``scan: PASS`` when every chain shifts. Give it the netlist explicitly. The shift mode kept +454 ps of
+setup at SS and +3.3 ps of hold at FF, and the shift simulation passed on all 17 chains of the routed netlist.
 
 
 Obligations of the neighbours
@@ -776,29 +777,29 @@ names. What differs from the 1.0 GHz grade:
      - 1.0 ns
      - 1.0 ns
    * - ``clk_core`` mean arrival at the registers at SS and FF
-     - 251.4 ps and 149.1 ps
-     - 245.8 ps and 147.8 ps
+     - 233.0 ps and 140.3 ps
+     - 239.8 ps and 145.1 ps
    * - ``clk_fab`` mean arrival at the registers at SS and FF
-     - 51.1 ps and 31.0 ps
-     - 51.1 ps and 31.0 ps
+     - 52.2 ps and 31.8 ps
+     - 49.0 ps and 29.2 ps
    * - Port registers from the mean arrival at SS (bound)
-     - 15.2 ps (50 ps)
-     - 12.8 ps (40 ps)
+     - 19.3 ps (50 ps)
+     - 14.5 ps (40 ps)
    * - Power in the workload run at TT (an estimate)
-     - 115.2 mW
-     - 143.4 mW
+     - 114.9 mW
+     - 143.2 mW
    * - Static drop from the block's pins, VDD and VSS (an estimate)
-     - 1.04% and 0.94%
-     - 1.03% and 1.27%
+     - 0.95% and 0.94%
+     - 1.00% and 1.13%
    * - Drop left for your grid
-     - 1.96%
-     - 1.73%, about 12.1 mV of 0.7 V
+     - 2.05%
+     - 1.87%, about 13.1 mV of 0.7 V
    * - Macro power assumed for the drop
      - 1.5 mW per 256x64, 1.0 mW per other
      - 1.875 mW and 1.25 mW
    * - SLVT share of the cells
      - 0%
-     - 2.7% (2.75% without the spares)
+     - 8.1% (8.27% without the spares)
 
 The mesh stop and the channel scheduler run on the same core clock, so each interface keeps its share of the shorter
 cycle. Balance your tree to the faster grade's insertion delays when you place its views. The models of both grades are
@@ -814,7 +815,7 @@ ECO levels heron_dir_eco1 and heron_dir_1250_eco1
 
 Each grade has an ECO level that adds an uncorrectable-error log, made as a functional ECO on that grade's routed
 database: ``heron_dir_eco1`` for the 1.0 GHz grade and ``heron_dir_1250_eco1`` for the 1.25 GHz grade. No cell of the
-grade moved, changed or went, the spares included, and 388 and 374 cells were added. ``make views GRADE=heron_dir_eco1`` (or
+grade moved, changed or went, the spares included, and 391 and 379 cells were added. ``make views GRADE=heron_dir_eco1`` (or
 ``GRADE=heron_dir_1250_eco1``) writes the level's views into ``build/LEVEL/views/`` under the same file names as the
 grade's.
 
@@ -841,29 +842,30 @@ its timing models against the ECO'd block.
      - ``heron_dir_eco1``
      - ``heron_dir_1250_eco1``
    * - Cells added, start cells moved or removed
-     - 388, none
-     - 374, none
+     - 391, none
+     - 379, none
    * - ``clk_core`` mean arrival at the registers at SS (grade's)
-     - 251.7 ps (251.4 ps)
-     - 246.1 ps (245.8 ps)
+     - 233.3 ps (233.0 ps)
+     - 240.3 ps (239.8 ps)
    * - Port registers from the mean arrival at SS (bound)
-     - 15.3 ps (50 ps)
-     - 12.5 ps (40 ps)
+     - 19.2 ps (50 ps)
+     - 14.4 ps (40 ps)
    * - Largest change of a sample port's model against the grade's
-     - -12.0 ps, setup of ``rr_data[386]`` at SS (hold +11.8 ps)
-     - +1.9 ps, setup of ``rsp_ready`` at SS
+     - +9.3 ps, hold of ``rr_data[386]`` at SS (setup -6.5 ps)
+     - +1.9 ps, setup of ``rsp_ready`` at SS (release 1.5, view check not run)
    * - Power in the workload run at TT (an estimate)
-     - 115.5 mW
-     - 143.8 mW
+     - 115.1 mW
+     - 143.6 mW
    * - Static drop from the block's pins, VDD and VSS (an estimate)
-     - 1.04% and 0.94%
-     - 1.03% and 1.27%
+     - 0.95% and 0.93%
+     - 1.00% and 1.13%
 
 The new flops hang on clock leaves that clock no port register, so no port register's leaf carries more load than
 in the grade. The largest model change found, on ``rr_data[386]`` in the 1.0 GHz level, was not traced to its wire;
 the input pin presents 14 fF, and the router rebuilt wires beside the edit. Plan your side of each budget from the
-level's own model when you place the ECO'd views. The figures come from the ECO levels' sign-off runs in
-``runs/2026-12-24-spares.rst`` and the view checks of that build.
+level's own model when you place the ECO'd views. The figures come from the ECO levels' sign-off in the release 1.6
+run and the view check of the 1.0 GHz level, the only one of the two that ran. The 1.0 GHz level failed that
+sign-off's ``clocks`` check: its clock slew at TT reached 60.7 ps at the log's flop ``logged_valid``, against 60 ps.
 
 
 ECO levels heron_dir_eco2 and heron_dir_1250_eco2
@@ -888,8 +890,11 @@ What you see
 
 The abstract of each eco2 level equals its grade's pin by pin. ``heron_dir.spares.csv`` has two more columns, ``used``
 and ``group_complete``, so that a later fix maps onto neither a used spare nor a broken group. The armed flop is a used
-spare (``spare_g38_flop_0``) on a free ``clk_core`` leaf that clocks no port register, so no port register's clock
-moved. ``runs/2026-12-24-eco2.rst`` gives the spares used, the nets rerouted and the timing against the eco1 level.
+spare (``spare_g21_flop_1`` at 1.0 GHz, ``spare_g32_flop_0`` at 1.25 GHz) on a free ``clk_core`` leaf that clocks
+no port register, so no port register's clock moved. *Heron-DIR specification*, section Metal-only ECO eco2, gives the
+spares used, the nets rerouted and the timing. The release 1.6 run stopped both eco2 levels' sign-off before a
+verdict. ``make check-views`` passed on the 1.0 GHz eco2 level, with its abstract equal to the grade's pin by pin, and
+did not run on the 1.25 GHz one.
 
 
 Compact derivative heron_dir_compact
@@ -1152,29 +1157,30 @@ scan and AHB connections to that stretch.
      - 251.424 by 157.140 um
      - 251.424 by 133.380 um
    * - ``clk_core`` mean arrival at the registers at SS and FF
-     - 252.0 ps and 149.5 ps
-     - 238.4 ps and 144.0 ps
+     - Not measured
+     - 234.3 ps and 138.8 ps
    * - ``clk_fab`` mean arrival at the registers at SS
-     - 51.1 ps
-     - 52.9 ps
+     - Not measured
+     - 61.0 ps
    * - Port registers from the mean arrival at SS (bound)
-     - 15.4 ps (50 ps)
-     - 16.0 ps (50 ps)
+     - Not measured (50 ps)
+     - 18.0 ps (50 ps)
    * - Power in the workload run at TT (an estimate)
-     - 115.4 mW
-     - 114.8 mW
+     - Not measured
+     - 114.5 mW
    * - Static drop from the block's pins, VDD and VSS (an estimate)
-     - 1.04% and 0.94%
-     - 0.96% and 0.98%
+     - Not measured
+     - 0.85% and 0.92%
    * - Spare groups in the spare list
      - 111, 9 of them broken by the eco2 patch
      - 94, all complete
 
 The port budgets are the 1.0 GHz grade's. ``make check-views GRADE=heron_dir_compact`` reads the views back and checks
-the timing models against the block, and found them within 0.6 ps at the sample ports. It does not compare the
+the timing models against the block, and found them within 0.4 ps at the sample ports. It does not compare the
 abstract with the grade's, because the two differ in height and pins. Balance your tree to the derivative's own
-insertion delays and plan your side of each budget from its own model. The figures come from
-``runs/2026-12-25-compact.rst``.
+insertion delays and plan your side of each budget from its own model. The figures come from the release 1.6 run
+(``runs/2026-12-25-release-1.6.rst``), in which the derivative passed sign-off. The eco2 level's sign-off was stopped
+in that run before it measured the clocks, power and drop, so those figures are missing from its column.
 
 
 Open items and estimates
@@ -1182,14 +1188,15 @@ Open items and estimates
 
 * Paths through the SRAM macros, the power, the static drop and the drop left for your grid rest on the macros'
   typical-only views and are estimates.
-* The ECO levels' timing models differ from their grades' by up to 12.0 ps at the sample ports, and their worst clock
-  slew, 42.8 and 35.6 ps at TT against 60 ps, is at a staging flop of the log.
+* The 1.0 GHz ECO levels' timing models differ from the grade's by up to 9.3 ps at the sample ports. The eco1 levels'
+  worst clock slew is at a flop of the log, 60.7 ps at TT in the 1.0 GHz level, over the 60 ps limit, and 51.3 ps in
+  the 1.25 GHz level.
 * A line that waits for the mesh cannot leave during a run of returns that all write its bank. *Heron-DIR
   specification*, section Waiting lines, bounds the wait for returns that reach both banks and for the channel's
   average of 0.8 lines per cycle.
-* Hold keeps +3.6 ps at FF after sign-off's extraction in the 1.0 GHz grade, +4.6 ps in the 1.25 GHz grade, and +3.2
-  and +3.4 ps in the ECO levels. The repair keeps 3 ps on an extraction equal to sign-off's. Flat timing at your level
-  may read a few picoseconds less.
+* Hold keeps +3.3 ps at FF after sign-off's extraction in the 1.0 GHz grade, +3.2 ps in the 1.25 GHz grade and in both
+  eco1 levels, and +3.0 and +3.2 ps in the eco2 levels by the eco2 stage, since their sign-off did not finish. The
+  repair keeps 3 ps on an extraction equal to sign-off's. Flat timing at your level may read a few picoseconds less.
 * Two mutants survived the testbench in the closure and release runs, within the sign-off bar: a bit of bank 1's
   waiting-tag mask and an index bit of the rewrite pick. Tests that catch them were added after the release.
 * The release 1.0 timing models ask up to 7.5 ps more setup or hold than the block on five sample inputs, and up to

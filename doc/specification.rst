@@ -1301,17 +1301,16 @@ ECO's own targets are that no start cell moves and none is removed, and that at 
 placed cells. The chains must stay within one flop of each other, so the core chains hold 788 flops, two of them 789,
 against 782 and 783 before.
 
-In the release 1.6 run (``runs/2026-12-25-release-1.6.rst``) the stage added 394 cells to the 1.0 GHz grade and 381
-to the 1.25 GHz grade, and moved, resized or removed no start cell, spares included. Sign-off timed the 1.0 GHz level
-at +69.9 ps of setup and +3.2 ps of hold at FF, and the 1.25 GHz level at +26.6 ps and +3.2 ps, the grades' figures
-within 1.1 ps of setup and 0.1 ps of hold. Power in the workload rose by 0.3 and 0.4 mW, and the static drop is
-unchanged to 0.01 points. The clock slew at TT of the 1.0 GHz level reached 60.7 ps at the log's flop
-``u_ahb_regs.u_control.u_error_log.logged_valid``, over the 60 ps limit, so that level failed sign-off's ``clocks``
-check. The first ECO run, on the bases without spares, is recorded in ``runs/2026-12-24-eco1.rst``.
+In the release 1.6 run (``runs/2026-12-25-release-1.6.rst``) the stage added 391 cells to the 1.0 GHz grade and 379 to
+the 1.25 GHz grade, and moved, resized or removed no start cell, spares included. Sign-off timed the 1.0 GHz level at
++69.9 ps of setup and +3.4 ps of hold at FF, and the 1.25 GHz level at +30.1 ps and +3.2 ps. The worst clock slew is at
+a staging flop of the log, 41.4 and 33.7 ps at TT against the limit of 60 ps. The first ECO run, on the bases without
+spares, is recorded in ``runs/2026-12-24-eco1.rst``.
 
 The new flops are clocked from free leaves only. A leaf that clocks a port register takes none, because the new sinks
-delay the leaf's edge and would move that port's timing. The level's timing models therefore differ from the grade's
-by at most 9.0 ps at the sample ports of the view check.
+delay the leaf's edge and would move that port's timing. In the release 1.6 run the 1.0 GHz level's timing models
+therefore differ from the grade's by at most 9.3 ps at the sample ports of the view check, which did not run on the
+1.25 GHz level.
 
 
 Spare cells
@@ -1689,8 +1688,7 @@ Results
 
 The figures come from the eco2 stage's reports and ``scripts/route_diff.py`` in the release 1.6 run
 (``runs/2026-12-25-release-1.6.rst``). The whole sign-off of neither eco2 level finished in that run, so the nets
-rerouted are ``route_diff.py``'s count and the level's timing is the eco2 stage's, on an extraction equal to
-sign-off's.
+rerouted are ``route_diff.py``'s count and the level's timing is the eco2 stage's.
 
 .. list-table::
    :header-rows: 1
@@ -1948,8 +1946,9 @@ apart from the registers. Their clock pins are therefore taken off the tree, and
 driven by a copy of the buffer that drives the nearest register leaf, on the same input net and beside the macro's clock
 pin. Each macro is so clocked with the registers in its own channel, which launch into its inputs and capture its
 outputs. The skew bound keeps the port registers well inside the port skew that the port budgets allow around the mean
-arrival. On the signed-off layout the mean insertion delay of ``clk_core`` is 252 ps at SS, the skew over its
-registers 37 ps, the port registers lie within 15 ps of the mean arrival, and the clock slew is 24 ps.
+arrival. On the signed-off layout of the release 1.6 run the mean insertion delay of ``clk_core`` is 233 ps at SS,
+the skew over its registers 37 ps, the port registers lie within 19 ps of the mean arrival, and the clock slew is
+27 ps.
 
 Placed timing
 -------------
@@ -2007,7 +2006,7 @@ margins of four rows above and below and 32 sites on each side.
      - 251.424 by 133.380 um, 33,534.9 um\ :sup:`2` (84.9%)
    * - Synthesized cells and macros over the core
      - 53.3%
-     - 62.6% (20,367.0 um\ :sup:`2` over 32,538.4 um\ :sup:`2`)
+     - 62.6% (20,381.5 um\ :sup:`2` over 32,538.4 um\ :sup:`2`)
 
 The die is within the goal of 33,582 um\ :sup:`2`, 85.0% of the released die. The floorplan check holds the derivative
 to a die 251.424 um wide, a core of at most 486 rows and that area, and reports its aspect ratio and utilization at
@@ -2187,7 +2186,7 @@ The peak of both rails is in the channel of slices 2 and 3, at the leaf buffer `
 north band's at the snoop-queue macro.
 
 The spare cover places 94 groups of the released 15 cells, against 111 on the released outline, with every row site
-within 18.28 um of a complete group.
+within 18.39 um of a complete group.
 
 Abstract
 --------
@@ -2199,8 +2198,10 @@ netlist and spare list are written by the same views stage.
 Results
 -------
 
-The figures come from the derivative's whole sign-off and the project's reports in ``runs/2026-12-25-compact.rst``,
-beside the 1.0 GHz eco2 level, which has the same function on the released outline.
+The figures come from the derivative's whole sign-off in the release 1.6 run (``runs/2026-12-25-release-1.6.rst``),
+which passed, beside the 1.0 GHz eco2 level, which has the same function on the released outline. The eco2 level's
+sign-off was stopped before a verdict in that run, so its timing is the eco2 stage's, its routed utilization is the
+eco1 level's, whose cells it keeps, and its wire length, power and drop were not measured.
 
 .. list-table::
    :header-rows: 1
@@ -2213,23 +2214,23 @@ beside the 1.0 GHz eco2 level, which has the same function on the released outli
      - 39,508.8 um\ :sup:`2`
      - 33,534.9 um\ :sup:`2` (goal at most 33,582)
    * - Utilization at the floorplan and routed
-     - 53.32% and 60.08%
-     - 62.99% and 70.97%
+     - 53.28% and 60.10%
+     - 63.04% and 70.68%
    * - Worst setup at SS, hold at FF and SS
-     - +39.7, +3.2 and +16.5 ps
-     - +60.1, +3.8 and +17.9 ps
+     - +69.1, +3.3 and +14.8 ps (eco2 stage)
+     - +60.7, +3.2 and +15.5 ps
    * - Wire length
-     - 672,094 um
-     - 651,929 um
+     - Not measured
+     - 640,965 um
    * - Power at TT on the workload
-     - 115.4 mW
-     - 114.8 mW
+     - Not measured
+     - 114.5 mW
    * - Static drop, VDD and VSS (limit 3%)
-     - 1.04% and 0.94%
-     - 0.96% and 0.98%
+     - Not measured
+     - 0.85% and 0.92%
    * - Spare groups, largest distance to a complete one
-     - 102 complete of 111, 63.9 um
-     - 94, 18.28 um
+     - 102 complete of 111, 64.2 um
+     - 94, 18.39 um
 
 
 Size
