@@ -1308,9 +1308,9 @@ a staging flop of the log, 41.4 and 33.7 ps at TT against the limit of 60 ps. Th
 spares, is recorded in ``runs/2026-12-24-eco1.rst``.
 
 The new flops are clocked from free leaves only. A leaf that clocks a port register takes none, because the new sinks
-delay the leaf's edge and would move that port's timing. In the release 1.6 run the 1.0 GHz level's timing models
-therefore differ from the grade's by at most 9.3 ps at the sample ports of the view check, which did not run on the
-1.25 GHz level.
+delay the leaf's edge and would move that port's timing. In the release 1.6 run the levels' timing models differ from
+the grades' by at most 6.6 ps at 1.0 GHz (clock to output of ``sn_ready`` at SS) and 5.8 ps at 1.25 GHz (setup of
+``wc_credit`` at SS) at the sample ports of the view check.
 
 
 Spare cells
@@ -1686,9 +1686,8 @@ distance from a row site to a complete group, which the ECO may raise above 20 u
 Results
 -------
 
-The figures come from the eco2 stage's reports and ``scripts/route_diff.py`` in the release 1.6 run
-(``runs/2026-12-25-release-1.6.rst``). The whole sign-off of neither eco2 level finished in that run, so the nets
-rerouted are ``route_diff.py``'s count and the level's timing is the eco2 stage's.
+The figures come from sign-off and the eco2 stage's reports in the release 1.6 run
+(``runs/2026-12-25-release-1.6.rst``), in which both eco2 levels passed sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -1706,23 +1705,23 @@ rerouted are ``route_diff.py``'s count and the level's timing is the eco2 stage'
    * - Bound on nets rerouted (sign-off configuration), and 2 E
      - 136, and 134
      - 136, and 138
-   * - Nets rerouted (``route_diff.py``)
-     - 83 (34 new, 49 existing)
-     - 76 (34 new, 42 existing)
+   * - Nets rerouted
+     - 81 (34 new, 47 existing)
+     - 85 (34 new, 51 existing)
    * - Cells added, removed, moved and resized
      - 0, 0, 0, 0
      - 0, 0, 0, 0
    * - Long hop, setup slack at SS
-     - +609.4 ps
-     - +415.4 ps
-   * - Level, worst setup at SS and hold at FF and SS (eco2 stage)
-     - +69.1, +3.0 and +8.7 ps
-     - +28.7, +3.2 and +11.3 ps
+     - +596.5 ps
+     - +395.8 ps
+   * - Level, worst setup at SS and hold at FF and SS
+     - +69.9, +3.4 and +14.6 ps
+     - +29.3, +3.3 and +11.9 ps
    * - Armed flop, its clock leaf, and the leaf's worst clock slew at SS
-     - ``spare_g21_flop_1``, ``clknet_leaf_304_clk_core``, 64.3 ps
-     - ``spare_g32_flop_0``, ``clknet_leaf_280_clk_core``, 62.6 ps
+     - ``spare_g21_flop_1``, ``clknet_leaf_258_clk_core``, 43.1 ps
+     - ``spare_g32_flop_0``, ``clknet_leaf_210_clk_core``, 40.6 ps
    * - Core chain lengths
-     - 789 on chains 0, 1 and 8, 788 on the rest
+     - 789 on chains 0, 1 and 2, 788 on the rest
      - the same
    * - Spare groups left complete
      - 102 of 111
@@ -2199,9 +2198,8 @@ Results
 -------
 
 The figures come from the derivative's whole sign-off in the release 1.6 run (``runs/2026-12-25-release-1.6.rst``),
-which passed, beside the 1.0 GHz eco2 level, which has the same function on the released outline. The eco2 level's
-sign-off was stopped before a verdict in that run, so its timing is the eco2 stage's, its routed utilization is the
-eco1 level's, whose cells it keeps, and its wire length, power and drop were not measured.
+which passed, beside the 1.0 GHz eco2 level's, which has the same function on the released outline. The eco2 level's
+routed utilization is the eco1 level's, whose cells it keeps.
 
 .. list-table::
    :header-rows: 1
@@ -2217,16 +2215,16 @@ eco1 level's, whose cells it keeps, and its wire length, power and drop were not
      - 53.28% and 60.10%
      - 63.04% and 70.68%
    * - Worst setup at SS, hold at FF and SS
-     - +69.1, +3.3 and +14.8 ps (eco2 stage)
+     - +69.9, +3.4 and +14.6 ps
      - +60.7, +3.2 and +15.5 ps
    * - Wire length
-     - Not measured
+     - 670,801 um
      - 640,965 um
    * - Power at TT on the workload
-     - Not measured
+     - 115.1 mW
      - 114.5 mW
    * - Static drop, VDD and VSS (limit 3%)
-     - Not measured
+     - 0.95% and 0.93%
      - 0.85% and 0.92%
    * - Spare groups, largest distance to a complete one
      - 102 complete of 111, 64.2 um

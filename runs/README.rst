@@ -271,3 +271,21 @@ the cell area after layout in parentheses. The record of each run is in the file
      - 0
      - 39,509 for the six released levels, 33,535 for the derivative
      - ``2026-12-25-release-1.5.rst``
+   * - Reset-crossing repair, development build of every level, commits 977db4e to 9ba5a54
+     - layout of every level, the grade's bench, coverage, mutants, structure, equivalence and crossings, and the ECO benches
+     - +69.2, +29.6, +69.1, +29.7, +69.1, +26.8 and +60.6 (layout tool)
+     - 0
+     - +3.3, +3.2, +3.3, +3.2, +3.3, +3.3 and +3.2 (layout tool)
+     - as in the runs before it
+     - 0
+     - 39,509 for six levels, 33,535 for the derivative
+     - ``2026-12-25-reset-crossing.rst``
+   * - Release 1.6, ``make signoff SIGNOFF_ARGS=--release`` from clean clones of 8e2f529, 51b8498 and 9ba5a54
+     - sign-off, PASS for all seven levels, every own script and the view check; the first run failed the 1.0 GHz eco1 level's clock slew and the derivative's signal slew, mended by 51b8498 and 9ba5a54
+     - +70.0, +27.7, +69.9, +30.1, +69.9, +29.3 and +60.7
+     - 0
+     - +3.3, +3.2, +3.4, +3.2, +3.4, +3.3 and +3.2
+     - as in the runs before it
+     - 0
+     - 39,509 for six levels, 33,535 for the derivative
+     - ``2026-12-25-release-1.6.rst``

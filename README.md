@@ -90,28 +90,27 @@ which make applies to a copy under `build/eco1/src`, and as the patch logic `eco
 ## Metal-only ECO levels
 
 The figures come from the release 1.6 run (`runs/2026-12-25-release-1.6.rst`), which made both eco2 levels on the
-eco1 levels' new routed databases, and from the eco2 stage's reports and `scripts/route_diff.py` in it. Neither eco2
-level's whole sign-off finished. Both were stopped by a termination signal (make's `Error 143`), the 1.0 GHz level's
-after its `frozen` check had passed and the 1.25 GHz level's after its `structure` check, so neither has a verdict,
-and the project's scripts did not run on them. Where only sign-off or those scripts measure a figure, the table keeps
-release 1.5's and says so. Every target of the grade stands for its eco2 level. Paths through the SRAM macros, power
-and IR drop are estimates, as for the grades.
+eco1 levels' new routed databases from a clean checkout of 51b8498 and gave **SIGNOFF PASS** for each with the release
+bars; the project's scripts and `make check-views` passed on both. The 1.0 GHz level's sign-off was run a second time
+in its clone, after the first was killed for memory. Every target of the grade stands for its eco2 level. Paths
+through the SRAM macros, power and IR drop are estimates, as for the grades.
 
 | Target | `heron_dir_eco2` | `heron_dir_1250_eco2` |
 |---|---|---|
 | Cells added, removed, moved or resized (ECO targets: none) | none of each, the fill included | the same |
-| Base layers, pins, pin order, outline, M8, V8 and M9 | kept (sign-off `frozen`) | cells, M8 and M9 kept (`route_diff.py`), sign-off `frozen` not reached |
-| Nets rerouted (bound 136 in the configuration, against 67 and 69 nets that the stage edits) | 83, 34 of them new (`route_diff.py`) | 76, 34 of them new (`route_diff.py`) |
+| Base layers, pins, pin order, outline, M8, V8 and M9 (sign-off `frozen`) | kept | kept |
+| Nets rerouted (bound 136, against 67 and 69 nets that the stage edits) | 81, 34 of them new | 85, 34 of them new |
 | Spares used | 34 in 9 groups: NAND2 12, NOR2 8, INV 4, XOR2 3, BUF 3, AOI22 2, OAI22 1, scan flop 1 | the same, in 11 groups |
-| Core clock setup at SS, 5% OCV (eco2 stage) | +69.1 ps at 1.0 GHz | +28.7 ps at 1.25 GHz |
-| Hold at FF and SS (eco2 stage) | +3.0 ps and +8.7 ps | +3.2 ps and +11.3 ps |
-| Long hop from the return stage through three spare repeaters, setup at SS | +609.4 ps | +415.4 ps |
-| Armed flop's clock leaf, worst clock slew on it at SS (sign-off's limit: 60 ps at TT) | `clknet_leaf_304_clk_core`, 64.3 ps | `clknet_leaf_280_clk_core`, 62.6 ps |
-| Throughput, return to response, credit to write | 1000 lines per 1000 cycles, 4, 4 (release 1.5, bench not run) | 1000 (80 GB/s), 4, 4 (release 1.5, bench not run) |
-| Scan | core chains 0, 1 and 8 of 789 flops, the rest 788 (eco2 stage), shift simulation not run | the same |
-| Static IR drop, at most 3% per rail | 1.04% at 115.4 mW (release 1.5, not measured) | 1.27% at 143.8 mW (release 1.5, not measured) |
+| Core clock setup at SS, 5% OCV | +69.9 ps at 1.0 GHz | +29.3 ps at 1.25 GHz |
+| Hold at FF and SS | +3.4 ps and +14.6 ps | +3.3 ps and +11.9 ps |
+| Long hop from the return stage through three spare repeaters, setup at SS | +596.5 ps | +395.8 ps |
+| Armed flop's clock leaf, worst clock slew at SS in the stage (sign-off's limit 60 ps at TT) | `clknet_leaf_258_clk_core`, 43.1 ps | `clknet_leaf_210_clk_core`, 40.6 ps |
+| Level's worst clock slew at TT | 41.6 ps | see the eco1 level |
+| Throughput, return to response, credit to write | 1000 lines per 1000 cycles, 4, 4 | 1000 (80 GB/s), 4, 4 |
+| Scan | core chains 0, 1 and 2 of 789 flops, the rest 788, fabric chain 52, every chain shifts | the same |
+| Static IR drop, at most 3% per rail | 0.95% on VDD, 0.93% on VSS, at 115.1 mW | 1.00% on VDD, 1.13% on VSS, at 143.5 mW |
 | Spare groups left complete, largest distance from a row site to one | 102, 64.2 um | 100, 73.9 um |
-| Equivalence with the synthesized patched RTL | sign-off `equiv` and the project's own proof, both from any state (release 1.5, not run) | the same |
+| Equivalence with the synthesized patched RTL | sign-off `equiv` and the project's own proof pass | the same |
 | Register map | ID 0x48445233, ERROR_INJECT at 0x024 | the same |
 
 The change lives in `eco/eco2/` as patches of the eco1-patched RTL, testbench, reference model and reset bench, which
@@ -125,9 +124,7 @@ changed.
 The figures come from the release 1.6 run (`runs/2026-12-25-release-1.6.rst`), which built the derivative from a
 clean checkout of 9ba5a54 and gave **SIGNOFF PASS** with the release bars, and in which the project's scripts and
 `make check-views` passed. The power by part and the drop by band in the specification come from the derivative's
-first layout (`runs/2026-12-25-compact.rst`). The `heron_dir_eco2` column comes from the same run, in which that
-level's sign-off was stopped before a verdict, so its timing is the eco2 stage's and the figures that only sign-off
-or the project's scripts measure are marked as not measured. Every target of the 1.0 GHz grade but the outline stands
+first layout (`runs/2026-12-25-compact.rst`). The `heron_dir_eco2` column comes from the same run. Every target of the 1.0 GHz grade but the outline stands
 for the derivative, on the eco2-patched RTL and bench. Paths through the SRAM macros, power and IR drop are
 estimates, as for the grades.
 
@@ -137,12 +134,12 @@ estimates, as for the grades.
 | Utilization (reported) | | 63.04% at the floorplan, 70.68% routed (70.12% without the spares) | 53.28% at the floorplan, 60.10% routed (the eco1 level's cells, which eco2 keeps) |
 | Core clock setup at SS, 5% OCV | 1.0 GHz, slack at least 0 | +60.7 ps | +69.1 ps (eco2 stage) |
 | Hold at FF and SS | slack at least 0 | +3.2 ps and +15.5 ps | +3.3 ps and +14.8 ps (eco2 stage) |
-| Port registers from the mean clock arrival | within 50 ps | 18.0 ps | not measured |
-| Clock slew | at most 60 ps | 23.1 ps | not measured |
-| Throughput, return to response, credit to write | 1000 lines per 1000 cycles, 5, 5 | 1000, 4, 4 | not measured |
+| Port registers from the mean clock arrival | within 50 ps | 18.0 ps | 19.1 ps |
+| Clock slew | at most 60 ps | 23.1 ps | 41.6 ps |
+| Throughput, return to response, credit to write | 1000 lines per 1000 cycles, 5, 5 | 1000, 4, 4 | 1000, 4, 4 |
 | Pins | line data at the grade's x and layer, every pin on its edge in its order, east pins two M4 tracks apart | met (floorplan check); 740 west and east pins moved along their edges, and the 582 north pins with the top edge | the grade's |
-| Static IR drop | at most 3% per rail | 0.85% on VDD, 0.92% on VSS, at 114.5 mW | not measured |
-| Wire length, router violations | signals M1 to M7 | 640,965 um, 0 | not measured |
+| Static IR drop | at most 3% per rail | 0.85% on VDD, 0.92% on VSS, at 114.5 mW | 0.95% and 0.93%, at 115.1 mW |
+| Wire length, router violations | signals M1 to M7 | 640,965 um, 0 | 670,801 um, 0 |
 | Scan | 16 balanced core chains and the fabric chain | 788 to 789 flops a core chain, 52 on the fabric chain, every chain shifts | 788 to 789 (eco2 stage), shift simulation not run |
 | Spare cells | every row site within 20 um of a complete group | 94 groups, 18.39 um | 102 complete of 111, 64.2 um |
 | Equivalence with the synthesized eco2-patched RTL | sign-off and the project's own proof | both pass | neither run |
@@ -286,7 +283,7 @@ Open, and weaknesses found:
   flops on leaves that clock ports' sample registers, whose clock then comes later (traced for release 1.4 in
   `runs/2026-12-25-model-difference.rst`). The worst clock slew of each ECO level is at a staging flop of the log,
   41.4 and 33.7 ps against 60 ps at TT.
-- Hold at FF is the thinnest margin, +3.0 to +3.4 ps over the seven levels, set by the repair's 3 ps.
+- Hold at FF is the thinnest margin, +3.2 to +3.4 ps over the seven levels, set by the repair's 3 ps.
 - The 1.25 GHz grade's setup margin fell from +49.3 to +27.7 ps with the new layout; its worst path is the input
   `rq_valid` into the intake's request register.
 - The compact derivative was laid out on one floorplan, which met every target, so no second band split or pin plan
