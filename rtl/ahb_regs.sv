@@ -55,27 +55,30 @@ module ahb_regs (
   logic [31:0] read_data;
 
   // See the core reset in the fabric domain
-  // The synchronizer asserts its output without a clock edge, so two registers alone take the assertion:
+  // The synchronizer asserts its outputs without a clock edge, so two registers alone take the assertion:
   // core_reset_seen, which every later decision reads, and ahb_hreadyout at the edge that would end a waiting access.
-  // Whichever of the two takes it first, the access ends with ERROR or completes, and the bus is left free. The release
-  // comes from the synchronizer at its own edge, so it is not delayed by the register.
+  // Whichever of the two takes it first, the access ends with ERROR or completes, and the bus is left free.
+  // core_reset_seen samples the synchronizer's first stage, so it is itself the second stage of the release and
+  // releases at the synchronizer's own edge, and a new assertion is taken at an edge even in the cycle after a release.
+  logic core_reset_first_n;
   logic core_reset_fab_n;
   logic core_reset_seen;
   logic core_in_reset;
   logic link_reset;
 
   reset_sync u_core_reset_fab (
-    .clk      (clk_fab),
-    .rst_n_in (rst_core_n),
-    .scan_mode(scan_mode),
-    .rst_n_out(core_reset_fab_n)
+    .clk        (clk_fab),
+    .rst_n_in   (rst_core_n),
+    .scan_mode  (scan_mode),
+    .rst_n_first(core_reset_first_n),
+    .rst_n_out  (core_reset_fab_n)
   );
 
   always_ff @(posedge clk_fab) begin
-    core_reset_seen <= !core_reset_fab_n;
+    core_reset_seen <= !core_reset_first_n;
   end
 
-  assign core_in_reset = core_reset_seen && !core_reset_fab_n;
+  assign core_in_reset = core_reset_seen;
   assign link_reset    = rst_fab || core_in_reset;
 
   // Address phase
