@@ -13,8 +13,8 @@ module reset_crossing_tb;
   localparam int FabEdges = 11;
   localparam int FirstCoreEdge = -4;
   localparam int LastCoreEdge = 16;
-  localparam int FabricRegisters = 10;
-  localparam int CoreRegisters = 9;
+  localparam int FabricRegisters = 11;
+  localparam int CoreRegisters = 10;
   localparam int ResetEdges = ResetLength / FabPeriod;
   localparam int FirstAddressEdge = -8;
   localparam int LastAddressEdge = ResetEdges + 3;
@@ -23,6 +23,7 @@ module reset_crossing_tb;
 
   localparam logic [11:0] IdAddress = 12'h000;
   localparam logic [11:0] ControlAddress = 12'h004;
+  localparam logic [11:0] StatusAddress = 12'h008;
   localparam logic [11:0] CorrectedAddress = 12'h00C;
   localparam logic [11:0] UncorrectableAddress = 12'h010;
   localparam logic [11:0] OverflowsAddress = 12'h014;
@@ -52,10 +53,10 @@ module reset_crossing_tb;
   logic [1:0]  return_requester = '0;
   logic        return_valid = 1'b0;
   logic        inject_armed;
-  logic [6:0]  cam_in_use = '0;
-  logic [6:0]  queue_words = '0;
-  logic [5:0]  credits = '0;
-  logic        bytag_pending = 1'b0;
+  logic [6:0]  cam_in_use = 7'd41;
+  logic [6:0]  queue_words = 7'd72;
+  logic [5:0]  credits = 6'd37;
+  logic        bytag_pending = 1'b1;
   logic        corrected_event = 1'b0;
   logic        uncorrectable_event = 1'b0;
   logic        overflow_event = 1'b0;
@@ -165,6 +166,7 @@ module reset_crossing_tb;
     case (address)
       IdAddress:            return "ID";
       ControlAddress:       return "CONTROL";
+      StatusAddress:        return "STATUS";
       CorrectedAddress:     return "CORRECTED";
       UncorrectableAddress: return "UNCORRECTABLE";
       OverflowsAddress:     return "OVERFLOWS";
@@ -429,6 +431,7 @@ module reset_crossing_tb;
       8:  force dut.request_wdata = shadow_side.shadow.request_wdata;
       9:  force dut.u_acknowledge_sync.first = shadow_side.shadow.u_acknowledge_sync.first;
       10: force dut.u_acknowledge_sync.q = shadow_side.shadow.u_acknowledge_sync.q;
+      11: force dut.core_reset_seen = shadow_side.shadow.core_reset_seen;
       default: ;
     endcase
     #1;
@@ -443,34 +446,37 @@ module reset_crossing_tb;
       8:  release dut.request_wdata;
       9:  release dut.u_acknowledge_sync.first;
       10: release dut.u_acknowledge_sync.q;
+      11: release dut.core_reset_seen;
       default: ;
     endcase
   endtask
 
   task automatic copy_core_register(int index);
     case (index)
-      1: force dut.u_control.u_request_sync.first = shadow_side.shadow.u_control.u_request_sync.first;
-      2: force dut.u_control.u_request_sync.q = shadow_side.shadow.u_control.u_request_sync.q;
-      3: force dut.u_control.acknowledge_toggle = shadow_side.shadow.u_control.acknowledge_toggle;
-      4: force dut.u_control.read_data = shadow_side.shadow.u_control.read_data;
-      5: force dut.u_control.scrub = shadow_side.shadow.u_control.scrub;
-      6: force dut.u_control.u_corrected.count = shadow_side.shadow.u_control.u_corrected.count;
-      7: force dut.u_control.u_uncorrectable.count = shadow_side.shadow.u_control.u_uncorrectable.count;
-      8: force dut.u_control.u_overflows.count = shadow_side.shadow.u_control.u_overflows.count;
-      9: force dut.u_control.u_protocol.count = shadow_side.shadow.u_control.u_protocol.count;
+      1:  force dut.u_control.u_request_sync.first = shadow_side.shadow.u_control.u_request_sync.first;
+      2:  force dut.u_control.u_request_sync.q = shadow_side.shadow.u_control.u_request_sync.q;
+      3:  force dut.u_control.acknowledge_toggle = shadow_side.shadow.u_control.acknowledge_toggle;
+      4:  force dut.u_control.read_data = shadow_side.shadow.u_control.read_data;
+      5:  force dut.u_control.scrub = shadow_side.shadow.u_control.scrub;
+      6:  force dut.u_control.u_corrected.count = shadow_side.shadow.u_control.u_corrected.count;
+      7:  force dut.u_control.u_uncorrectable.count = shadow_side.shadow.u_control.u_uncorrectable.count;
+      8:  force dut.u_control.u_overflows.count = shadow_side.shadow.u_control.u_overflows.count;
+      9:  force dut.u_control.u_protocol.count = shadow_side.shadow.u_control.u_protocol.count;
+      10: force dut.u_control.fab_in_reset = shadow_side.shadow.u_control.fab_in_reset;
       default: ;
     endcase
     #1;
     case (index)
-      1: release dut.u_control.u_request_sync.first;
-      2: release dut.u_control.u_request_sync.q;
-      3: release dut.u_control.acknowledge_toggle;
-      4: release dut.u_control.read_data;
-      5: release dut.u_control.scrub;
-      6: release dut.u_control.u_corrected.count;
-      7: release dut.u_control.u_uncorrectable.count;
-      8: release dut.u_control.u_overflows.count;
-      9: release dut.u_control.u_protocol.count;
+      1:  release dut.u_control.u_request_sync.first;
+      2:  release dut.u_control.u_request_sync.q;
+      3:  release dut.u_control.acknowledge_toggle;
+      4:  release dut.u_control.read_data;
+      5:  release dut.u_control.scrub;
+      6:  release dut.u_control.u_corrected.count;
+      7:  release dut.u_control.u_uncorrectable.count;
+      8:  release dut.u_control.u_overflows.count;
+      9:  release dut.u_control.u_protocol.count;
+      10: release dut.u_control.fab_in_reset;
       default: ;
     endcase
   endtask
@@ -487,21 +493,23 @@ module reset_crossing_tb;
       8:  return "request_wdata";
       9:  return "u_acknowledge_sync.first";
       10: return "u_acknowledge_sync.q";
+      11: return "core_reset_seen";
       default: return "no register";
     endcase
   endfunction
 
   function automatic string core_register_name(int index);
     case (index)
-      1: return "u_control.u_request_sync.first";
-      2: return "u_control.u_request_sync.q";
-      3: return "u_control.acknowledge_toggle";
-      4: return "u_control.read_data";
-      5: return "u_control.scrub";
-      6: return "u_control.u_corrected.count";
-      7: return "u_control.u_uncorrectable.count";
-      8: return "u_control.u_overflows.count";
-      9: return "u_control.u_protocol.count";
+      1:  return "u_control.u_request_sync.first";
+      2:  return "u_control.u_request_sync.q";
+      3:  return "u_control.acknowledge_toggle";
+      4:  return "u_control.read_data";
+      5:  return "u_control.scrub";
+      6:  return "u_control.u_corrected.count";
+      7:  return "u_control.u_uncorrectable.count";
+      8:  return "u_control.u_overflows.count";
+      9:  return "u_control.u_protocol.count";
+      10: return "u_control.fab_in_reset";
       default: return "no register";
     endcase
   endfunction
@@ -881,6 +889,172 @@ module reset_crossing_tb;
     check(idle, "the read of CONTROL after the reset did not end");
   endtask
 
+  // Access for a second core reset: a read of CONTROL, ID or STATUS, or a write of 0 to CONTROL
+  // A read expects the value after a core reset.
+  function automatic transfer_t second_reset_transfer(int kind, bit must_okay);
+    transfer_t transfer;
+    case (kind)
+      0: transfer = new_transfer(1'b0, ControlAddress, 32'h0000_0001);
+      1: transfer = new_transfer(1'b0, IdAddress, id_value);
+      2: transfer = new_transfer(1'b0, StatusAddress,
+                                 {7'd0, bytag_pending, 2'd0, credits, 1'b0, queue_words, 1'b0, cam_in_use});
+      default: transfer = new_transfer(1'b1, ControlAddress, 32'h0);
+    endcase
+    transfer.must_okay = must_okay;
+    return transfer;
+  endfunction
+
+  // Outputs from an address phase at a given edge, with the second assertion taken at another
+  // Both count from A1 of the first reset. An assertion taken at R2 or before joins the first reset, and a later one
+  // starts a reset of its own with A1 at that edge.
+  function automatic string second_reset_expected(int taken, int offset);
+    int relative;
+    relative = offset - taken;
+    if (offset <= ResetEdges + 1 || taken <= ResetEdges + 1 || relative > 0) begin
+      return {cycles("01", 1), cycles("11", 1), cycles("10", 1)};
+    end
+    if (relative + wait_edges < 0) begin
+      return {cycles("00", wait_edges), cycles("10", 2)};
+    end
+    return {cycles("00", 1 - relative), cycles("01", 1), cycles("11", 1), cycles("10", 1)};
+  endfunction
+
+  // Find the second ERROR cycle in a list of outputs
+  function automatic bit ends_with_error(string outputs);
+    for (int index = 1; index + 1 < outputs.len(); index += 3) begin
+      if (outputs.substr(index, index + 1) == "11") begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // Core reset asserted again after its release, with one access taken at an edge from R1
+  // The first assertion falls Skew after the edge before A1 and lasts ResetLength. The second falls Skew before the
+  // edge at fall_edge, or Skew after it when late is set. When skewed is set, the shadow's pin falls on the other side
+  // of that edge and the register at index is copied right after it, so the outcome of either side is allowed.
+  task automatic second_reset_case(int kind, int offset, int fall_edge, bit late, bit skewed, int index);
+    transfer_t transfer;
+    longint first_edge;
+    longint address_edge;
+    longint edge_time;
+    longint second_rise;
+    longint check_edge;
+    int address_index;
+    int check_index;
+    int ending;
+    int length;
+    string allowed[$];
+    string expected;
+    string recorded;
+    bit matched;
+    bit error_only;
+    bit idle;
+
+    fresh_start();
+    measure_wait();
+    transfer = second_reset_transfer(kind, 1'b0);
+    if (skewed) begin
+      scenario = $sformatf("phase %0d ps, rst_core_n again %0d ps either side of %s, copy %s, dut %s, %s taken at %s",
+                           phase, Skew, fabric_edge_name(fall_edge), fabric_register_name(index),
+                           late ? "late" : "early", transfer_name(transfer), fabric_edge_name(offset));
+    end else begin
+      scenario = $sformatf("phase %0d ps, rst_core_n again %0d ps %s %s, %s taken at %s", phase, Skew,
+                           late ? "after" : "before", fabric_edge_name(fall_edge), transfer_name(transfer),
+                           fabric_edge_name(offset));
+    end
+
+    // Read another register first, so that stale read data shows
+    push(1'b0, kind == 1 ? ControlAddress : IdAddress, kind == 1 ? 32'h0 : id_value);
+    wait_idle(MaxWait + 4, idle);
+    check(idle && !stalled, "the read before the resets did not end");
+
+    // Assert rst_core_n twice, and present the access in the cycle before its edge
+    @(posedge clk_fab);
+    first_edge = now() + 3 * FabPeriod;
+    address_edge = first_edge + offset * FabPeriod;
+    edge_time = first_edge + fall_edge * FabPeriod;
+    second_rise = edge_time + Skew + ResetLength;
+    check_edge = edge_time + ResetLength + 3 * FabPeriod;
+    start_recording();
+    fork
+      begin
+        #(address_edge - FabPeriod - now());
+        pending.push_back(transfer);
+      end
+      begin
+        #(first_edge - FabPeriod + Skew - now());
+        rst_core_n = 1'b0;
+        shadow_side.rst_core_n = 1'b0;
+        #(ResetLength);
+        rst_core_n = 1'b1;
+        shadow_side.rst_core_n = 1'b1;
+        scrub_low = 1'b0;
+        watch_scrub = 1'b1;
+        if (skewed) begin
+          skewed_assertion(1'b0, edge_time, index, !late);
+        end else begin
+          #(edge_time + (late ? Skew : -Skew) - now());
+          rst_core_n = 1'b0;
+          shadow_side.rst_core_n = 1'b0;
+        end
+        #(second_rise - now());
+        rst_core_n = 1'b1;
+        shadow_side.rst_core_n = 1'b1;
+      end
+    join
+
+    // Read the register again at R3 of the second reset, then read ID
+    #(check_edge - FabPeriod - now());
+    pending.push_back(second_reset_transfer(kind == 3 ? 0 : kind, 1'b1));
+    push(1'b0, IdAddress, id_value);
+    wait_idle(2 * (MaxWait + 4), idle);
+    while (now() < check_edge + (wait_edges + 4) * FabPeriod) begin
+      @(posedge clk_fab);
+    end
+    recording = 1'b0;
+    watch_scrub = 1'b0;
+    check(idle, "the reads after the second reset did not end");
+    check(!scrub_low, "scrub fell to 0 after the first reset, so a write answered with ERROR took effect");
+
+    // Compare the outputs from the address phase with each allowed outcome
+    allowed.push_back(second_reset_expected(fall_edge + (late && !skewed ? 1 : 0), offset));
+    if (skewed && second_reset_expected(fall_edge + 1, offset) != allowed[0]) begin
+      allowed.push_back(second_reset_expected(fall_edge + 1, offset));
+    end
+    address_index = fabric_after(address_edge - 1);
+    check(address_index >= 0 && fabric_trace[address_index].taken, "the address phase was not taken at its edge");
+    matched = 1'b0;
+    length = 0;
+    error_only = 1'b1;
+    expected = "";
+    foreach (allowed[choice]) begin
+      matched |= recorded_cycles(address_index, allowed[choice].len() / 3) == allowed[choice];
+      length = allowed[choice].len() / 3 > length ? allowed[choice].len() / 3 : length;
+      error_only &= ends_with_error(allowed[choice]);
+      expected = {expected, choice > 0 ? " or" : "", allowed[choice]};
+    end
+    recorded = recorded_cycles(address_index, length);
+    check(matched, $sformatf("ahb_hreadyout and ahb_hresp from %s were%s, expected%s", fabric_edge_name(offset),
+                             recorded, expected));
+
+    // Check that the access did not end OKAY where it met the reset
+    ending = address_index;
+    while (ending >= 0 && ending < fabric_trace.size() && fabric_trace[ending].hreadyout !== 1'b1) begin
+      ending++;
+    end
+    check(!error_only || ending < 0 || ending >= fabric_trace.size() || fabric_trace[ending].hresp !== 1'b0,
+          $sformatf("%s ended OKAY although its address phase or completion met the reset", transfer_name(transfer)));
+
+    // Check the read at R3 of the second reset
+    check_index = fabric_after(check_edge - 1);
+    expected = {cycles("00", wait_edges), cycles("10", 1)};
+    recorded = recorded_cycles(check_index, wait_edges + 1);
+    check(check_index >= 0 && fabric_trace[check_index].taken, "the read at R3 of the second reset was not taken");
+    check(recorded == expected, $sformatf("ahb_hreadyout and ahb_hresp from R3 of the second reset were%s, expected%s",
+                                          recorded, expected));
+  endtask
+
   // Both pins together while a read of ID waits, then the first access that the fabric may start
   task automatic power_on_case(bit write, bit late);
     longint first_edge;
@@ -1041,7 +1215,9 @@ module reset_crossing_tb;
   endtask
 
   // Sweep every register, direction and edge at each phase
+  // The core reset's readers are every fabric register that reads core_in_reset, and core_reset_seen itself.
   int phases[3] = '{370, 150, 800};
+  int reset_readers[8] = '{0, 1, 2, 3, 5, 9, 10, 11};
   int group_failures;
 
   initial begin
@@ -1083,6 +1259,34 @@ module reset_crossing_tb;
                  phase, write ? "write" : "read", fabric_edge_name(FirstAddressEdge),
                  fabric_edge_name(LastAddressEdge), wait_edges, "wait cycles", failures - group_failures,
                  "failed checks");
+      end
+      for (int step = 0; step < 4; step++) begin
+        group_failures = failures;
+        for (int kind = 0; kind < 4; kind++) begin
+          for (int offset = ResetEdges; offset < ResetEdges + 4; offset++) begin
+            second_reset_case(kind, offset, ResetEdges + (step < 3 ? step : 2), step == 3, 1'b0, 0);
+          end
+        end
+        $display("reset crossing: phase %0d ps, rst_core_n again %0d ps %s %s, %s taken at %s to %s: %s", phase, Skew,
+                 step == 3 ? "after" : "before", fabric_edge_name(ResetEdges + (step < 3 ? step : 2)),
+                 "reads of CONTROL, ID and STATUS and a write to CONTROL", fabric_edge_name(ResetEdges),
+                 fabric_edge_name(ResetEdges + 3), $sformatf("16 cases, %0d failed checks", failures - group_failures));
+      end
+      foreach (reset_readers[reader]) begin
+        for (int late = 0; late <= 1; late++) begin
+          group_failures = failures;
+          for (int fall_edge = ResetEdges; fall_edge < ResetEdges + 3; fall_edge++) begin
+            for (int kind = 0; kind < 4; kind++) begin
+              for (int offset = ResetEdges; offset < ResetEdges + 4; offset++) begin
+                second_reset_case(kind, offset, fall_edge, late, 1'b1, reset_readers[reader]);
+              end
+            end
+          end
+          $display("reset crossing: phase %0d ps, rst_core_n again %0d ps either side of %s to %s, copy %s, dut %s: %s",
+                   phase, Skew, fabric_edge_name(ResetEdges), fabric_edge_name(ResetEdges + 2),
+                   fabric_register_name(reset_readers[reader]), late ? "late" : "early",
+                   $sformatf("48 cases, %0d failed checks", failures - group_failures));
+        end
       end
       group_failures = failures;
       for (int write = 0; write <= 1; write++) begin
