@@ -747,6 +747,11 @@ counts as A1. Two registers take the assertion, ``ahb_hreadyout`` at an edge whe
 of the core reset, and in that window they can take it one edge apart. The access then ends with OKAY or with the
 two-cycle ERROR, and the bus is free afterwards.
 
+``rst_core_n`` may fall again at any time after it rises. If it falls before R2, the fabric side sees one reset, from
+the first A1 through R2 after the last rise. If it falls after R2, it starts a new reset whose A1 can be R3 of the
+reset before, and the table holds for each reset on its own edges. An address phase taken at R3 then waits one cycle
+and gets the ERROR response in the two cycles after the new A2.
+
 A fabric reset alone stops the core end of the handshake at the second ``clk_core`` edge after ``rst_fab_n`` falls. A
 request that the core end has seen before the first edge is applied at that edge with the address, data and write
 flag that the fabric side held for it. An assertion within the setup time of the first edge can be taken at the next

@@ -998,14 +998,15 @@ synchronized reset, so that each can be a scan flop, because ASAP7 has no scan f
 synchronous reset is ORed into every ``clock_gate`` enable, so that gated registers reset too. The macros are not
 reset, and their contents are ignored until written again.
 
-A synchronizer asserts its output without a clock edge, so in the other domain, which keeps running, the assertion is
+A synchronizer asserts its outputs without a clock edge, so in the other domain, which keeps running, the assertion is
 taken by one register before the handshake reads it: ``core_reset_seen`` in ``clk_fab`` and ``fab_in_reset`` in
 ``clk_core``. Registers that read the assertion directly could take it at different edges when it lands just before one.
 The only other register that takes it is ``ahb_hreadyout``, at an edge that would end a waiting access. If it takes the
 assertion there, it stays low, and the slave ends the access with ERROR at the next edge, whatever ``core_reset_seen``
-took. The fabric side's release comes from the synchronizer alone, so the register adds no edge to it. The fields of the
-held request and the read data are cleared by no reset, because the other end can take them until it sees the reset. The
-core end takes no request while ``fab_in_reset`` or its own reset is high.
+took. ``core_reset_seen`` samples the synchronizer's first stage and acts as the second stage of the release, so the
+fabric side leaves reset at the synchronizer's own edge and takes an assertion in the cycle after that release at an
+edge too. The fields of the held request and the read data are cleared by no reset, because the other end can take them
+until it sees the reset. The core end takes no request while ``fab_in_reset`` or its own reset is high.
 
 The table gives what a reset of one domain alone does.
 

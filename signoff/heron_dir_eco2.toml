@@ -82,7 +82,7 @@ reason = "scan flops are swapped in after the floorplan and chained by placement
 scheme = "reset"
 from = ["rst_core_n", "rst_fab_n"]
 modes = ["func"]
-reason = "asynchronous reset pins, released through reset_sync in each domain; in the other domain the assertion acts through one register (core_reset_seen, fab_in_reset), and ahb_hreadyout alone also takes it at an edge that would end an access"
+reason = "asynchronous reset pins, released through reset_sync in each domain; in the other domain assertion and release act through one register (core_reset_seen, fab_in_reset), and ahb_hreadyout alone also takes the assertion at an edge that would end an access"
 
 [[crossing]]
 scheme = "synchroniser"
