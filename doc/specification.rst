@@ -940,7 +940,7 @@ no endpoint of their own. The counts come from sign-off's exceptions check in th
      - The clocks are asynchronous, so no edge pairing exists
    * - Maximum delay of 1.0 ns from ``rst_core_n`` and ``rst_fab_n`` (106, func only)
      - 15
-     - The asynchronous reset pins of the eight reset synchronizer flops, ``rq_ready`` and ``sn_ready``, and five gate
+     - The asynchronous reset pins of the nine reset synchronizer flops, ``rq_ready`` and ``sn_ready``, and five gate
        inputs where the reset pins meet ``scan_mode`` and the ready outputs
      - The pins assert asynchronously and are released through ``reset_sync``, so they carry no input delay
    * - No hold check from ``rst_core_n`` and ``rst_fab_n`` (108, func only)
@@ -1003,9 +1003,9 @@ taken by one register before the handshake reads it: ``core_reset_seen`` in ``cl
 ``clk_core``. Registers that read the assertion directly could take it at different edges when it lands just before one.
 The only other register that takes it is ``ahb_hreadyout``, at an edge that would end a waiting access. If it takes the
 assertion there, it stays low, and the slave ends the access with ERROR at the next edge, whatever ``core_reset_seen``
-took. ``core_reset_seen`` samples the synchronizer's first stage and acts as the second stage of the release, so the
-fabric side leaves reset at the synchronizer's own edge and takes an assertion in the cycle after that release at an
-edge too. The fields of the held request and the read data are cleared by no reset, because the other end can take them
+took. ``core_reset_seen`` is the second stage of a reset chain of its own, whose first stage ``core_reset_first_n`` is
+cleared by ``rst_core_n`` at once and feeds nothing else. So the fabric side leaves reset at the edge where the
+synchronizer releases, and takes an assertion at an edge even in the cycle after that release. The fields of the held request and the read data are cleared by no reset, because the other end can take them
 until it sees the reset. The core end takes no request while ``fab_in_reset`` or its own reset is high.
 
 The table gives what a reset of one domain alone does.
@@ -1097,11 +1097,11 @@ Modes
      - 1
      - Scan shift at 10 ns on both clocks
 
-The block uses full scan with muxed-D scan flops. Every flop except the eight flops of the four reset synchronizers is
-swapped for its ASAP7 scan twin (``SDFHx1`` to ``SDFHx3``) after the floorplan. The synchronizer flops have
-asynchronous resets, for which the kit has no scan flop. The scan twin has only an inverted output, so every chain stage
-inverts, and a shift test must expect that. ``scan_mode`` is static and bypasses the reset synchronizers, so that the
-reset pins act directly in test.
+The block uses full scan with muxed-D scan flops. Every flop except the eight flops of the four reset synchronizers and
+the first stage of ``core_reset_seen`` is swapped for its ASAP7 scan twin (``SDFHx1`` to ``SDFHx3``) after the
+floorplan. The synchronizer flops have asynchronous resets, for which the kit has no scan flop. The scan twin has only
+an inverted output, so every chain stage inverts, and a shift test must expect that. ``scan_mode`` is static and
+bypasses the reset synchronizers, so that the reset pins act directly in test.
 
 The chains are stitched after global placement, by location, along a serpentine over strips of 20 rows from the south
 edge. With 56 CAM entries there are 12,574 scan flops, in 16 chains of 782 or 783 flops on ``clk_core`` and one chain of

@@ -55,11 +55,11 @@ module ahb_regs (
   logic [31:0] read_data;
 
   // See the core reset in the fabric domain
-  // The synchronizer asserts its outputs without a clock edge, so two registers alone take the assertion:
+  // The synchronizer asserts its output without a clock edge, so two registers alone take the assertion:
   // core_reset_seen, which every later decision reads, and ahb_hreadyout at the edge that would end a waiting access.
   // Whichever of the two takes it first, the access ends with ERROR or completes, and the bus is left free.
-  // core_reset_seen samples the synchronizer's first stage, so it is itself the second stage of the release and
-  // releases at the synchronizer's own edge, and a new assertion is taken at an edge even in the cycle after a release.
+  // core_reset_seen is the second stage of a chain of its own, whose first stage feeds nothing else. The slave then
+  // takes any assertion at a clk_fab edge, even in the cycle after a release, and leaves reset with the synchronizer.
   logic core_reset_first_n;
   logic core_reset_fab_n;
   logic core_reset_seen;
@@ -67,15 +67,24 @@ module ahb_regs (
   logic link_reset;
 
   reset_sync u_core_reset_fab (
-    .clk        (clk_fab),
-    .rst_n_in   (rst_core_n),
-    .scan_mode  (scan_mode),
-    .rst_n_first(core_reset_first_n),
-    .rst_n_out  (core_reset_fab_n)
+    .clk      (clk_fab),
+    .rst_n_in (rst_core_n),
+    .scan_mode(scan_mode),
+    .rst_n_out(core_reset_fab_n)
   );
 
+  // Clear the first stage at once
+  always_ff @(posedge clk_fab or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      core_reset_first_n <= 1'b0;
+    end else begin
+      core_reset_first_n <= 1'b1;
+    end
+  end
+
+  // Take the pin directly in scan mode, as reset_sync does, so that the tester controls reset
   always_ff @(posedge clk_fab) begin
-    core_reset_seen <= !core_reset_first_n;
+    core_reset_seen <= scan_mode ? !rst_core_n : !core_reset_first_n;
   end
 
   assign core_in_reset = core_reset_seen;

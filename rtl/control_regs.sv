@@ -37,11 +37,10 @@ module control_regs (
   logic link_reset;
 
   reset_sync u_fab_reset_core (
-    .clk        (clk_core),
-    .rst_n_in   (rst_fab_n),
-    .scan_mode  (scan_mode),
-    .rst_n_first(),
-    .rst_n_out  (fab_reset_core_n)
+    .clk      (clk_core),
+    .rst_n_in (rst_fab_n),
+    .scan_mode(scan_mode),
+    .rst_n_out(fab_reset_core_n)
   );
 
   always_ff @(posedge clk_core) begin

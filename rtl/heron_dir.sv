@@ -77,19 +77,17 @@ module heron_dir #(
   logic rst_fab;
 
   reset_sync u_core_reset (
-    .clk        (clk_core),
-    .rst_n_in   (rst_core_n),
-    .scan_mode  (scan_mode),
-    .rst_n_first(),
-    .rst_n_out  (core_rst_n)
+    .clk       (clk_core),
+    .rst_n_in  (rst_core_n),
+    .scan_mode (scan_mode),
+    .rst_n_out (core_rst_n)
   );
 
   reset_sync u_fab_reset (
-    .clk        (clk_fab),
-    .rst_n_in   (rst_fab_n),
-    .scan_mode  (scan_mode),
-    .rst_n_first(),
-    .rst_n_out  (fab_rst_n)
+    .clk       (clk_fab),
+    .rst_n_in  (rst_fab_n),
+    .scan_mode (scan_mode),
+    .rst_n_out (fab_rst_n)
   );
 
   assign rst_core = !core_rst_n;

@@ -4,7 +4,6 @@ module reset_sync (
   input  logic clk,
   input  logic rst_n_in,
   input  logic scan_mode,
-  output logic rst_n_first,
   output logic rst_n_out
 );
 
@@ -23,7 +22,6 @@ module reset_sync (
   end
 
   // Scan mode hands the pin straight to the domain so that the tester controls reset.
-  assign rst_n_first = scan_mode ? rst_n_in : first;
-  assign rst_n_out   = scan_mode ? rst_n_in : second;
+  assign rst_n_out = scan_mode ? rst_n_in : second;
 
 endmodule
