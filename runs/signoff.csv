@@ -7,7 +7,7 @@ heron_dir,bench_waiting_line_wait_peak_rate_cycles,286
 heron_dir,cell_area_um2,9538.32
 heron_dir,core_area_um2,38430.1
 heron_dir,die_area_um2,39508.8
-heron_dir,excepted_endpoints,810
+heron_dir,excepted_endpoints,816
 heron_dir,exceptions,15
 heron_dir,hold_slack_ns,0.003311
 heron_dir,max_delays_ns,1
@@ -82,7 +82,7 @@ heron_dir_compact,bench_waiting_line_wait_peak_rate_cycles,286
 heron_dir_compact,cell_area_um2,9515.53
 heron_dir_compact,core_area_um2,32538.4
 heron_dir_compact,die_area_um2,33534.9
-heron_dir_compact,excepted_endpoints,988
+heron_dir_compact,excepted_endpoints,990
 heron_dir_compact,exceptions,15
 heron_dir_compact,hold_slack_ns,0.003176
 heron_dir_compact,max_delays_ns,1
@@ -100,7 +100,7 @@ heron_dir_eco1,bench_waiting_line_wait_peak_rate_cycles,286
 heron_dir_eco1,cell_area_um2,9597.94
 heron_dir_eco1,core_area_um2,38430.1
 heron_dir_eco1,die_area_um2,39508.8
-heron_dir_eco1,excepted_endpoints,988
+heron_dir_eco1,excepted_endpoints,994
 heron_dir_eco1,exceptions,15
 heron_dir_eco1,hold_slack_ns,0.003214
 heron_dir_eco1,max_delays_ns,1
@@ -118,7 +118,7 @@ heron_dir_eco2,bench_waiting_line_wait_peak_rate_cycles,286
 heron_dir_eco2,cell_area_um2,9597.94
 heron_dir_eco2,core_area_um2,38430.1
 heron_dir_eco2,die_area_um2,39508.8
-heron_dir_eco2,excepted_endpoints,994
+heron_dir_eco2,excepted_endpoints,1000
 heron_dir_eco2,exceptions,15
 heron_dir_eco2,hold_slack_ns,0.003029
 heron_dir_eco2,max_delays_ns,1
