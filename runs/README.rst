@@ -289,3 +289,21 @@ the cell area after layout in parentheses. The record of each run is in the file
      - 0
      - 39,509 for six levels, 33,535 for the derivative
      - ``2026-12-25-release-1.6.rst``
+   * - Core reset asserted again after the slave's release, commits 31f2a22 to 2639206, development build of the 1.0 GHz grade
+     - layout, the reset crossing bench on three RTL copies, sign-off's crossings and structure, every own script
+     - +68.5 (layout tool)
+     - 0
+     - not read
+     - as in the runs before it
+     - 0
+     - 39,509
+     - ``2026-12-26-reset-reassertion.rst``
+   * - Release 1.7, ``make signoff SIGNOFF_ARGS=--release`` from clean clones of 2639206 moved to b71ce87
+     - sign-off, PASS for all seven levels, every own script and the view check; the first clones of 125879b failed crossings, and three sign-offs ended for memory and two on the record of endpoints under exceptions before b71ce87
+     - +69.8, +41.9, +60.1, +36.6, +60.1, +34.9 and +75.7
+     - 0
+     - +3.1, +3.6, +3.2, +3.6, +3.2, +3.6 and +3.6
+     - as in the runs before it
+     - 0
+     - 39,509 for six levels, 33,535 for the derivative
+     - ``2026-12-26-release-1.7.rst``
