@@ -10,9 +10,8 @@ sits at the south edge and the fabric reaches its registers over AHB-Lite at the
 
 This guide is for you if you place the block in the chip. Every port, handshake and register is specified in
 *Heron-DIR interface*, and the working of the block in *Heron-DIR specification*. Figures quoted here come from the
-release 1.6 run (``runs/2026-12-25-release-1.6.rst``), unless a section names an earlier run. That run built the
-grades from commit 8e2f529, the ECO levels from 51b8498 and the compact derivative from 9ba5a54, and every level
-passed sign-off in it.
+release 1.7 run (``runs/2026-12-26-release-1.7.rst``), unless a section names an earlier run. That run built every
+level from commit b71ce87, whose stage inputs equal those of 2639206, and every level passed sign-off in it.
 
 
 Hand-off views
@@ -204,10 +203,10 @@ the drop of your grid and the block's own drop add.
      - Value
    * - Limit from your supply to the block's cells
      - 3%
-   * - The block's own drop from its pins, at 114.9 mW (an estimate)
-     - 0.95% on VDD (6.6 mV) and 0.94% on VSS (6.5 mV) of 0.7 V
+   * - The block's own drop from its pins, at 115.0 mW (an estimate)
+     - 1.04% on VDD (7.2 mV) and 0.99% on VSS (6.9 mV) of 0.7 V
    * - Left for your grid at the block's pins
-     - 2.05%, about 14.4 mV of 0.7 V
+     - 1.96%, about 13.8 mV of 0.7 V
 
 The block's drop was analysed at the typical corner with every macro active and the cells at the activity of the
 testbench's workload run. The macros' power was assumed as follows.
@@ -253,16 +252,16 @@ that it arrives with the registers around it.
      - Insertion delay at SS
      - Insertion delay at FF
    * - ``clk_core``
-     - 233.0 ps
-     - 139.6 ps
+     - 240.5 ps
+     - 143.3 ps
    * - ``clk_fab``
-     - 52.4 ps
-     - 31.9 ps
+     - 52.1 ps
+     - 31.5 ps
 
 The insertion delay is the mean clock arrival at the block's register clock pins, counted from the clock pin, with
 each arrival taken midway between its early and late value. Clock gates and macros are left out of the mean. ``make
 clock-report`` measures it on the routed design and writes ``build/heron_dir/6_final_clocks.rpt``. The skew over the
-``clk_core`` registers was 37.4 ps at SS and 26.1 ps at FF.
+``clk_core`` registers was 28.0 ps at SS and 26.2 ps at FF.
 
 The port budgets in *Heron-DIR interface* are delays outside the block, counted from this mean arrival, and every
 minimum delay is zero. At each corner, balance your tree so that the neighbour's registers at each port are clocked
@@ -270,7 +269,7 @@ at the arrival of your clock at the block's clock pin plus the insertion delay a
 later than that loses the difference from the budget of the inputs it drives and needs as much minimum delay outside
 on the outputs it captures. One clocked earlier loses the difference from the outputs it captures and needs it as
 minimum delay on the inputs it drives. The block holds its own port registers within 30 ps or 5% of the period of
-the mean, whichever is larger, which is 50 ps on ``clk_core`` and 100 ps on ``clk_fab``. They lay within 19.3 ps at
+the mean, whichever is larger, which is 50 ps on ``clk_core`` and 100 ps on ``clk_fab``. They lay within 15.2 ps at
 SS.
 
 
@@ -321,7 +320,8 @@ is found in the netlist only.
    * - Chain lengths
      - 782 or 783 flops on chains 0 to 15 and 52 on chain 16
    * - Flops left off the chains
-     - The eight flops of the four reset synchronizers, which have asynchronous resets
+     - The eight flops of the four reset synchronizers and the first stage of ``core_reset_seen``, which have asynchronous
+       resets
    * - Shift rate
      - 100 MHz, a 10 ns period on both clocks, with 4.0 ns outside the block on every port
    * - ``scan_mode``
@@ -334,8 +334,8 @@ is found in the netlist only.
 Every scan flop has an inverted output, and repair may add inverters to a chain, so take each chain's length and
 inversion from the netlist you receive. ``scripts/scan_shift.sh NETLIST WORK_DIR`` traces every chain from its scan
 output to its scan input, prints its length and whether it inverts, and simulates a shift through all of them. It
-ends with ``scan: PASS`` when every chain shifts. Give it the netlist explicitly. The shift mode kept +454 ps of
-setup at SS and +3.3 ps of hold at FF, and the shift simulation passed on all 17 chains of the routed netlist.
+ends with ``scan: PASS`` when every chain shifts. Give it the netlist explicitly. The shift mode kept +449 ps of
+setup at SS and +3.1 ps of hold at FF, and the shift simulation passed on all 17 chains of the routed netlist.
 
 
 Obligations of the neighbours
@@ -777,34 +777,34 @@ names. What differs from the 1.0 GHz grade:
      - 1.0 ns
      - 1.0 ns
    * - ``clk_core`` mean arrival at the registers at SS and FF
-     - 233.0 ps and 140.3 ps
-     - 239.8 ps and 145.1 ps
+     - 240.5 ps and 143.3 ps
+     - 249.3 ps and 148.6 ps
    * - ``clk_fab`` mean arrival at the registers at SS and FF
-     - 52.2 ps and 31.8 ps
-     - 49.0 ps and 29.2 ps
+     - 52.1 ps and 31.5 ps
+     - 53.3 ps and 32.3 ps
    * - Port registers from the mean arrival at SS (bound)
-     - 19.3 ps (50 ps)
-     - 14.5 ps (40 ps)
+     - 15.2 ps (50 ps)
+     - 20.0 ps (40 ps)
    * - Power in the workload run at TT (an estimate)
-     - 114.9 mW
-     - 143.2 mW
+     - 115.0 mW
+     - 142.9 mW
    * - Static drop from the block's pins, VDD and VSS (an estimate)
-     - 0.95% and 0.94%
-     - 1.00% and 1.13%
+     - 1.04% and 0.99%
+     - 1.28% and 1.28%
    * - Drop left for your grid
-     - 2.05%
-     - 1.87%, about 13.1 mV of 0.7 V
+     - 1.96%
+     - 1.72%, about 12.1 mV of 0.7 V
    * - Macro power assumed for the drop
      - 1.5 mW per 256x64, 1.0 mW per other
      - 1.875 mW and 1.25 mW
    * - SLVT share of the cells
      - 0%
-     - 8.1% (8.27% without the spares)
+     - 2.9% (2.95% without the spares)
 
 The mesh stop and the channel scheduler run on the same core clock, so each interface keeps its share of the shorter
 cycle. Balance your tree to the faster grade's insertion delays when you place its views. The models of both grades are
 written the same way, one corner a session with the output arcs derated, and the faster grade's models match its block
-within 0.6 ps at the 33 sample ports (``make check-views GRADE=heron_dir_1250``). In the faster grade's release 1.1 slow model, for example, the setup
+within 0.3 ps at the 33 sample ports (``make check-views GRADE=heron_dir_1250``). In the faster grade's release 1.1 slow model, for example, the setup
 of ``rr_data[5]`` is -41.0 ps and of ``sn_addr[0]`` -21.4 ps, so data may reach these pins that long after the edge
 at the clock pin, the hold of ``rr_tag[3]`` is 90.3 ps at FF, and ``rsp_data[5]`` leaves 459.3 ps after the edge at
 SS. Plan your side of each budget from the grade's own model, not from the 1.0 GHz grade's figures.
@@ -815,7 +815,7 @@ ECO levels heron_dir_eco1 and heron_dir_1250_eco1
 
 Each grade has an ECO level that adds an uncorrectable-error log, made as a functional ECO on that grade's routed
 database: ``heron_dir_eco1`` for the 1.0 GHz grade and ``heron_dir_1250_eco1`` for the 1.25 GHz grade. No cell of the
-grade moved, changed or went, the spares included, and 391 and 379 cells were added. ``make views GRADE=heron_dir_eco1`` (or
+grade moved, changed or went, the spares included, and 394 and 388 cells were added. ``make views GRADE=heron_dir_eco1`` (or
 ``GRADE=heron_dir_1250_eco1``) writes the level's views into ``build/LEVEL/views/`` under the same file names as the
 grade's.
 
@@ -842,28 +842,28 @@ its timing models against the ECO'd block.
      - ``heron_dir_eco1``
      - ``heron_dir_1250_eco1``
    * - Cells added, start cells moved or removed
-     - 391, none
-     - 379, none
+     - 394, none
+     - 388, none
    * - ``clk_core`` mean arrival at the registers at SS (grade's)
-     - 233.3 ps (233.0 ps)
-     - 240.3 ps (239.8 ps)
+     - 241.1 ps (240.5 ps)
+     - 249.8 ps (249.3 ps)
    * - Port registers from the mean arrival at SS (bound)
-     - 19.2 ps (50 ps)
-     - 14.4 ps (40 ps)
+     - 14.8 ps (50 ps)
+     - 20.0 ps (40 ps)
    * - Largest change of a sample port's model against the grade's
-     - +6.6 ps, clock to output of ``sn_ready`` at SS (+2.7 ps at FF)
-     - +5.8 ps, setup of ``wc_credit`` at SS (hold -4.9 ps)
+     - +0.9 ps, clock to output of ``wr_valid`` at SS (+0.5 ps at FF)
+     - +1.0 ps, clock to output of ``wr_valid`` at SS (+0.5 ps at FF)
    * - Power in the workload run at TT (an estimate)
-     - 115.1 mW
-     - 143.6 mW
+     - 115.3 mW
+     - 143.2 mW
    * - Static drop from the block's pins, VDD and VSS (an estimate)
-     - 0.95% and 0.93%
-     - 1.00% and 1.13%
+     - 1.04% and 0.99%
+     - 1.28% and 1.28%
 
 The new flops hang on clock leaves that clock no port register, so no port register's leaf carries more load than
-in the grade. The largest model changes found, on ``sn_ready`` and ``wc_credit``, were not traced to their wires. Plan
+in the grade. The largest model change found, on ``wr_valid``, was not traced to its wire. Plan
 your side of each budget from the level's own model when you place the ECO'd views. The figures come from the ECO
-levels' sign-off in the release 1.6 run, which both passed, and from ``make check-views`` on both levels in that run,
+levels' sign-off in the release 1.7 run, which both passed, and from ``make check-views`` on both levels in that run,
 which found each abstract equal to its grade's pin by pin.
 
 
@@ -889,12 +889,12 @@ What you see
 
 The abstract of each eco2 level equals its grade's pin by pin. ``heron_dir.spares.csv`` has two more columns, ``used``
 and ``group_complete``, so that a later fix maps onto neither a used spare nor a broken group. The armed flop is a used
-spare (``spare_g21_flop_1`` at 1.0 GHz, ``spare_g32_flop_0`` at 1.25 GHz) on a free ``clk_core`` leaf that clocks
+spare (``spare_g21_flop_0`` at 1.0 GHz, ``spare_g30_flop_0`` at 1.25 GHz) on a free ``clk_core`` leaf that clocks
 no port register, so no port register's clock moved. *Heron-DIR specification*, section Metal-only ECO eco2, gives the
-spares used, the nets rerouted and the timing. In the release 1.6 run both eco2 levels passed sign-off, and ``make
+spares used, the nets rerouted and the timing. In the release 1.7 run both eco2 levels passed sign-off, and ``make
 check-views`` passed on both, with
-each abstract equal to its grade's pin by pin. Their models differ from the grades' by at most 6.6 ps at 1.0 GHz (hold
-of ``rr_data[386]`` at SS) and 6.8 ps at 1.25 GHz (setup of ``wc_credit`` at SS) at the sample ports.
+each abstract equal to its grade's pin by pin. Their models differ from the grades' by at most 1.1 ps in either grade
+(clock to output of ``wr_valid`` at SS) at the sample ports.
 
 
 Compact derivative heron_dir_compact
@@ -1157,29 +1157,29 @@ scan and AHB connections to that stretch.
      - 251.424 by 157.140 um
      - 251.424 by 133.380 um
    * - ``clk_core`` mean arrival at the registers at SS and FF
-     - 233.4 ps and 140.5 ps
-     - 234.3 ps and 138.8 ps
+     - 241.1 ps and 143.6 ps
+     - 244.0 ps and 145.0 ps
    * - ``clk_fab`` mean arrival at the registers at SS
      - 52.1 ps
-     - 61.0 ps
+     - 60.9 ps
    * - Port registers from the mean arrival at SS (bound)
-     - 19.1 ps (50 ps)
-     - 18.0 ps (50 ps)
+     - 14.8 ps (50 ps)
+     - 21.6 ps (50 ps)
    * - Power in the workload run at TT (an estimate)
-     - 115.1 mW
-     - 114.5 mW
+     - 115.3 mW
+     - 114.7 mW
    * - Static drop from the block's pins, VDD and VSS (an estimate)
-     - 0.95% and 0.93%
-     - 0.85% and 0.92%
+     - 1.04% and 0.99%
+     - 0.93% and 0.92%
    * - Spare groups in the spare list
-     - 111, 9 of them broken by the eco2 patch
+     - 111, 10 of them broken by the eco2 patch
      - 94, all complete
 
 The port budgets are the 1.0 GHz grade's. ``make check-views GRADE=heron_dir_compact`` reads the views back and checks
-the timing models against the block, and found them within 0.4 ps at the sample ports. It does not compare the
+the timing models against the block, and found them within 0.6 ps at the sample ports. It does not compare the
 abstract with the grade's, because the two differ in height and pins. Balance your tree to the derivative's own
-insertion delays and plan your side of each budget from its own model. The figures come from the release 1.6 run
-(``runs/2026-12-25-release-1.6.rst``), in which both levels passed sign-off.
+insertion delays and plan your side of each budget from its own model. The figures come from the release 1.7 run
+(``runs/2026-12-26-release-1.7.rst``), in which both levels passed sign-off.
 
 
 Open items and estimates
@@ -1187,13 +1187,13 @@ Open items and estimates
 
 * Paths through the SRAM macros, the power, the static drop and the drop left for your grid rest on the macros'
   typical-only views and are estimates.
-* The ECO levels' timing models differ from their grades' by up to 6.8 ps at the sample ports. The eco1 levels' worst
-  clock slew is at a staging flop of the log, 41.4 and 33.7 ps at TT against 60 ps.
+* The ECO levels' timing models differ from their grades' by up to 1.1 ps at the sample ports. The eco1 levels' worst
+  clock slew is at a flop of the log, 29.0 and 29.8 ps at TT against 60 ps.
 * A line that waits for the mesh cannot leave during a run of returns that all write its bank. *Heron-DIR
   specification*, section Waiting lines, bounds the wait for returns that reach both banks and for the channel's
   average of 0.8 lines per cycle.
-* Hold keeps +3.3 ps at FF after sign-off's extraction in the 1.0 GHz grade, +3.2 ps in the 1.25 GHz grade, +3.4 and
-  +3.2 ps in the eco1 levels and +3.4 and +3.3 ps in the eco2 levels. The repair keeps 3 ps on an extraction equal to sign-off's. Flat timing at
+* Hold keeps +3.1 ps at FF after sign-off's extraction in the 1.0 GHz grade, +3.6 ps in the 1.25 GHz grade, +3.2 and
+  +3.6 ps in the eco1 levels and +3.2 and +3.6 ps in the eco2 levels. The repair keeps 3 ps on an extraction equal to sign-off's. Flat timing at
   your level may read a few picoseconds less.
 * Two mutants survived the testbench in the closure and release runs, within the sign-off bar: a bit of bank 1's
   waiting-tag mask and an index bit of the rewrite pick. Tests that catch them were added after the release.

@@ -907,9 +907,12 @@ derates, and differ in the clock periods, the case analysis and the port budgets
      - Driven by ``BUFx4_ASAP7_75t_L`` and loaded with 5 fF
      - The same
 
-Sign-off counts 15 timing exceptions over both modes, which cover 810 endpoints. The five case analyses above cover
-no endpoint of their own. The counts come from sign-off's exceptions check in the closure run, whose record
-(``runs/2026-12-23-closure.rst``) lists the endpoints by register.
+Sign-off counts 15 timing exceptions over both modes. The five case analyses above cover no endpoint of their own.
+The endpoint counts in the table come from sign-off's exceptions check in the closure run, whose record
+(``runs/2026-12-23-closure.rst``) lists the endpoints by register, and they add up to 810. The flop
+``core_reset_first_n``, added later, puts one more asynchronous reset pin under the maximum delay from the reset pins.
+In the release 1.7 run (``runs/2026-12-26-release-1.7.rst``) the exceptions cover 816 endpoints on ``heron_dir`` and
+810 on ``heron_dir_1250``.
 
 .. list-table::
    :header-rows: 1
@@ -940,7 +943,7 @@ no endpoint of their own. The counts come from sign-off's exceptions check in th
      - The clocks are asynchronous, so no edge pairing exists
    * - Maximum delay of 1.0 ns from ``rst_core_n`` and ``rst_fab_n`` (106, func only)
      - 15
-     - The asynchronous reset pins of the nine reset synchronizer flops, ``rq_ready`` and ``sn_ready``, and five gate
+     - The asynchronous reset pins of the eight reset synchronizer flops, ``rq_ready`` and ``sn_ready``, and five gate
        inputs where the reset pins meet ``scan_mode`` and the ready outputs
      - The pins assert asynchronously and are released through ``reset_sync``, so they carry no input delay
    * - No hold check from ``rst_core_n`` and ``rst_fab_n`` (108, func only)
@@ -1188,9 +1191,9 @@ would have missed at that period (the return-stage valid to the tag-table row cl
 lookup to the snoop append) placed with 66 ps or more to spare, and the mesh port's skid-valid fan-out and the scan
 ports, which missed after placement, met after the repair that follows the clock tree. No chain end was moved and no
 clock skew was scheduled. The run record ``runs/2026-12-23-grade-1250-first-layout.rst`` has the paths by class at each
-stage. In the release 1.6 run the worst setup path at sign-off is the input ``rq_valid`` into
-``u_intake.request_valid``, at +27.7 ps, and the worst hold is ``scan_in[16]`` into the scan input of an AHB read data
-register at FF, at +3.2 ps.
+stage. In the release 1.7 run the worst setup path at sign-off runs from ``u_intake.free_tag[4]`` to
+``u_intake.free_tag[0]``, at +41.9 ps, and the worst hold is ``scan_in[16]`` into the scan input of an AHB read data
+register at FF, at +3.6 ps.
 
 The testbench derives the fabric period from the core period unless it is given, and would run ``clk_fab`` at 1.6 ns
 with a 0.8 ns core clock. Every run of the 1.25 GHz grade therefore sets the fabric period to 2.003 ns, 0.15% slower
@@ -1302,16 +1305,16 @@ ECO's own targets are that no start cell moves and none is removed, and that at 
 placed cells. The chains must stay within one flop of each other, so the core chains hold 788 flops, two of them 789,
 against 782 and 783 before.
 
-In the release 1.6 run (``runs/2026-12-25-release-1.6.rst``) the stage added 391 cells to the 1.0 GHz grade and 379 to
+In the release 1.7 run (``runs/2026-12-26-release-1.7.rst``) the stage added 394 cells to the 1.0 GHz grade and 388 to
 the 1.25 GHz grade, and moved, resized or removed no start cell, spares included. Sign-off timed the 1.0 GHz level at
-+69.9 ps of setup and +3.4 ps of hold at FF, and the 1.25 GHz level at +30.1 ps and +3.2 ps. The worst clock slew is at
-a staging flop of the log, 41.4 and 33.7 ps at TT against the limit of 60 ps. The first ECO run, on the bases without
++60.1 ps of setup and +3.2 ps of hold at FF, and the 1.25 GHz level at +36.6 ps and +3.6 ps. The worst clock slew is at
+a flop of the log, 29.0 and 29.8 ps at TT against the limit of 60 ps. The first ECO run, on the bases without
 spares, is recorded in ``runs/2026-12-24-eco1.rst``.
 
 The new flops are clocked from free leaves only. A leaf that clocks a port register takes none, because the new sinks
-delay the leaf's edge and would move that port's timing. In the release 1.6 run the levels' timing models differ from
-the grades' by at most 6.6 ps at 1.0 GHz (clock to output of ``sn_ready`` at SS) and 5.8 ps at 1.25 GHz (setup of
-``wc_credit`` at SS) at the sample ports of the view check.
+delay the leaf's edge and would move that port's timing. In the release 1.7 run the levels' timing models differ from
+the grades' by at most 0.9 ps at 1.0 GHz and 1.0 ps at 1.25 GHz (clock to output of ``wr_valid`` at SS in both) at the
+sample ports of the view check.
 
 
 Spare cells
@@ -1677,8 +1680,8 @@ The nets that the stage edits are counted as E = P + T + D + C + S + G:
 A repair that uses a spare buffer or inverter adds its nets to the count. The margin lets the router move one neighbour
 for every net that the stage edits, so the bound is twice the count. The stage reports E as the nets that it routes.
 The bound in each level's configuration is 136, twice the 68 nets that both levels routed in the first eco2 runs
-(``runs/2026-12-24-eco2.rst``). In the release 1.6 run the stage routed 67 nets at 1.0 GHz and 69 at 1.25 GHz, so
-2 E is 134 and 138 there. Sign-off counts every net whose wiring differs from the start, the new nets included.
+(``runs/2026-12-24-eco2.rst``). In the release 1.7 run the stage routed 68 nets in each level, so 2 E is 136
+there. Sign-off counts every net whose wiring differs from the start, the new nets included.
 
 The spare check on an eco2 level knows the used spares from the stage's list. It fails on any other spare that moved
 or lost its tie or protection, and on a used spare that moved. It reports the groups left complete and the largest
@@ -1687,8 +1690,8 @@ distance from a row site to a complete group, which the ECO may raise above 20 u
 Results
 -------
 
-The figures come from sign-off and the eco2 stage's reports in the release 1.6 run
-(``runs/2026-12-25-release-1.6.rst``), in which both eco2 levels passed sign-off.
+The figures come from sign-off and the eco2 stage's reports in the release 1.7 run
+(``runs/2026-12-26-release-1.7.rst``), in which both eco2 levels passed sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -1698,38 +1701,38 @@ The figures come from sign-off and the eco2 stage's reports in the release 1.6 r
      - ``heron_dir_eco2``
      - ``heron_dir_1250_eco2``
    * - Spares used, by master
-     - NAND2x1 12, NOR2x1 8, INVx2 4, XOR2x1 3, BUFx4 3, AOI22x1 2, OAI22x1 1, SDFHx1 1, from 9 groups
-     - the same, from 11 groups
+     - NAND2x1 12, NOR2x1 8, INVx2 4, XOR2x1 3, BUFx4 3, AOI22x1 2, OAI22x1 1, SDFHx1 1, from 10 groups
+     - the same, from 10 groups
    * - Nets edited by the stage (E)
-     - 67
-     - 69
+     - 68
+     - 68
    * - Bound on nets rerouted (sign-off configuration), and 2 E
-     - 136, and 134
-     - 136, and 138
+     - 136, and 136
+     - 136, and 136
    * - Nets rerouted
-     - 81 (34 new, 47 existing)
-     - 85 (34 new, 51 existing)
+     - 83 (34 new, 49 existing)
+     - 86 (34 new, 52 existing)
    * - Cells added, removed, moved and resized
      - 0, 0, 0, 0
      - 0, 0, 0, 0
    * - Long hop, setup slack at SS
-     - +596.5 ps
-     - +395.8 ps
+     - +589.4 ps
+     - +411.4 ps
    * - Level, worst setup at SS and hold at FF and SS
-     - +69.9, +3.4 and +14.6 ps
-     - +29.3, +3.3 and +11.9 ps
+     - +60.1, +3.2 and +14.1 ps
+     - +34.9, +3.6 and +15.0 ps
    * - Armed flop, its clock leaf, and the leaf's worst clock slew at SS
-     - ``spare_g21_flop_1``, ``clknet_leaf_258_clk_core``, 43.1 ps
-     - ``spare_g32_flop_0``, ``clknet_leaf_210_clk_core``, 40.6 ps
+     - ``spare_g21_flop_0``, ``clknet_leaf_358_clk_core``, 43.6 ps
+     - ``spare_g30_flop_0``, ``clknet_leaf_179_clk_core``, 34.1 ps
    * - Core chain lengths
      - 789 on chains 0, 1 and 2, 788 on the rest
      - the same
    * - Spare groups left complete
-     - 102 of 111
-     - 100 of 111
+     - 101 of 111
+     - 101 of 111
    * - Largest distance from a row site to a complete group
-     - 64.2 um
-     - 73.9 um
+     - 73.7 um
+     - 65.3 um
 
 
 Floorplan
@@ -1946,9 +1949,9 @@ apart from the registers. Their clock pins are therefore taken off the tree, and
 driven by a copy of the buffer that drives the nearest register leaf, on the same input net and beside the macro's clock
 pin. Each macro is so clocked with the registers in its own channel, which launch into its inputs and capture its
 outputs. The skew bound keeps the port registers well inside the port skew that the port budgets allow around the mean
-arrival. On the signed-off layout of the release 1.6 run the mean insertion delay of ``clk_core`` is 233 ps at SS,
-the skew over its registers 37 ps, the port registers lie within 19 ps of the mean arrival, and the clock slew is
-27 ps.
+arrival. On the signed-off layout of the release 1.7 run the mean insertion delay of ``clk_core`` is 240.5 ps at SS,
+the skew over its registers 28 ps, the port registers lie within 15 ps of the mean arrival, and the clock slew is
+24 ps.
 
 Placed timing
 -------------
@@ -2006,7 +2009,7 @@ margins of four rows above and below and 32 sites on each side.
      - 251.424 by 133.380 um, 33,534.9 um\ :sup:`2` (84.9%)
    * - Synthesized cells and macros over the core
      - 53.3%
-     - 62.6% (20,381.5 um\ :sup:`2` over 32,538.4 um\ :sup:`2`)
+     - 62.6% (20,371.9 um\ :sup:`2` over 32,538.4 um\ :sup:`2`)
 
 The die is within the goal of 33,582 um\ :sup:`2`, 85.0% of the released die. The floorplan check holds the derivative
 to a die 251.424 um wide, a core of at most 486 rows and that area, and reports its aspect ratio and utilization at
@@ -2186,7 +2189,7 @@ The peak of both rails is in the channel of slices 2 and 3, at the leaf buffer `
 north band's at the snoop-queue macro.
 
 The spare cover places 94 groups of the released 15 cells, against 111 on the released outline, with every row site
-within 18.39 um of a complete group.
+within 18.09 um of a complete group.
 
 Abstract
 --------
@@ -2198,7 +2201,7 @@ netlist and spare list are written by the same views stage.
 Results
 -------
 
-The figures come from the derivative's whole sign-off in the release 1.6 run (``runs/2026-12-25-release-1.6.rst``),
+The figures come from the derivative's whole sign-off in the release 1.7 run (``runs/2026-12-26-release-1.7.rst``),
 which passed, beside the 1.0 GHz eco2 level's, which has the same function on the released outline. The eco2 level's
 routed utilization is the eco1 level's, whose cells it keeps.
 
@@ -2213,23 +2216,23 @@ routed utilization is the eco1 level's, whose cells it keeps.
      - 39,508.8 um\ :sup:`2`
      - 33,534.9 um\ :sup:`2` (goal at most 33,582)
    * - Utilization at the floorplan and routed
-     - 53.28% and 60.10%
-     - 63.04% and 70.68%
+     - 53.25% and 60.14%
+     - 63.01% and 70.85%
    * - Worst setup at SS, hold at FF and SS
-     - +69.9, +3.4 and +14.6 ps
-     - +60.7, +3.2 and +15.5 ps
+     - +60.1, +3.2 and +14.1 ps
+     - +75.7, +3.6 and +4.9 ps
    * - Wire length
-     - 670,801 um
-     - 640,965 um
+     - 669,052 um
+     - 646,039 um
    * - Power at TT on the workload
-     - 115.1 mW
-     - 114.5 mW
+     - 115.3 mW
+     - 114.7 mW
    * - Static drop, VDD and VSS (limit 3%)
-     - 0.95% and 0.93%
-     - 0.85% and 0.92%
+     - 1.04% and 0.99%
+     - 0.93% and 0.92%
    * - Spare groups, largest distance to a complete one
-     - 102 complete of 111, 64.2 um
-     - 94, 18.39 um
+     - 101 complete of 111, 73.7 um
+     - 94, 18.09 um
 
 
 Size

@@ -16,52 +16,51 @@ with the eco2 function at 1.0 GHz on a die of the released width and 85% of its 
 ![Routed layout](doc/images/layout.png)
 
 The picture is the routed layout of the 1.0 GHz grade with wires hidden, drawn by `make picture` from the final DEF
-(`PICTURE_DEF`, `PICTURE_RESOLUTION=0.2`) of a development build with the stage inputs of commit 8e2f529. That DEF
-equals the final DEF of this release's 1.0 GHz grade byte for byte. The picture shows the metadata column and eight
+(`PICTURE_DEF`, `PICTURE_RESOLUTION=0.2`) of a development build with the stage inputs of commit 2639206. That DEF
+equals the final DEF of release 1.7's 1.0 GHz grade byte for byte. The picture shows the metadata column and eight
 data slices of the line buffer across the middle, the read-context macro north-west and the snoop-queue macro
 north-east. The 1.25 GHz grade places the macros and pins the same way.
 
 ## Targets and results
 
-All figures come from the release 1.6 run (`runs/2026-12-25-release-1.6.rst`) of commit 9ba5a54. Every level was
-signed off with the release bars by `make signoff SIGNOFF_ARGS=--release` from a clean checkout, in clones side by side
-with `RUN_GRADES` splitting the levels, and each gave **SIGNOFF PASS**; the project's scripts and `make check-views`
-passed on every level. The grades were signed off from 8e2f529, whose stage inputs differ from 9ba5a54's only in the
-ECO stage and the post-route repair, and whose grade hand-off files 9ba5a54 rebuilds byte for byte. The repair of the
-reset crossings changed the RTL, so every level was laid out again (`runs/2026-12-25-reset-crossing.rst`), and its
-figures and hand-off files differ from release 1.5's. Releases 1.0 to 1.5 are rebuilt from their own commits
-(8f89fa2, 85476ab, 5f55e26, ab3ad37, 4be8716 and fc50db9), whose records give their figures. Paths through the SRAM
+All figures come from the release 1.7 run (`runs/2026-12-26-release-1.7.rst`) of commit b71ce87. Every level was
+signed off with the release bars by `make signoff SIGNOFF_ARGS=--release` in a clean clone of its own, laid out at
+2639206 and moved to b71ce87 before its sign-off ended, as the record gives, and each gave **SIGNOFF PASS**; the project's scripts and `make check-views` passed
+on every level. The stage inputs of b71ce87 equal those of 2639206, which gives `core_reset_seen` a reset chain of its
+own (`runs/2026-12-26-reset-reassertion.rst`). That changed the RTL, so every level was laid out again, and its figures
+and hand-off files differ from release 1.6's. Releases 1.0 to 1.6 are rebuilt from their own commits (8f89fa2,
+85476ab, 5f55e26, ab3ad37, 4be8716, fc50db9 and 9ba5a54), whose records give their figures. Paths through the SRAM
 macros, power and IR drop rest on the macros' typical-only timing and power views and are estimates.
 
 | Target (specification) | `heron_dir` bound | `heron_dir` result | `heron_dir_1250` bound | `heron_dir_1250` result |
 |---|---|---|---|---|
-| Core clock at SS, 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | 1.0 GHz, slack at least 0 | +70.0 ps | 1.25 GHz, slack at least 0 | +27.7 ps |
-| Hold at SS and FF, 10 ps uncertainty | slack at least 0 | +3.3 ps at FF, +15.3 ps at SS | slack at least 0 | +3.2 ps at FF, +11.8 ps at SS |
+| Core clock at SS, 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | 1.0 GHz, slack at least 0 | +69.8 ps | 1.25 GHz, slack at least 0 | +41.9 ps |
+| Hold at SS and FF, 10 ps uncertainty | slack at least 0 | +3.1 ps at FF, +14.1 ps at SS | slack at least 0 | +3.6 ps at FF, +15.1 ps at SS |
 | Fabric clock 500 MHz, 60 ps setup uncertainty | met in every corner | met | the same | met |
-| Scan shift 100 MHz | setup and hold in shift mode | +454 ps setup at SS, +3.3 ps hold at FF | the same | +442 ps setup at SS, +3.2 ps hold at FF |
-| Port budgets from the mean clock arrival | west 450, north 400, south 650 ps, AHB 1.0 ns | met, port registers within 19 ps of the mean (limit 50) | west 360, north 320, south 520 ps, AHB 1.0 ns | met, port registers within 15 ps of the mean (limit 40) |
-| Clock tree | clock slew at most 60 ps | 27 ps; `clk_core` mean arrival 233 ps and skew 37 ps at SS | the same | 25 ps; mean arrival 240 ps and skew 32 ps at SS, 145 ps at FF |
+| Scan shift 100 MHz | setup and hold in shift mode | +449 ps setup at SS, +3.1 ps hold at FF | the same | +431 ps setup at SS, +3.6 ps hold at FF |
+| Port budgets from the mean clock arrival | west 450, north 400, south 650 ps, AHB 1.0 ns | met, port registers within 15 ps of the mean (limit 50) | west 360, north 320, south 520 ps, AHB 1.0 ns | met, port registers within 20 ps of the mean (limit 40) |
+| Clock tree | clock slew at most 60 ps | 24 ps; `clk_core` mean arrival 240.5 ps and skew 28 ps at SS | the same | 23 ps; mean arrival 249.3 ps and skew 34 ps at SS, 148.6 ps at FF |
 | Throughput | at least 1000 lines per 1000 cycles | 1000 (64 GB/s) | the same, at least 70.4 GB/s | 1000 (80 GB/s) |
 | Read return to mesh response | at most 5 cycles | 4 | the same | 4 |
 | Write credit to write data | at most 5 cycles | 4 | the same | 4 |
 | Waiting line after a mesh stall | bounded in cycles (specification, Waiting lines) | 548 cycles at one return per cycle, 286 at 0.8 | the same | 625 and 322 cycles |
-| Size | at most 100,000 synthesized cells | 45,489 synthesized, 62,166 after layout with 1,665 spare cells | the same, and at most 15% more cell area | 45,783 synthesized (+0.9% cell area), 63,386 after layout with 1,665 spare cells |
-| SLVT share | at most 28% of cells | 0% | at most 28%, after every stage | 14.5% placed, 5.6% after the tree, 8.1% routed (8.27% without the spares) |
-| Outline | 1.6:1, 53% starting utilization, die 39,508 to 39,509 um2 | die 251.424 x 157.140 um, 53.28% at the floorplan, 59.9% routed (59.4% without the spares) | the released outline and pins | the same outline, pins and pin order (sign-off `frozen`), 53.44% at the floorplan, 60.3% routed (59.7% without the spares) |
-| Routing layers | signals M1 to M7, M8 and M9 for power | met, 0 router violations, 651,365 um of wire | the same | met, 0 router violations, 658,716 um of wire |
-| Static IR drop | at most 3% per rail at 1.5 and 1.0 mW per macro | 0.95% on VDD, 0.94% on VSS, at 114.9 mW | at most 3% at 1.875 and 1.25 mW | 1.00% on VDD, 1.13% on VSS, at 143.2 mW |
+| Size | at most 100,000 synthesized cells | 45,218 synthesized, 62,626 after layout with 1,665 spare cells | the same, and at most 15% more cell area | 45,934 synthesized (+1.0% cell area), 61,453 after layout with 1,665 spare cells |
+| SLVT share | at most 28% of cells | 0% | at most 28%, after every stage | 8.1% placed, 6.0% after the tree, 2.9% routed (2.95% without the spares) |
+| Outline | 1.6:1, 53% starting utilization, die 39,508 to 39,509 um2 | die 251.424 x 157.140 um, 53.25% at the floorplan, 60.0% routed (59.4% without the spares) | the released outline and pins | the same outline, pins and pin order (sign-off `frozen`), 53.43% at the floorplan, 59.9% routed (59.3% without the spares) |
+| Routing layers | signals M1 to M7, M8 and M9 for power | met, 0 router violations, 649,482 um of wire | the same | met, 0 router violations, 662,627 um of wire |
+| Static IR drop | at most 3% per rail at 1.5 and 1.0 mW per macro | 1.04% on VDD, 0.99% on VSS, at 115.0 mW | at most 3% at 1.875 and 1.25 mW | 1.28% on VDD, 1.28% on VSS, at 142.9 mW |
 | DRC and LVS | no class of error beyond a stock block's | pass | the same | pass |
 | Withdrawn `fakeram_256x128` | none in netlist or GDS | none | the same | none |
 | Scan | 16 balanced core chains and one fabric chain | 782 to 783 flops a core chain, 52 on the fabric chain, every chain shifts | the same | the same |
 | Reset | no control output unknown after reset | passes on RTL and routed netlist | the same | passes |
-| Timing exceptions | each with a written reason | 15, covering 810 endpoints | the same | 15, covering 810 endpoints |
+| Timing exceptions | each with a written reason | 15, covering 816 endpoints | the same | 15, covering 810 endpoints |
 | Testbench | bench, coverage, mutants, gate-level runs | pass, 12 runs | the same bench at 0.8 ns and a 2.003 ns fabric clock | pass, 12 runs |
-| Spare cells | every row site within 20 um of a complete group, every spare tied, fixed and protected | 111 groups of 15, largest distance 18.09 um, spare check passes after every stage | the same | 111 groups, 18.39 um, passes |
+| Spare cells | every row site within 20 um of a complete group, every spare tied, fixed and protected | 111 groups of 15, largest distance 18.17 um, spare check passes after every stage | the same | 111 groups, 17.95 um, passes |
 
 ## Functional ECO levels
 
-The figures come from the release 1.6 run (`runs/2026-12-25-release-1.6.rst`), which made both eco1 levels again on
-the grades' new bases with spare cells, from a clean checkout of 51b8498, and gave **SIGNOFF PASS** for each with the
+The figures come from the release 1.7 run (`runs/2026-12-26-release-1.7.rst`), which made both eco1 levels again on
+the grades' new bases with spare cells, from a clean checkout of b71ce87, and gave **SIGNOFF PASS** for each with the
 release bars; the project's scripts and `make check-views` passed on both. The first ECO run, on the bases without
 spares, is `runs/2026-12-24-eco1.rst`. Every target of the grade stands for its ECO level, and the ECO adds its own.
 Paths through the SRAM macros, power and IR drop are estimates, as for the grades.
@@ -69,16 +68,16 @@ Paths through the SRAM macros, power and IR drop are estimates, as for the grade
 | Target | `heron_dir_eco1` | `heron_dir_1250_eco1` |
 |---|---|---|
 | Start cells moved or removed (ECO target: none) | none, and none resized, the 1,665 spares included | the same |
-| Cells added (ECO target: at most 600) | 391, 88 of them scan flops | 379, 88 of them scan flops |
-| Core clock setup at SS, 5% OCV | +69.9 ps at 1.0 GHz | +30.1 ps at 1.25 GHz |
-| Hold at FF and SS | +3.4 ps and +14.7 ps | +3.2 ps and +11.8 ps |
-| Clock slew at TT, at most 60 ps | 41.4 ps, at a staging flop of the log | 33.7 ps, at a staging flop of the log |
-| Port registers from the mean clock arrival | 19.2 ps (limit 50) | 14.4 ps (limit 40) |
+| Cells added (ECO target: at most 600) | 394, 88 of them scan flops | 388, 88 of them scan flops |
+| Core clock setup at SS, 5% OCV | +60.1 ps at 1.0 GHz | +36.6 ps at 1.25 GHz |
+| Hold at FF and SS | +3.2 ps and +14.1 ps | +3.6 ps and +15.0 ps |
+| Clock slew at TT, at most 60 ps | 29.0 ps, at a flop of the log | 29.8 ps, at a staging flop of the log |
+| Port registers from the mean clock arrival | 14.8 ps (limit 50) | 20.0 ps (limit 40) |
 | Throughput, return to response, credit to write | 1000 lines per 1000 cycles, 4, 4 | 1000 (80 GB/s), 4, 4 |
 | Outline, pins and pin order | the grade's (sign-off `frozen`), abstract equal pin by pin | the same |
 | Scan | 16 core chains of 788 and 789 flops, fabric chain 52, every chain shifts | the same |
-| Static IR drop, at most 3% per rail | 0.95% on VDD, 0.93% on VSS, at 115.1 mW | 1.00% and 1.13%, at 143.6 mW |
-| SLVT share, at most 28% | 0% | 8.25% |
+| Static IR drop, at most 3% per rail | 1.04% on VDD, 0.99% on VSS, at 115.3 mW | 1.28% and 1.28%, at 143.2 mW |
+| SLVT share, at most 28% | 0% | 2.87% |
 | Spare cells | unused, tied, FIRM and do-not-touch (spare check) | the same |
 | Equivalence with the synthesized patched RTL | sign-off `equiv` and the project's own proof pass | the same |
 | Register map | ID 0x48445232, ERROR_ADDRESS at 0x01C, ERROR_INFO at 0x020 | the same |
@@ -89,27 +88,27 @@ which make applies to a copy under `build/eco1/src`, and as the patch logic `eco
 
 ## Metal-only ECO levels
 
-The figures come from the release 1.6 run (`runs/2026-12-25-release-1.6.rst`), which made both eco2 levels on the
-eco1 levels' new routed databases from a clean checkout of 51b8498 and gave **SIGNOFF PASS** for each with the release
+The figures come from the release 1.7 run (`runs/2026-12-26-release-1.7.rst`), which made both eco2 levels on the
+eco1 levels' new routed databases from a clean checkout of b71ce87 and gave **SIGNOFF PASS** for each with the release
 bars; the project's scripts and `make check-views` passed on both. The 1.0 GHz level's sign-off was run a second time
-in its clone, after the first was killed for memory. Every target of the grade stands for its eco2 level. Paths
-through the SRAM macros, power and IR drop are estimates, as for the grades.
+in its clone, on the same build, after the first had failed only its record check. Every target of the grade stands
+for its eco2 level. Paths through the SRAM macros, power and IR drop are estimates, as for the grades.
 
 | Target | `heron_dir_eco2` | `heron_dir_1250_eco2` |
 |---|---|---|
 | Cells added, removed, moved or resized (ECO targets: none) | none of each, the fill included | the same |
 | Base layers, pins, pin order, outline, M8, V8 and M9 (sign-off `frozen`) | kept | kept |
-| Nets rerouted (bound 136, against 67 and 69 nets that the stage edits) | 81, 34 of them new | 85, 34 of them new |
-| Spares used | 34 in 9 groups: NAND2 12, NOR2 8, INV 4, XOR2 3, BUF 3, AOI22 2, OAI22 1, scan flop 1 | the same, in 11 groups |
-| Core clock setup at SS, 5% OCV | +69.9 ps at 1.0 GHz | +29.3 ps at 1.25 GHz |
-| Hold at FF and SS | +3.4 ps and +14.6 ps | +3.3 ps and +11.9 ps |
-| Long hop from the return stage through three spare repeaters, setup at SS | +596.5 ps | +395.8 ps |
-| Armed flop's clock leaf, worst clock slew at SS in the stage (sign-off's limit 60 ps at TT) | `clknet_leaf_258_clk_core`, 43.1 ps | `clknet_leaf_210_clk_core`, 40.6 ps |
-| Level's worst clock slew at TT | 41.6 ps | see the eco1 level |
+| Nets rerouted (bound 136, against 68 nets that the stage edits in each level) | 83, 34 of them new | 86, 34 of them new |
+| Spares used | 34 in 10 groups: NAND2 12, NOR2 8, INV 4, XOR2 3, BUF 3, AOI22 2, OAI22 1, scan flop 1 | the same, in 10 groups |
+| Core clock setup at SS, 5% OCV | +60.1 ps at 1.0 GHz | +34.9 ps at 1.25 GHz |
+| Hold at FF and SS | +3.2 ps and +14.1 ps | +3.6 ps and +15.0 ps |
+| Long hop from the return stage through three spare repeaters, setup at SS | +589.4 ps | +411.4 ps |
+| Armed flop's clock leaf, worst clock slew at SS in the stage (sign-off's limit 60 ps at TT) | `clknet_leaf_358_clk_core`, 43.6 ps | `clknet_leaf_179_clk_core`, 34.1 ps |
+| Level's worst clock slew at TT | 30.3 ps | see the eco1 level |
 | Throughput, return to response, credit to write | 1000 lines per 1000 cycles, 4, 4 | 1000 (80 GB/s), 4, 4 |
 | Scan | core chains 0, 1 and 2 of 789 flops, the rest 788, fabric chain 52, every chain shifts | the same |
-| Static IR drop, at most 3% per rail | 0.95% on VDD, 0.93% on VSS, at 115.1 mW | 1.00% on VDD, 1.13% on VSS, at 143.5 mW |
-| Spare groups left complete, largest distance from a row site to one | 102, 64.2 um | 100, 73.9 um |
+| Static IR drop, at most 3% per rail | 1.04% on VDD, 0.99% on VSS, at 115.3 mW | 1.28% on VDD, 1.28% on VSS, at 143.2 mW |
+| Spare groups left complete, largest distance from a row site to one | 101, 73.7 um | 101, 65.3 um |
 | Equivalence with the synthesized patched RTL | sign-off `equiv` and the project's own proof pass | the same |
 | Register map | ID 0x48445233, ERROR_INJECT at 0x024 | the same |
 
@@ -121,8 +120,8 @@ changed.
 
 ## Compact derivative
 
-The figures come from the release 1.6 run (`runs/2026-12-25-release-1.6.rst`), which built the derivative from a
-clean checkout of 9ba5a54 and gave **SIGNOFF PASS** with the release bars, and in which the project's scripts and
+The figures come from the release 1.7 run (`runs/2026-12-26-release-1.7.rst`), which built the derivative from a
+clean checkout of b71ce87 and gave **SIGNOFF PASS** with the release bars, and in which the project's scripts and
 `make check-views` passed. The power by part and the drop by band in the specification come from the derivative's
 first layout (`runs/2026-12-25-compact.rst`). The `heron_dir_eco2` column comes from the same run. Every target of the 1.0 GHz grade but the outline stands
 for the derivative, on the eco2-patched RTL and bench. Paths through the SRAM macros, power and IR drop are
@@ -131,21 +130,21 @@ estimates, as for the grades.
 | Target | Bound | `heron_dir_compact` | `heron_dir_eco2`, same function on the released outline |
 |---|---|---|---|
 | Die | released width 251.424 um, at most 486 rows, at most 33,582 um2 | 251.424 x 133.380 um, 486 rows, 33,534.9 um2 (84.9%) | 251.424 x 157.140 um, 39,508.8 um2 |
-| Utilization (reported) | | 63.04% at the floorplan, 70.68% routed (70.12% without the spares) | 53.28% at the floorplan, 60.10% routed (the eco1 level's cells, which eco2 keeps) |
-| Core clock setup at SS, 5% OCV | 1.0 GHz, slack at least 0 | +60.7 ps | +69.1 ps (eco2 stage) |
-| Hold at FF and SS | slack at least 0 | +3.2 ps and +15.5 ps | +3.3 ps and +14.8 ps (eco2 stage) |
-| Port registers from the mean clock arrival | within 50 ps | 18.0 ps | 19.1 ps |
-| Clock slew | at most 60 ps | 23.1 ps | 41.6 ps |
+| Utilization (reported) | | 63.01% at the floorplan, 70.85% routed (70.28% without the spares) | 53.25% at the floorplan, 60.14% routed (the eco1 level's cells, which eco2 keeps) |
+| Core clock setup at SS, 5% OCV | 1.0 GHz, slack at least 0 | +75.7 ps | +60.1 ps |
+| Hold at FF and SS | slack at least 0 | +3.6 ps and +4.9 ps | +3.2 ps and +14.1 ps |
+| Port registers from the mean clock arrival | within 50 ps | 21.6 ps | 14.8 ps |
+| Clock slew | at most 60 ps | 23.5 ps | 30.3 ps |
 | Throughput, return to response, credit to write | 1000 lines per 1000 cycles, 5, 5 | 1000, 4, 4 | 1000, 4, 4 |
 | Pins | line data at the grade's x and layer, every pin on its edge in its order, east pins two M4 tracks apart | met (floorplan check); 740 west and east pins moved along their edges, and the 582 north pins with the top edge | the grade's |
-| Static IR drop | at most 3% per rail | 0.85% on VDD, 0.92% on VSS, at 114.5 mW | 0.95% and 0.93%, at 115.1 mW |
-| Wire length, router violations | signals M1 to M7 | 640,965 um, 0 | 670,801 um, 0 |
-| Scan | 16 balanced core chains and the fabric chain | 788 to 789 flops a core chain, 52 on the fabric chain, every chain shifts | 788 to 789 (eco2 stage), shift simulation not run |
-| Spare cells | every row site within 20 um of a complete group | 94 groups, 18.39 um | 102 complete of 111, 64.2 um |
-| Equivalence with the synthesized eco2-patched RTL | sign-off and the project's own proof | both pass | neither run |
+| Static IR drop | at most 3% per rail | 0.93% on VDD, 0.92% on VSS, at 114.7 mW | 1.04% and 0.99%, at 115.3 mW |
+| Wire length, router violations | signals M1 to M7 | 646,039 um, 0 | 669,052 um, 0 |
+| Scan | 16 balanced core chains and the fabric chain | 788 to 789 flops a core chain, 52 on the fabric chain, every chain shifts | 788 to 789 flops a core chain, 52 on the fabric chain, every chain shifts |
+| Spare cells | every row site within 20 um of a complete group | 94 groups, 18.09 um | 101 complete of 111, 73.7 um |
+| Equivalence with the synthesized eco2-patched RTL | sign-off and the project's own proof | both pass | both pass |
 | SLVT share | at most 28% | 0% | 0% |
 
-The derivative synthesizes the eco2 copy with the 1.0 GHz grade's settings (45,828 cells, the same netlist as the eco2
+The derivative synthesizes the eco2 copy with the 1.0 GHz grade's settings (45,757 cells, the same netlist as the eco2
 level's synthesis) and runs the grade's stages after its own floorplan script, `flow/floorplan_compact.tcl`, in
 `build/heron_dir_compact`. The snoop-queue macro stays in the north-east corner and sets the north band's height, the
 south band takes 70 rows, and every east pin sits beside the south band. The specification's section Compact
@@ -154,7 +153,7 @@ derivative gives the outline, the band budget and the pins, and the integration 
 ![Compact derivative, routed](doc/images/heron_dir_compact.png)
 
 The picture is the derivative's routed layout with wires hidden, drawn by `make picture GRADE=heron_dir_compact` with
-`PICTURE_DEF` set to the final DEF of the development build, which equals this release's byte for byte, with
+`PICTURE_DEF` set to the final DEF that release 1.7's clone of the derivative built and signed off, with
 `PICTURE_PNG` set to this file and `PICTURE_RESOLUTION=0.2`.
 
 ## Status
@@ -166,6 +165,16 @@ has its own outline, of the same width and 486 rows.
 
 Closed:
 
+- Release 1.7 (`runs/2026-12-26-release-1.7.rst`): every level laid out again and signed off with the release bars
+  after the core reset's chain of its own, with the project's scripts and `make check-views` passing on each.
+- A core reset asserted again in the `clk_fab` cycle after the AHB slave's release: `core_reset_seen` is the second
+  stage of a reset chain of its own, whose first stage feeds nothing else, and the slave reads the core reset from it
+  alone. So every register of the slave takes such an assertion at an edge, an address phase at R3 waits one cycle and
+  gets ERROR after the new A2, and the release keeps its edge (`runs/2026-12-26-reset-reassertion.rst`). The
+  interface's AHB and the resets section says what a second assertion does. The reset crossing bench asserts the core
+  reset again 30 ps on either side of R1 to R3 with an access taken at R1 to R4, copies each register that reads it
+  from a shadow instance in turn, and checks the wait cycles in zero delay. It fails 198 of 79,437 checks on the RTL
+  before the fix. No ECO script or patch became unneeded: both ECOs' patches apply with line offsets only.
 - Release 1.6 (`runs/2026-12-25-release-1.6.rst`): every level signed off with the release bars after the reset
   crossing repair, with the project's scripts and `make check-views` passing on each.
 - The reset crossings between the clock domains: each reset's assertion reaches the other domain's handshake through
@@ -248,25 +257,30 @@ Closed:
 
 Open, and weaknesses found:
 
-- The reset crossing bench moves one whole register at a time between two instances. It models no skew between bits
-  of a register, between two registers at once or on combinational fanout, and no skew of a release, and it never
-  copies the registers that only the repaired RTL has, because it also runs on the RTL before the repair.
+- The reset crossing bench moves one whole register at a time between two instances, at one edge, in zero delay. It
+  models no metastability, no skew between bits of a register, between two registers at once or on combinational
+  fanout, and no release within a setup window, and it never copies the synchronizer flops themselves. Its repeated
+  core resets have no access waiting at the second reset's first edge and no fabric reset beside them, every case runs
+  at the 2 to 1 clock ratio, and its expected edges are its own reading of the interface's table.
+- `core_reset_seen` and the synchronizer `u_core_reset_fab` take `rst_core_n` through two first stages. A release
+  within their recovery window can reach them one edge apart, which by reasoning, not by simulation, only moves the
+  fabric side's release by one edge, since no access can wait in the cycle of a release.
 - On the fabric side two registers take the core reset's assertion, `core_reset_seen` and `ahb_hreadyout` at an edge
   where it would rise. Within the setup window they can take it one edge apart. The access then ends with OKAY or
   with the two-cycle ERROR, and the bus is free, but its edges can differ by one from the interface's table.
-- The specification's Size section gives the trial synthesis's registers by unit, from before the repair, which added
-  two registers to the register block.
+- The specification's Size section gives the trial synthesis's registers by unit, from before the reset-crossing
+  repairs, which added three registers to the register block.
 - `duplicates` flags the reset crossing bench's two pairs of reset synchronizers, one for the block and one for its
-  shadow copy.
-- The eco2 patch used 9 and 11 spare groups in the south-east corner and on the return-stage valid's run, which
-  raised the largest distance from a row site to a complete group to 64.2 and 73.9 um. A next metal-only fix in that
+  shadow copy, and the seven lines that start the recording and present the access, which the repeated-reset cases
+  repeat from the single-reset cases.
+- The eco2 patch used 10 spare groups on each grade, in the south-east corner and on the return-stage valid's run,
+  which raised the largest distance from a row site to a complete group to 73.7 and 65.3 um. A next metal-only fix in that
   corner has to reach further or use the broken groups' remaining cells.
-- The armed flop's scan input comes from a chain link 56.8 and 61.1 um away, the nearest one whose two flops share a
+- The armed flop's scan input comes from a chain link 50.4 and 19.5 um away, the nearest one whose two flops share a
   free leaf with it; in the first eco2 run a mapping at the nearest link across two leaves missed scan hold by 2.0 ps
   at FF.
-- The nets-rerouted bound of each eco2 configuration is 136, twice the 68 nets that the first eco2
-  runs edited. This layout's stage edits 67 and 69 nets, so twice the count is 134 and 138; the bound was left as
-  written, and the nets rerouted stay far below either.
+- The nets-rerouted bound of each eco2 configuration is 136, twice the 68 nets that the first eco2 runs edited. The
+  stage edits 68 nets on both levels of this layout too, and the nets rerouted (83 and 86) stay far below the bound.
 - The injected event at UNCORRECTABLE's top count is tested in two parts, not in one run: the block's bench cannot
   reach 0xFFFFFFFF, which takes 2^32 events through the ports, and may not reach inside the block to preset the
   counter (`signoff help function`, bench rules). The eco2 bench shows that an injected return raises the same event
@@ -281,11 +295,11 @@ Open, and weaknesses found:
   repository, but had no coverage, mutant or gate-level run, so it is not in the repository.
 - The ECO levels' timing models can differ from the grades' at the sample ports, because the eco1 stage hangs log
   flops on leaves that clock ports' sample registers, whose clock then comes later (traced for release 1.4 in
-  `runs/2026-12-25-model-difference.rst`). The worst clock slew of each ECO level is at a staging flop of the log,
-  41.4 and 33.7 ps against 60 ps at TT.
-- Hold at FF is the thinnest margin, +3.2 to +3.4 ps over the seven levels, set by the repair's 3 ps.
-- The 1.25 GHz grade's setup margin fell from +49.3 to +27.7 ps with the new layout; its worst path is the input
-  `rq_valid` into the intake's request register.
+  `runs/2026-12-25-model-difference.rst`). The worst clock slew of each ECO level is at a flop of the log, 29.0
+  and 29.8 ps against 60 ps at TT.
+- Hold at FF is the thinnest margin, +3.1 to +3.6 ps over the seven levels, set by the repair's 3 ps.
+- The 1.25 GHz grade's setup margin moves with each layout: +49.3 ps in release 1.5, +27.7 ps in release 1.6 and
+  +41.9 ps in release 1.7, with the RTL's timing paths unchanged.
 - The compact derivative was laid out on one floorplan, which met every target, so no second band split or pin plan
   was tried against it.
 - `flow/floorplan_compact.tcl` repeats the released floorplan script's macro search, column placement and power grid,
@@ -303,6 +317,18 @@ Open, and weaknesses found:
   are estimates.
 - The reset pins are timed by a 1.0 ns maximum delay alone, with no port budget, which sign-off accepts.
 
+## Release 1.7
+
+Release 1.7 is commit b71ce87. Its RTL, from 2639206, gives `core_reset_seen` a reset chain of its own, and every
+level is laid out again (`runs/2026-12-26-reset-reassertion.rst`). Each level was built in a clean clone of its own with an empty `HOME` by
+`make signoff SIGNOFF_ARGS=--release` limited with `RUN_GRADES`, followed by `make check-views`
+(`runs/2026-12-26-release-1.7.rst`, with every level's verdict and the SHA-256 of its hand-off files). The clones were
+laid out at 2639206 and moved to b71ce87, which only renews the record of endpoints under exceptions, before their
+sign-off ended; make found every stage unchanged. `heron_dir_1250_eco2` was signed off at 2639206 in a clone without
+the lock beside it, so its lock check was not applicable there, and the lock check at that commit passed on its own.
+No ECO script or patch became unneeded with the new layout. The commits after b71ce87 change documents and records
+only.
+
 ## Release 1.6
 
 Release 1.6 is commit 9ba5a54, which repairs the reset crossings between the clock domains and lays every level out
@@ -313,7 +339,7 @@ from a clean checkout with an empty `HOME`, followed by `make check-views`, in c
 of 8e2f529 failed the 1.0 GHz eco1 level's clock slew and the derivative's signal slew, and the two commits after it
 mended the flow: 51b8498 changes only the eco1 stage's choice of clock leaves, and 9ba5a54 only the post-route
 repair, which leaves both grades' routed databases byte-equal. Releases 1.0 to 1.5 rebuild from their own commits.
-The commits after 9ba5a54 change documents and records only.
+Between 9ba5a54 and 31f2a22 the commits changed documents and records only.
 
 ## Release 1.5
 
